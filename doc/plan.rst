@@ -1,0 +1,1232 @@
+============================
+Colemanite-SEG specification
+============================
+
+Colemanite-SEG is the eight-port time-stamping ODU4 segmenter of a 5G
+transport OTN switch, built in ASAP7. Each port takes an ODU4 stream from
+its framer on a 128-bit RX bus, cuts it into time-stamped 17-word cells for
+the switch fabric and, on the way back, releases every cell at a fixed delay
+after its ingress time. On egress it corrects PTP event messages for the
+time they spent in the switch and drives the framer's 128-bit TX bus. A
+switch carries six of these blocks (48 ports), and every port's ODU4 is
+switched whole as one flow.
+
+The core runs at 1.0 GHz from the chip PLL and also clocks the fabric
+channels, the synchronisation unit's interface and the AHB-Lite slave. Each
+port's RX side runs on its forwarded RX clock and its TX side on the
+framer's TX clock, both 818.7 MHz and asynchronous to the core and to each
+other.
+
+Figures that come from the plan and not yet from a run are marked as
+estimates. The section *Sizes and floorplan* says which ones are redone from
+the first synthesis.
+
+
+Levels
+======
+
+The design has two levels. The port partition is hardened once and placed
+eight times, with no parameter override, so all copies share one GDS, LEF
+and Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 18 44
+
+   * - Module
+     - Instances
+     - Cells (plan estimate)
+     - Contents
+   * - ``seg_port``
+     - ``u_port0`` to ``u_port7``
+     - 24,000 each
+     - RX capture, RX crossing FIFO, frame aligner, cell builder, fabric
+       channels and credits, buffer writer, release scheduler, egress
+       pipeline, TX crossing FIFO, TX output, histogram update, port
+       registers
+   * - ``seg_top``
+     - top
+     - 17,000 of its own
+     - time-of-day counter, 16 buffer SRAMs and 8 histogram SRAMs behind
+       wrappers, bank interfaces, fabric and register pipelines, AHB-Lite
+       slave
+
+The total is 8 x 24,000 + 17,000 = 209,000 placed cells and 24 SRAM macros.
+
+The partition's sizing parameter is ``CROSS_DEPTH``, the number of RX
+crossing FIFO entries (default 6, accepted 4 to 8). It is set after the
+first synthesis to bring the partition nearest 24,000 cells. Each entry
+holds 262 bits in flops, so one entry moves the partition by about 600
+cells (estimate, with its share of the read multiplexer). The TX crossing
+FIFO is fixed at 8 entries (see *Crossing FIFO depths*).
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 20 8 16 56
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - ``fakeram_256x128``
+     - 16
+     - 16.72 x 84.0
+     - cell buffer, two banks per port behind ``buffer_ram``
+       (``u_bank<N>_<B>``), 510 of 512 words used
+   * - ``fakeram7_256x32``
+     - 8
+     - 8.36 x 42.0
+     - residence histogram, one per port behind ``histogram_ram``
+       (``u_hist<N>``)
+
+The kit has typical Liberty only for these macros, so their timing carries a
+10% derate and every figure that rests on it is an estimate. The kit's
+behavioural model ORs a write into the old contents. The testbench uses the
+project's own models, in which a write replaces the word.
+
+
+Data path
+=========
+
+Ingress runs from the RX pins to the fabric:
+
+1. RX capture (RX clock) registers ``rx_data``, ``rx_valid`` and
+   ``rx_parity`` in flops at the west edge.
+2. The RX crossing FIFO carries two words per entry into the core domain.
+   The RX side never waits. A word that meets a full FIFO is lost and counted
+   in ``RX_OVERFLOW``.
+3. The frame aligner checks parity, finds the frame alignment signal at any
+   of the 16 byte offsets, shifts the stream into alignment and numbers each
+   word with its frame word index.
+4. The cell builder cuts the aligned stream into 16-word payloads, stamps
+   each with the local time of day and corrects the ingress part of a PTP
+   correction field.
+5. The fabric ingress channel carries one 132-bit word a cycle at most, one
+   fabric credit per cell.
+
+Egress runs from the fabric to the TX pins:
+
+6. The buffer writer stores each cell from the fabric egress channel in one
+   of 30 slots of the port's two buffer banks.
+7. The release scheduler releases the oldest cell at its ingress time plus
+   ``TARGET_DELAY``, or discards it when it is too late.
+8. The egress pipeline stamps each word at stage E0, measures the cell's
+   residence for the filter and the histogram, and completes the correction
+   of PTP event messages.
+9. The TX crossing FIFO carries word pairs into the TX domain.
+10. TX output drives ``tx_data``, ``tx_valid`` and ``tx_parity`` from flops
+    at the west edge and forwards the inverted TX clock on ``tx_clk_fwd``.
+
+
+Line words and the ODU4 frame
+=============================
+
+A line word is 128 bits with byte 0 (the first on the line) in bits 127:120
+and byte 15 in bits 7:0. ``parity[1]`` is the even parity (XOR) of bits
+127:64 and ``parity[0]`` that of bits 63:0. A word with wrong parity is
+counted in ``RX_PARITY_ERRORS`` and kept. TX words use the same coding.
+
+An ODU4 frame is 4 rows of 3,824 bytes, 15,296 bytes or exactly 956 words.
+The frame alignment signal is bytes 0 to 5 of frame word 0, F6 F6 F6 28 28
+28. The frame word index runs from 0 to 955 and counts valid words only.
+
+Frame alignment
+---------------
+
+The aligner works in the core domain on valid words from the RX FIFO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - State
+     - Rule
+   * - Hunt
+     - The six FAS bytes are searched at every byte offset 0 to 15 of the
+       32-byte window made of the previous and the current valid word. On a
+       hit the offset is fixed, the frame word starting at that byte of the
+       previous word gets index 0, and the aligner goes to Presync.
+   * - Presync
+     - 956 valid words later the FAS is checked at the same offset. A hit
+       declares In-frame, a miss returns to Hunt.
+   * - In-frame
+     - The FAS is checked at every word with index 0. A hit clears the miss
+       count. Five consecutive misses declare Out-of-frame, add one to
+       ``FRAME_LOSSES`` and return to Hunt. Aligned words keep flowing to the
+       cell builder during the misses.
+
+An RX reset, as seen in the core domain, sends the aligner to Hunt at once.
+It is not counted as a frame loss.
+
+
+Cells and the fabric channel
+============================
+
+Cutting the stream
+------------------
+
+While the aligner is In-frame, the aligned stream is cut into payloads of 16
+consecutive words. The first cut is at the first aligned word delivered
+after In-frame is declared, and every 16 words after that. A stream that
+stays In-frame keeps one cut phase.
+
+Because 956 = 59 x 16 + 12, frame word 0 moves 12 places in the cell each
+frame, so any given frame word returns to the same place in its cell every
+four frames. With the cut at frame word 0 the correction-field word (index
+9) lies at payload places 9, 5, 1 and 13 in four successive frames. In
+general its places are four values that differ by 4, and when the place is
+13 or more, the CRC word (index 12) lies in the following cell.
+
+At payload word 0 the builder decides whether the cell starts. It starts
+when the link is up (``fab_port_ready`` and ``fab_fabric_ready`` both high),
+the time is valid and the ingress credit count is above zero. Otherwise all
+16 words are dropped and ``CELLS_DROPPED`` is incremented. A started cell
+always has exactly 17 words. Its header goes out in the cycle payload word 0
+reaches the builder, and each payload word one cycle after it arrives (the
+builder has a one-word delay line). Idle cycles (valid = 0) may fall between
+the words of a cell. ``CELLS_SENT`` counts started cells.
+
+If the aligner declares Out-of-frame or the RX side is reset while a cell is
+open, the builder completes the cell with all-zero payload words, one a
+cycle, so the fabric never sees a short cell. A link that goes down or a core
+reset aborts an open cell, and the fabric drops it.
+
+The ingress time in the header is the partition's local time of day in the
+cycle payload word 0 reaches the builder.
+
+Header word
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bits
+     - Field
+   * - 63:0
+     - ingress time, unsigned, in 2^-16 ns
+   * - 73:64
+     - frame word index of payload word 0 (0 to 955)
+   * - 74
+     - epoch bit of the ingress time
+   * - 127:75
+     - zero
+
+The header carries no offset for the correction-field word (see *PTP
+correction*). The egress side numbers every payload word from bits 73:64,
+modulo 956, so it needs no aligner of its own.
+
+Channel word
+------------
+
+Both directions use the same 132-bit word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bits
+     - Field
+   * - 127:0
+     - data (header or payload word)
+   * - 128
+     - valid
+   * - 129
+     - first, set on the header word
+   * - 130
+     - last, set on payload word 15 (word 16 of the cell)
+   * - 131
+     - parity, even over bits 127:0
+
+An idle cycle has valid = 0 and drives the other bits to 0. The receiver
+ignores them.
+
+Credits and link
+----------------
+
+The ingress credits belong to the fabric. It grants them by one-cycle pulses
+on ``fab_ingress_credit``. The port counts them from 0 to 63 and saturates
+there. A cell start uses one credit. A pulse and a start in the same cycle
+both apply, and the start is decided on the count before the pulse.
+
+The egress credits belong to the port, one for each of its 30 buffer slots.
+When the link comes up, the port pulses ``fab_egress_credit`` on 30
+consecutive cycles, and then once each time a slot is freed (a cell fully
+read, discarded, or abandoned as malformed). Credits that fall due in the
+same cycle are sent on successive cycles, and none is lost.
+
+The link is up when the registered ``fab_port_ready`` and
+``fab_fabric_ready`` are both high. ``fab_port_ready`` is high when the core
+is out of reset, the time is valid (a time-of-day load has been taken since
+the core reset) and the port is not in egress drain. Egress drain starts
+when ``fab_fabric_ready`` falls while ``fab_port_ready`` is high, and ends
+when the buffer holds no cell.
+
+While the link is down:
+
+* both credit counts stay at their reset values (ingress count 0, egress
+  grant not given),
+* no cell starts and an open ingress cell is aborted,
+* an egress cell that is being written is dropped and its slot is not
+  committed,
+* cells already in the buffer stay, and are released or discarded as usual.
+
+A reset of the core alone or of the fabric alone therefore leaves no credit
+counted twice or lost (see *Resets*).
+
+
+Time of day
+===========
+
+The top holds one time-of-day counter: 64 bits in 2^-16 ns with a 16-bit
+fraction below them. Each core cycle it adds a 40-bit increment in 2^-32 ns.
+The nominal increment is 2^32 (1 ns a cycle), which is also its reset value.
+An increment step of one changes the rate by 2^-32, about 0.23 ppb. The
+integer part wraps after 2^48 ns (3.26 days), and every time comparison is
+made modulo 2^64.
+
+The synchronisation unit loads the time and the increment. Its inputs are
+registered first.
+
+* A time load (``sync_tod_load``) sets the counter to ``sync_tod_value``
+  with a zero fraction and sets the epoch bit to ``sync_tod_epoch``. It also
+  records the step, which is the loaded value minus the value the counter
+  would have reached in that cycle. The first load after a core reset
+  records a step of zero and makes the time valid.
+* An increment load (``sync_incr_load``) applies from the next cycle's step.
+* A time load and an increment load in the same cycle both apply. The step
+  is measured against the old increment, and the new one applies from the
+  next cycle.
+
+``sync_tod`` shows the counter's integer part from the counter register.
+
+Distribution
+------------
+
+The time reaches every partition through two pipeline registers in the top
+and the partition's own input register, so every port's local time is the
+counter's value three cycles earlier. The bus is ``tod[63:0]``,
+``tod_epoch`` and ``tod_step``. In the cycle after a load's value is first
+sent, the bus carries the step on ``tod[63:0]`` with ``tod_step`` high, and
+the partition holds its local time for that cycle. The partition's time is
+valid from the first ``tod_step`` after its core reset.
+
+Epoch and step
+--------------
+
+The step lets a load move the time without stalling release or entering a
+correction field. A cell whose header epoch differs from the current epoch
+was stamped before the last load, and egress adds the recorded step to its
+ingress time. This holds when loads are spaced by more than the largest
+residence, so that at most one load lies between any cell's two stamps. The
+epoch comes from the synchronisation unit, so every block of the switch
+agrees on it, even after one block's core reset. The integration notes give
+the spacing rule.
+
+
+Egress buffer
+=============
+
+Each port has 30 slots of 17 words in a 512-word buffer, 30 being the most
+whole cells that 512 words hold (30 x 17 = 510). The word address is
+``slot * 17 + word``, with word 0 the header. Bit 0 of the address selects
+the bank and bits 8:1 the bank address, so consecutive words of a cell
+alternate between the two single-port SRAMs. Slots are used as a ring in
+arrival order, and cells are released in arrival order.
+
+Writer
+------
+
+A word with first = 1 opens a cell in the next ring slot. Words are written
+in the cycle after they arrive. A cell is committed when its word 16 arrives
+with last = 1. It then counts in ``FILL_LEVEL`` and ``CELLS_RECEIVED``.
+
+An open cell is abandoned when a first = 1 word arrives, when last = 1 comes
+at any other place, or when a word without first follows word 16. The slot
+is not committed, ``CELLS_MALFORMED`` is incremented and one egress credit
+is returned. A first = 1 word that ends an open cell opens the next one.
+
+A cell that arrives while all 30 slots are committed or open has no credit
+behind it. It is not written, it is counted in ``CELLS_MALFORMED``, and no
+credit is returned for it.
+
+Words with a parity error are kept and counted in ``EGRESS_PARITY_ERRORS``.
+
+Writes never wait, because the channel has no flow control within a cell.
+
+Bank timing
+-----------
+
+The top registers the partition's requests beside the macros and registers
+the read data on the way back, so a read has a fixed latency of 3 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Cycle
+     - Read
+     - Write
+   * - t
+     - ``buf_rd_en`` and ``buf_rd_addr`` from a partition flop
+     - ``buf_wr_*`` from a partition flop
+   * - t+1
+     - top request register drives the SRAM
+     - top request register drives the SRAM, word written at the end of
+       the cycle
+   * - t+2
+     - SRAM output
+     -
+   * - t+3
+     - top read-data register drives ``buf_rd_data``
+     -
+
+Reads and writes take the same path, so a read issued in a later cycle than
+a write to the same address returns the new word.
+
+Read scheduler
+--------------
+
+The reader follows the head cell's words in order. In each cycle it may
+issue the oldest unissued word of a two-word window, ``next`` and
+``next + 1``, whose bank the writer does not use in that cycle. ``next`` is
+the oldest unissued word of the head cell's sequence. Returned words are put
+back in order in the prefetch queue, which has one place for each issued
+word.
+
+A window of one word loses half the read rate when the fabric spaces its
+words one cycle apart: every write then lands on the bank of the next read.
+With two consecutive words in the window, one of them is always in the other
+bank, except where the window spans two cells (words 16 and 1 of successive
+slots share a bank), which costs at most one cycle per cell.
+
+The head cell's header is read ahead into a header register while the
+previous cell's payload is still being read.
+
+Release
+-------
+
+For the head cell the scheduler computes
+
+* ``release_time = ingress_time + step (only if the header epoch differs
+  from the current epoch) + TARGET_DELAY``, modulo 2^64,
+* ``lateness = tod - release_time``, as a signed 64-bit value.
+
+It evaluates the cell once, when the header is in the header register, with
+the register values of that cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Condition at evaluation
+     - Outcome
+   * - ``lateness > LATE_LIMIT``
+     - The cell is discarded whole with no payload read.
+       ``CELLS_DISCARDED`` is incremented, the slot is freed and a credit
+       returned.
+   * - ``0 < lateness <= LATE_LIMIT``
+     - ``CELLS_LATE`` is incremented and the cell is released at once.
+   * - ``lateness <= 0``
+     - The cell is released in the first cycle in which ``lateness >= 0``.
+
+Released payload words are read in order into the prefetch queue. A cell's
+slot is freed when its last payload word has been read. ``FILL_LEVEL`` is
+the number of committed cells not yet fully read or discarded (0 to 30).
+
+The late limit lets the buffer regain its headroom after a stall, such as a
+stopped TX clock. Without it every later cell would leave late by the length
+of the stall.
+
+Choosing the target delay
+-------------------------
+
+The target delay must absorb up to 500 ns of fabric delay variation (the
+requirements, section 1). Let ``f`` be the time from a cell's ingress stamp
+to its commit in the egress buffer. A cell occupies its slot for
+``TARGET_DELAY - f`` plus about one cell time for writing and one for
+reading. A cell time at full rate is 16 x 1.2214 ns = 19.54 ns. So:
+
+* no cell is late if ``TARGET_DELAY >= f_max``,
+* the 30 slots suffice if ``TARGET_DELAY - f_min <= 28 x 19.54 ns = 547 ns``.
+
+The window for ``TARGET_DELAY`` is therefore ``f_min + 500 ns`` to
+``f_min + 547 ns`` when the variation is the full 500 ns, which leaves 47 ns
+(2.4 cell times) of headroom. The reset value of 1,000 ns suits a fabric
+whose ``f_min`` lies between 453 ns and 500 ns.
+
+
+Egress pipeline
+===============
+
+Admission at E0
+---------------
+
+A word moves from the prefetch queue into stage E0 only when the rate
+accumulator allows it and, if the word opens a TX FIFO entry, an entry is
+reserved for it. In each cycle a word may enter when the accumulator is at
+least 1.0. The accumulator then adds ``TX_RATE`` (a 16-bit fraction),
+subtracts 1.0 for an entering word, and saturates at 2.0. It resets to 0.
+
+The reset value of ``TX_RATE`` is the nominal line rate plus 200 ppm:
+
+   818.7 MHz / 1,000 MHz x 1.0002 = 0.818864 words a cycle, and
+   0.818864 x 65,536 = 53,665 = 0xD1A1.
+
+The limit sits above the rate of any source within the usual 20 ppm
+tolerance, so it never loses cells from a fast source. It keeps E0 from
+running far ahead of the line, while the TX FIFO reservation sets the
+long-term rate: the pipeline never stalls behind E0, and the TX FIFO holds a
+steady fill.
+
+TX FIFO pairing
+---------------
+
+A TX FIFO entry holds two word places, each with a valid bit. Pairs are
+formed by frame word index:
+
+* A word with an even index opens an entry.
+* A word with an odd index completes the open entry if that entry holds its
+  predecessor (index minus 1, same frame). Otherwise it is written alone as
+  the second word, with the first place invalid.
+* An open entry with no partner is written alone (second place invalid) when
+  the next word is not its partner, or after two cycles with no word.
+
+Every word leaves the pipeline exactly 6 cycles after E0. An odd word is
+written into the FIFO in the cycle it leaves, and an even word waits at most
+two cycles more for its partner. The reservation counts entries. E0 reserves
+one for each word that opens an entry under the same rule, and the TX side
+frees it when it has read the entry and the read pointer has returned
+through the synchroniser.
+
+On the TX side an invalid place carries no word. Whether TX output spends a
+cycle on it (with ``tx_valid`` low) is left to the implementation.
+
+Stamp-to-FIFO latency
+---------------------
+
+The correction-field word has the odd index 9, so it is always the second
+word of its entry or alone. Its egress stamp is the local time of day in the
+cycle it is in E0 (cycle t), and the entry holding the corrected field is
+written at the clock edge that ends cycle t+5. This latency is a constant 6
+core cycles for every message, within the limit that the requirements set in
+section 7. The RTL asserts it.
+
+Residence, filter and histogram
+-------------------------------
+
+A cell's residence is the stamp at E0 of its payload word 0 minus its
+ingress time, with the step added to the ingress time for an old epoch. It
+is clamped to 32 bits unsigned (a negative value gives 0, anything above
+0xFFFFFFFF gives 0xFFFFFFFF, which is 65.5 us). Discarded cells have no
+residence. Each residence updates ``LAST_RESIDENCE``, the filter and the
+histogram.
+
+The delay-variation filter is first order:
+
+   ``y = y + ((x - y) >>> k)``
+
+with ``x`` the residence, ``y`` the 32-bit filter value and ``k`` =
+``FILTER_SHIFT`` (0 to 15). The difference is taken on 33 bits and shifted
+arithmetically, and the sum is kept to 32 bits. ``y`` resets to 0 and reads
+as ``FILTER_VALUE``.
+
+The histogram bin is
+
+   ``bin = (residence - HIST_BASE) >> HIST_SHIFT``, clamped to 0 to 255,
+
+with a residence below ``HIST_BASE`` counted in bin 0. With the reset values
+(``HIST_BASE`` 0, ``HIST_SHIFT`` 16) the bins are 1 ns wide and cover 0 to
+255 ns. Each cell does one read-modify-write of a 32-bit saturating count in
+the histogram SRAM. Requests to the SRAM are driven from partition flops in
+cycle t, and read data arrive on ``hist_rdata`` in cycle t+1. The interface
+document gives the order of updates, register reads and clears.
+
+
+PTP correction
+==============
+
+The synchronisation message slot is frame words 9 to 12 (64 bytes). Slot
+byte b is byte b mod 16 of word 9 + b / 16. At most one message lies in a
+frame, the correction field lies in one word and the CRC follows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Field
+     - Slot bytes
+     - Place
+   * - messageType
+     - 0, low nibble
+     - word 9, bits 123:120
+   * - versionPTP
+     - 1, low nibble
+     - word 9, bits 115:112
+   * - correctionField
+     - 8 to 15
+     - word 9, bits 63:0, big-endian signed 64-bit in 2^-16 ns
+   * - CRC-32
+     - 60 to 63
+     - word 12, bits 31:0, least significant byte first (bits 31:24 hold
+       CRC bits 7:0, bits 7:0 hold CRC bits 31:24)
+
+The slot holds an event message when versionPTP is 2 and messageType is 0 to
+3 (Sync, Delay_Req, Pdelay_Req, Pdelay_Resp). General messages and idle
+slots pass unchanged. The correction field is in the same unit as the time
+of day, so a residence adds to it with no scaling, modulo 2^64.
+
+The CRC is the IEEE 802.3 CRC-32 (polynomial 0x04C11DB7, reflected, initial
+value 0xFFFFFFFF, final XOR 0xFFFFFFFF, as Python's ``zlib.crc32``) over
+slot bytes 0 to 59. Bytes 8 to 15 are followed by 44 unchanged bytes, so the
+change in the CRC is a fixed linear map of the XOR change in the field:
+``delta_crc = L(old_field ^ new_field)``. The RTL computes ``L`` by a
+constant function, with no generated tables.
+
+Ingress and egress parts
+------------------------
+
+The header goes out when payload word 0 arrives, before the correction-field
+word has arrived, so the header cannot carry that word's ingress offset.
+The correction is split instead:
+
+* At ingress, when the correction-field word reaches the builder, the
+  builder subtracts ``T_w - T_h`` from the field and patches the CRC in word
+  12. ``T_w`` is the local time in that cycle and ``T_h`` the cell's header
+  time. If a load fell between them (the epoch changed), ``T_w`` is taken
+  minus the step.
+* At egress, with the stamp ``T_e`` at E0 of the correction-field word, the
+  pipeline adds ``T_e - T_h'`` to the field, where ``T_h'`` is the header
+  time plus the step for an old epoch, and patches the CRC again.
+
+The net change is the word's own egress stamp minus its own ingress stamp.
+``PTP_CORRECTED`` counts messages corrected at egress. The CRC word is
+patched wherever it lies, in the same cell or in the next one. If the egress
+stream breaks before word 12 (the next word's index is out of sequence,
+because a cell was dropped or discarded), the pending patch is dropped and
+the message leaves with a CRC that does not match.
+
+Remaining error
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Term
+     - Size
+     - Notes
+   * - RX FIFO wait of the correction-field word
+     - varies by up to 3.2 ns
+     - one RX cycle (first or second word of its entry) plus two core
+       cycles (synchroniser phase and the core-edge stamp)
+   * - TX FIFO wait of the corrected word
+     - varies by up to 2.2 ns
+     - steady fill set by the reservation, varying with the pointer
+       synchronisers' phase by one core cycle plus one TX cycle
+   * - Time held after a load
+     - up to 1 ns
+     - a stamp taken in the step cycle sees the local time held for one
+       cycle, only at a load
+   * - Fixed latencies outside the stamps
+     - constant
+     - RX pin to the builder and E0 to the TX pin are not in the
+       correction, and the synchronisation unit takes them as a fixed
+       asymmetry
+   * - Line capture and launch
+     - below 0.2 ns
+     - RX spread of 120 ps at the capture flops and TX launch within
+       100 ps of the forwarded clock
+
+The variable part is bounded by the first two rows, about 5.4 ns per
+message.
+
+
+Resets
+======
+
+Each clock domain has its own active-low reset pin (``core_rst_n`` and, per
+port, ``rxN_rst_n`` and ``txN_rst_n``). A reset is asserted asynchronously
+and released through a two-flop synchroniser in its own domain, so the
+domain leaves reset two rising edges of its clock after the pin rises (three
+on silicon when the first flop goes metastable). Registers use the
+synchronised reset. Each side of a crossing FIFO is held in reset while
+either domain is in reset, through a synchronised copy of the other domain's
+reset, so a reset of one domain alone empties the FIFO on both sides.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Domain
+     - Effect
+   * - Core
+     - Every core register of the top and the partitions takes its reset
+       value, and both sides of every crossing FIFO are held in reset. The
+       time-of-day counter is 0, the increment nominal and the time invalid.
+       Every buffer is emptied (``FILL_LEVEL`` 0), credit counts are reset,
+       counters and configuration registers take their reset values, and
+       each histogram is cleared automatically after the release (256
+       cycles). An open ingress cell is aborted. ``fab_port_ready`` stays
+       low until the first time-of-day load after the release, and that
+       load records a step of zero.
+   * - RX of port N
+     - RX capture and both sides of the RX FIFO are reset and the words in
+       the FIFO are lost (not counted as overflow). The aligner goes to
+       Hunt without counting a frame loss. An open cell is completed with
+       zero words. Egress and the counters are unaffected.
+   * - TX of port N
+     - TX output and both sides of the TX FIFO are reset. ``tx_valid``,
+       ``tx_data`` and ``tx_parity`` are low while ``tx_clk_fwd`` keeps
+       running. E0 admits nothing while the TX side is in reset and words
+       inside the egress pipeline at the reset are lost. Cells keep arriving
+       and wait, and a head cell that becomes later than ``LATE_LIMIT`` is
+       discarded with its credit returned. Release resumes with the head
+       cell when the TX side leaves reset. Ingress is unaffected.
+   * - Fabric side of port N (``fab_fabric_ready`` falls)
+     - The link goes down as in *Credits and link*. If ``fab_port_ready``
+       was high, the port enters egress drain and holds ``fab_port_ready``
+       low until the buffer holds no cell. Stored cells are released or
+       discarded as usual. When ``fab_fabric_ready`` is high again and the
+       drain has ended, the link comes up and the port grants 30 new
+       credits. Granting them earlier would give the fabric more credits
+       than free slots.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+* RX words are ignored while the port's RX domain or the core is in reset.
+* Egress words and ingress credits are ignored while the link is down, which
+  it is throughout a core reset.
+* Time and increment loads are ignored while the top's core is in reset.
+* AHB-Lite accesses during a core reset are answered OKAY with no wait state
+  and have no effect.
+* The TX pins are idle (``tx_valid`` low) while the port's TX domain or the
+  core is in reset.
+
+The first transfer after a release is taken normally. The interface document
+gives the cycle-by-cycle rules.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 14 42
+
+   * - Clock
+     - Partition pin
+     - Period (ns)
+     - Domain
+   * - ``core_clk``
+     - ``core_clk``
+     - 1.000
+     - core of the top and all partitions, fabric, synchronisation unit,
+       AHB-Lite
+   * - ``rx0_clk`` to ``rx7_clk``
+     - ``rx_clk``
+     - 1.2214
+     - RX capture and the write side of the RX FIFO
+   * - ``tx0_clk`` to ``tx7_clk``
+     - ``tx_clk``
+     - 1.2214
+     - read side of the TX FIFO and TX output
+   * - ``tx0_clk_fwd`` to ``tx7_clk_fwd``
+     - ``tx_clk_fwd``
+     - generated
+     - inverted TX clock, forwarded beside the TX bus
+
+All clocks are asynchronous to each other, except a forwarded clock and its
+master. There are no divided clocks. The line period is 128 bits of the
+ODU4 rate, 1 / 818.7 MHz.
+
+The TX clock of a port must be locked to the rate of that port's egress
+stream (the source port's RX clock), steered by the port's ``FILL_LEVEL``,
+or run faster than any source. A faster clock shows as gaps in ``tx_valid``
+and loses nothing. A slower one fills the buffer until the late limit
+discards cells, which are counted.
+
+There are two modes. In ``func`` both ``scan_en`` and ``scan_mode`` are 0.
+In ``shift`` every clock pin is driven at 10 ns (100 MHz) and both are 1.
+``scan_mode`` forces every synchronised reset inactive. Clock gates are the
+kit's ICG behind the ``clock_gate`` wrapper, with ``scan_en`` as test
+enable. A partition has three chains (0 core, 1 RX, 2 TX), and the top
+carries 24: chain 3N + i runs through chain i of ``u_portN``, and the top's
+own core flops join the chains 3N. Chains never mix clock domains, and no
+chain ends on the first stage of a synchroniser.
+
+
+Sizes and floorplan
+===================
+
+The figures in this section are estimates from the plan. They are redone
+from the first synthesis and again from the first placement. Each table
+keeps its inputs apart from its derivation, so that a new input changes the
+figures and the derivation stays.
+
+Partition outline
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Quantity
+     - Value
+     - Basis
+   * - cells per partition
+     - 24,000
+     - plan estimate
+   * - flops, as scan flops
+     - 5,900 x 0.36 um2 = 2,124 um2
+     - plan estimate
+   * - other cells
+     - 18,100 x 0.07 um2 = 1,267 um2
+     - plan estimate
+   * - scan netlist area
+     - 3,500 um2
+     - 3,391 um2 rounded up
+   * - growth to the routed design
+     - x 1.16
+     - midpoint of the 8 to 24% seen on this platform
+   * - routed cell area
+     - 4,060 um2
+     -
+   * - outline at 56% utilisation
+     - 7,250 um2
+     - 4,060 / 0.56
+   * - outline
+     - 125 x 58 um
+     -
+
+If growth reaches 24%, utilisation rises to 56% x 1.24 / 1.16 = 60%. The
+first placement checks it.
+
+Die
+---
+
+The eight partitions stand in one column against the west edge, all placed
+R0, port 0 at the north, so that every port's pins follow the framer's order
+and its line flops lie within a few microns of the die edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Derivation
+     - Value (um)
+   * - column height
+     - 8 x 58 + 7 x 10
+     - 534
+   * - die height
+     - 534 + 2 x 17 margin
+     - 568
+   * - die width (box 1.4 : 1)
+     - 568 / 1.4
+     - 406
+   * - vertical arm
+     - 5 west margin + 125 + 80 strip
+     - 210
+   * - lower arm height
+     - 30 fabric row + 84 + 10 + 84 tile rows + 7
+     - 215
+   * - notch
+     - (406 - 210) x (568 - 215)
+     - 196 x 353
+   * - notch share of the box
+     - 69,188 / 230,608
+     - 30.0%
+   * - L area
+     - 230,608 - 69,188
+     - 161,420 um2
+
+The 17-um margins at the north and south ends of the column hold the
+AHB-Lite slave's escapes and the corner of the fabric register row.
+
+Regions
+-------
+
+* The strip, 80 um wide, runs between the column and the notch's west face.
+  It holds the histogram SRAMs of ports 0 to 4 beside their partitions (pins
+  facing west), the time-of-day counter at mid-height next to the ``sync_``
+  and ``core_`` pins, the AHB-Lite slave at the north end, and the repeaters
+  and pipeline registers of the traffic that turns the corner. It is the
+  top's own region.
+* The lower arm holds, east of the column, the histogram SRAMs of ports 5 to
+  7 beside their partitions, then the eight bank tiles in two rows of four.
+  A tile is two buffer SRAMs whose pin edges face each other across a 12-um
+  strip of bank-interface logic, 2 x 16.72 + 12 = 45.44 um by 84 um. A row
+  is 4 x 45.44 + 3 x 10 = 212 um, against the 276 um east of the column.
+  The tiles are ordered so that each port's route from its partition is
+  short and crosses no other port's.
+* The fabric I/O registers sit in a row along the south edge, and each
+  port's fabric pins lie below its own bank tile, so the fabric and buffer
+  traffic of one port share one route.
+
+The top's own 17,000 cells need about 17,000 / 24,000 x 3,500 = 2,480 um2
+(estimate), far less than the strip's 28,000 um2, so the top's regions are
+sized by routing, not by cell area.
+
+Channels
+--------
+
+Channels between hardened blocks and macros are at most 12 um wide (the
+requirements, section 6).
+
+* Between partitions they are 10 um, which is 37 rows of 0.27 um. They hold
+  the repeaters of the top's M7 traffic over the column, which then runs at
+  most 68 um between repeaters, and the partitions' clock entry. 2 um stay
+  below the limit.
+* Inside a bank tile the strip is 12 um, the limit itself. It holds about
+  400 flops of the bank interface and, at five hold buffers for each of the
+  276 SRAM inputs, about 1,400 buffers. That is about 200 um2, 20% of the
+  strip's 1,008 um2 (estimate).
+
+Corner cut
+----------
+
+The traffic from ports 0 to 4 to the lower arm crosses the line at y = 215
+um, over the column and the strip. The global router derates M2 to M7 by
+0.25 on this platform, so it sees 0.75 of each layer's tracks.
+
+.. list-table:: Signals through the cut
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Traffic
+     - Per port
+     - Ports
+     - Signals
+   * - fabric channels and link
+     - 268
+     - 0 to 4
+     - 1,340
+   * - buffer requests and read data
+     - 276
+     - 0 to 4
+     - 1,380
+   * - time-of-day bus
+     - 66
+     - 5 to 7
+     - 198
+   * - register bus
+     - 73
+     - 5 to 7
+     - 219
+   * - scan
+     - 6
+     - 5 to 7
+     - 18
+   * - total
+     -
+     -
+     - 3,155
+
+.. list-table:: Vertical tracks at the cut
+   :header-rows: 1
+   :widths: 24 30 16 14 16
+
+   * - Region
+     - Layers (pitch)
+     - Raw
+     - Seen (x 0.75)
+     - Less straps (about 20%)
+   * - column, 125 um
+     - M7 (0.064)
+     - 1,953
+     - 1,465
+     - 1,170
+   * - strip, 80 um
+     - M3 (0.036), M5 (0.048), M7 (0.064)
+     - 5,139
+     - 3,854
+     - 3,080
+   * - total
+     -
+     - 7,092
+     - 5,319
+     - 4,250
+
+The cut then stands at 3,155 / 4,250 = 74% of what the router sees. This is
+the floorplan's main risk. A strip narrower than about 52 um would put it
+above 100%.
+The first top placement shows the congestion map of the cut, and the strip
+is widened or the die grown if global routing overflows there.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 12 36
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Density
+   * - west
+     - RX and TX line, port 0 north to port 7 south, each port's RX group
+       above its TX group, each clock in the middle of its bus
+     - 2,136
+     - 3.8 per um on 568 um, 10% of the M4 and M6 tracks
+   * - south
+     - fabric channels and link, each port below its bank tile
+     - 2,144
+     - 7.8 per um on 276 um, 21% of the M5 and M7 tracks
+   * - notch faces
+     - synchronisation unit (both faces), ``core_clk`` and ``core_rst_n``
+       (west face)
+     - 173
+     -
+   * - north
+     - AHB-Lite and scan
+     - 164
+     -
+
+The partition has its 267 line pins on its west edge and the other 767 on
+its east edge, toward the strip and the banks: 13.2 pins per um on 58 um,
+36% of the M4 and M6 tracks. Partitions route to M6 and the top to M7, so
+over the column the top has M7 alone, running north to south.
+
+
+Crossing FIFO depths
+====================
+
+A synchroniser is counted as one to two cycles of the receiving clock after
+the pointer changes.
+
+RX FIFO
+-------
+
+The RX side never waits, so an entry must be free again before the writer
+needs it. The loop runs from the write of an entry to the writer seeing it
+read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Time (ns)
+   * - write-pointer register (one RX cycle)
+     - 1.22
+   * - two core synchroniser stages
+     - up to 2.00
+   * - pop
+     - 1.00
+   * - two RX synchroniser stages for the read pointer
+     - up to 2.44
+   * - loop
+     - 6.7
+
+At 0.8187 words a ns the loop holds 5.5 words, 2.75 two-word entries. With
+the entry that is being filled, 4 entries keep the full rate, 6 leave 2.25
+entries (5.5 ns) of margin, and 8 is the most the requirements accept
+(section 2).
+
+TX FIFO
+-------
+
+Room is reserved when a word enters E0, so the TX loop holds the egress
+pipeline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Time (ns)
+   * - E0 to the FIFO write of a pair (8.0 when the rate leaves a gap
+       between the two words)
+     - 7.0
+   * - two TX synchroniser stages for the write pointer
+     - 1.22 to 2.44
+   * - two TX reads
+     - 2.44
+   * - two core synchroniser stages for the read pointer
+     - 1.00 to 2.00
+   * - reservation update
+     - 1.00
+   * - loop
+     - 12.7 to 14.9 (15.9 with a gap)
+
+At 0.8187 words a ns, 14.9 ns is 12.2 words and 15.9 ns is 13.0 words, so
+6.5 entries are in flight at worst. Seven entries are needed and 8 are
+built, which also covers an entry that carries a lone word. At 4 entries TX
+would carry about 71% of the rate. The TX depth is therefore not
+``CROSS_DEPTH``.
+
+
+Clock tree budget
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Quantity
+     - Top
+     - Partition
+     - Limit
+   * - core insertion, pin to register or macro clock pin
+     - 300 ps
+     - 295 ps
+     - 595 ps
+   * - core skew, built
+     - 40 ps
+     - 50 ps
+     - 80 ps in a partition
+   * - core skew, flat
+     - 40 + 50 + 10 for the shift between corners
+     -
+     - 100 ps
+   * - line clock insertion
+     - wire only
+     - under 350 ps
+     - 350 ps
+
+The top's 40 ps covers the partitions' clock pins, its own registers and
+the SRAM clock pins, which hang on the register tree. The top is balanced to
+the routed partition's latency at each corner. The partition's 50 ps also
+keeps its port registers close to the mean arrival that the port budgets
+count from. RX capture takes the data through a delay matched to the local
+tree, so that data minus clock at each port's capture flops spreads by at
+most 120 ps.
+
+
+Timing budgets
+==============
+
+Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV
+on cells and nets. Setup uncertainty is 30 ps on the core and 35 ps on line
+clocks, and hold uncertainty 10 ps (the requirements, section 6).
+
+.. list-table:: Top pins
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Interface
+     - External delay (ns)
+     - Reference
+   * - RX line
+     - 0.26 min, 0.9614 max
+     - RX clock at its pin (valid 0.26 ns either side of the rising edge,
+       1.2214 - 0.26 = 0.9614)
+   * - TX line
+     - 0.1 min, -0.1 max
+     - falling edge of the forwarded clock at its pin
+   * - fabric
+     - 0 min, 0.40 max
+     - mean core clock arrival
+   * - synchronisation unit
+     - 0 min, 0.35 max
+     - mean core clock arrival
+   * - AHB-Lite
+     - 0 min, 0.45 max
+     - mean core clock arrival
+
+Gray pointers and reset synchronisers are bounded by a maximum delay of 1.0
+ns that ignores clock latency, and their hold checks are cut.
+
+Partition port budgets
+----------------------
+
+Every core-clock output of the partition is launched by a partition flop and
+caught by a top register (or the histogram SRAM) after at most one cycle of
+top wire. Every core-clock input comes from a top register (or the histogram
+SRAM) within one cycle. The top keeps 0.55 ns of each cycle for its wire,
+repeaters and register, so the partition has 1.000 - 0.030 - 0.55 = 0.42
+ns. A path from a partition to its bank or to the fabric registers is at
+most one cycle of wire and repeaters, up to about 500 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 14 10 20
+
+   * - Partition ports
+     - Dir
+     - Max (ns)
+     - Min
+     - Left in the partition (ns)
+   * - ``buf_wr_*``, ``buf_rd_en``, ``buf_rd_addr``, ``fab_ingress_data``,
+       ``fab_egress_credit``, ``fab_port_ready``, ``reg_ack``,
+       ``reg_rdata``, ``hist_ce``, ``hist_we``, ``hist_addr``,
+       ``hist_wdata``
+     - out
+     - 0.55
+     - 0.0
+     - 0.42
+   * - ``buf_rd_data``, ``fab_egress_data``, ``fab_ingress_credit``,
+       ``fab_fabric_ready``, ``reg_req``, ``reg_write``, ``reg_addr``,
+       ``reg_wdata``, ``tod``, ``tod_epoch``, ``tod_step``
+     - in
+     - 0.55
+     - 0.0
+     - 0.42
+   * - ``hist_rdata`` (SRAM clock-to-output 0.24 ns with the derate, plus
+       wire)
+     - in
+     - 0.45
+     - 0.0
+     - 0.52
+   * - ``rx_data``, ``rx_valid``, ``rx_parity``, against ``rx_clk`` at the
+       pin (top 0.9614 plus 15 ps of top wire)
+     - in
+     - 0.9764
+     - 0.26
+     - 0.21 before the matched delay
+   * - ``tx_data``, ``tx_valid``, ``tx_parity``, against the falling edge
+       of ``tx_clk_fwd`` at the pin (100 ps less 10 ps for the top's wires)
+     - out
+     - -0.09
+     - 0.09
+     - within 90 ps of the edge
+
+Core-clock budgets count from the mean clock arrival. Every partition output
+is driven by a flop, except ``tx_clk_fwd`` and ``scan_out``. Every input is
+registered first, except clocks, resets and scan, and ``buf_rd_data`` and
+``hist_rdata`` go straight into a flop.
+
+
+Power
+=====
+
+The partition's grid runs to M6 with its pins on M6. The top adds M7 straps
+over everything and joins the partitions and SRAMs by macro grids. The 3%
+static drop allowed per rail at SS is shared between the levels, because
+their drops add:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Share
+     - At 0.63 V
+   * - partition, from its M6 pins
+     - 1.0%
+     - 6.3 mV
+   * - top, from its feed points to the partition and macro pins
+     - 2.0%
+     - 12.6 mV
+   * - total
+     - 3.0%
+     - 18.9 mV
+
+The macros draw 16 x 6 mW + 8 x 1.5 mW = 108 mW, 171 mA at 0.63 V. The
+cells' power comes from the activity of the testbench's workload run. The
+top's power grid script sets the pitch of the feed points on the M7 straps
+to meet its 12.6 mV.
+
+
+Throughput
+==========
+
+At full rate a port moves one cell every 16 x 1.2214 = 19.54 core cycles.
+The channels then carry 17 words in 19.54 cycles (87% of the cycles), the
+buffer sees 0.87 writes and 0.87 reads a cycle across its two banks, and E0
+takes 0.8187 words a cycle, below ``TX_RATE``. The testbench's workload run
+reports the worst port's average core cycles between cells, at the fabric
+ingress channel and at the TX pins, and the specification's limit for it is
+19.6.
