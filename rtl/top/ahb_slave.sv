@@ -1,0 +1,175 @@
+// AHB-Lite register slave
+
+module ahb_slave (
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           scan_en,
+  input  logic           hsel,
+  input  logic [11:2]    haddr,
+  input  logic           htrans_active,
+  input  logic           hwrite,
+  input  logic [31:0]    hwdata,
+  input  logic           hready,
+  output logic           hreadyout,
+  output logic           hresp,
+  output logic [31:0]    hrdata,
+  input  logic [63:0]    time_of_day,
+  input  logic [39:0]    increment,
+  input  logic           time_valid,
+  input  logic           epoch,
+  input  logic [63:0]    step,
+  output logic [7:0]     reg_req,
+  output logic           reg_write,
+  output logic [5:0]     reg_addr,
+  output logic [31:0]    reg_wdata,
+  input  logic [7:0]     reg_ack,
+  input  logic [7:0][31:0] reg_rdata
+);
+
+  localparam logic [31:0] IDENTIFIER = 32'h5345_4701;
+
+  logic        transfer_start;
+  logic        data_phase;
+  logic        waiting;
+  logic [3:0]  block;
+  logic [5:0]  index;
+  logic        write;
+  logic        port_access;
+  logic [2:0]  port;
+  logic        issue;
+  logic        local_finish;
+  logic        port_finish;
+  logic        request_clk;
+  logic [31:0] local_rdata;
+  logic        rdata_enable;
+  logic        rdata_clk;
+  logic        tod_high_enable;
+  logic        tod_high_clk;
+  logic [31:0] tod_high;
+
+  assign hresp = 1'b0;
+
+  // Accept a transfer only while out of reset and not busy
+  assign transfer_start = hsel & htrans_active & hready & hreadyout;
+
+  always_ff @(posedge clk) begin
+    if (transfer_start) begin
+      block <= haddr[11:8];
+      index <= haddr[7:2];
+      write <= hwrite;
+    end
+  end
+
+  // Decode the port blocks at 0x100 to 0x8FF
+  assign port_access = (block != 4'd0) & (!block[3] | (block[2:0] == 3'd0));
+  assign port = block[2:0] - 3'd1;
+
+  assign issue = data_phase & port_access;
+  assign local_finish = data_phase & !port_access;
+  assign port_finish = waiting & reg_ack[port];
+
+  // Hold the data phase until the access is answered
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hreadyout <= 1'b1;
+      data_phase <= 1'b0;
+      waiting <= 1'b0;
+    end
+    else begin
+      data_phase <= transfer_start;
+      waiting <= issue | (waiting & !port_finish);
+      if (transfer_start) begin
+        hreadyout <= 1'b0;
+      end
+      else if (local_finish | port_finish) begin
+        hreadyout <= 1'b1;
+      end
+    end
+  end
+
+  // Send one request to the addressed port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reg_req <= '0;
+    end
+    else if (issue) begin
+      reg_req <= 8'd1 << port;
+    end
+    else begin
+      reg_req <= '0;
+    end
+  end
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    reg_write <= write;
+    reg_addr <= index;
+    reg_wdata <= hwdata;
+  end
+
+  // Read the top block
+  always_comb begin
+    local_rdata = '0;
+    if (block == 4'd0) begin
+      case (index)
+        6'd0: local_rdata = IDENTIFIER;
+        6'd1: local_rdata = time_of_day[31:0];
+        6'd2: local_rdata = tod_high;
+        6'd3: local_rdata = increment[31:0];
+        6'd4: local_rdata = {24'd0, increment[39:32]};
+        6'd5: local_rdata = {30'd0, epoch, time_valid};
+        6'd6: local_rdata = step[31:0];
+        6'd7: local_rdata = step[63:32];
+        default: local_rdata = '0;
+      endcase
+    end
+  end
+
+  // Latch the upper half of the time when the lower half is read
+  assign tod_high_enable = (local_finish & !write & (block == 4'd0) & (index == 6'd1)) | !rst_n;
+
+  clock_gate u_tod_high_gate (
+    .clk         (clk),
+    .enable      (tod_high_enable),
+    .test_enable (scan_en),
+    .gated_clk   (tod_high_clk)
+  );
+
+  always_ff @(posedge tod_high_clk) begin
+    if (!rst_n) begin
+      tod_high <= '0;
+    end
+    else begin
+      tod_high <= time_of_day[63:32];
+    end
+  end
+
+  // Load read data for the last cycle of the data phase
+  assign rdata_enable = local_finish | port_finish | !rst_n;
+
+  clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (rdata_enable),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    if (!rst_n) begin
+      hrdata <= '0;
+    end
+    else if (local_finish) begin
+      hrdata <= local_rdata;
+    end
+    else begin
+      hrdata <= reg_rdata[port];
+    end
+  end
+
+endmodule
