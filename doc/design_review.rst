@@ -1,0 +1,203 @@
+============================
+Colemanite-SEG design review
+============================
+
+The plan of Colemanite-SEG was reviewed before design work, against the
+requirements alone, by working concrete cases through it: area and pin
+counts against the floorplan, timing budgets across the boundary and the
+corners, the clock and power plans, and the design's own hazards. Each row
+below is a fault shown by a failing case, with its fix and the test or run
+that covers it. No requirement was eased.
+
+The specification holds the fixes as settled. The results of the covering
+tests and runs are kept with the run records, not here.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Room in the TX crossing FIFO is reserved at E0, so its loop holds the
+       egress pipeline, 12.7 to 14.9 ns or 12.2 words at line rate. At 4
+       entries the TX side carries about 71% of the rate.
+     - serious
+     - The TX FIFO is fixed at 8 two-word entries. ``CROSS_DEPTH`` sizes
+       the RX FIFO alone, whose loop is 6.7 ns (5.5 words).
+     - Workload run at ``CROSS_DEPTH`` 4 and 8, with cycles per cell at
+       the fabric and at the TX pins within 19.6 and the TX FIFO never
+       full.
+   * - R2
+     - Back-to-back egress cells arrive while reads run at the TX pace.
+       Writes collide with reads three times a cell, and a two-word write
+       queue overflows inside the first cell.
+     - serious
+     - There is no write queue. A write always wins its bank and the read
+       waits, now by the two-word read window (S6).
+     - Directed run with back-to-back egress cells during release, buffer
+       contents checked against the reference model.
+   * - R3
+     - Because 956 = 59 x 16 + 12, the correction-field word moves through
+       four places in its cell. A per-cell stamp breaks the 6-cycle rule
+       (15 cycles at place 14), and stamping the word against the cell's
+       ingress time is wrong by up to 17 ns, swinging 14.7 ns from frame
+       to frame.
+     - serious
+     - The correction-field word is stamped at E0 and corrected against its
+       own ingress time, now split between ingress and egress (S4), with
+       the constant latency of S5.
+     - Cases with the word at each of its four places, corrected field
+       against the model, stamp-to-FIFO latency by assertion.
+   * - R4
+     - The source RX clock runs 20 ppm fast and the egress TX clock 20 ppm
+       slow. 2,047 extra cells a second fill the 2.5 spare slots in 1.2
+       ms, and from then on every cell is late.
+     - serious
+     - The TX clock rate rule is stated for chip integration, and the late
+       limit (R7) bounds the loss.
+     - Run with TX slower than RX (late and discard counters move, the
+       buffer recovers) and with TX faster (gaps in ``tx_valid``, no loss).
+   * - R5
+     - Port 3 holds 20 cells with 8 credits unused in the fabric. After a
+       core reset it grants 30 more, so the fabric holds 38 credits for 30
+       slots.
+     - serious
+     - Link signals ``fabN_port_ready`` and ``fabN_fabric_ready``. While
+       either is low, both ends hold their credits at reset values, no
+       cell starts and an open cell is dropped. S3 completes the rule.
+     - Core reset and fabric reset, each in mid-traffic with an access in
+       the first cycle after it, credit counts checked by assertion.
+   * - R6
+     - A time step back of 1 ms holds every waiting cell for 1 ms. A step
+       forward of 1 s puts 1 s into correction fields, the filter and the
+       histogram.
+     - serious
+     - An epoch bit in the header and a recorded step, added to the
+       ingress time of cells from the previous epoch. Loads are spaced by
+       more than the largest residence. S2 settles where the epoch comes
+       from.
+     - Loads forward and back while cells wait, release times and
+       corrections checked against the model.
+   * - R7
+     - Port 5's TX clock stops for 2 us. The buffer fills, and afterwards
+       every cell leaves about 586 ns late with no headroom left.
+     - serious
+     - A head cell later than ``LATE_LIMIT`` is discarded whole, counted,
+       and its credit returned.
+     - Run with a stopped TX clock, showing discards and the return to the
+       target delay.
+   * - R8
+     - About 3,150 signals turn the corner to the lower arm. The router
+       derates M2 to M7 by 0.25 and sees 2,960 tracks, so the cut stands
+       at 106% before placement.
+     - serious
+     - The strip is widened to 80 um. The router then sees about 4,250
+       tracks and the cut stands near 74%.
+     - First top placement and global route, with the congestion map of
+       the cut and zero overflow.
+   * - R9
+     - An outline sized from the pre-layout area (3,500 um2 at 56%, 6,250
+       um2) ends at 60 to 69% once scan, the trees, repair and RX delay
+       matching add 8 to 24%.
+     - serious
+     - The outline is sized from 1.16 times the scan netlist's area, about
+       7,250 um2 (125 x 58 um), and the die regrown to 406 x 568 um.
+     - Utilisation check on the placed and routed partition against 56%.
+   * - R10
+     - A partition at its 80 ps limit (255 to 335 ps) with top arrivals of
+       300 to 330 ps gives 110 ps of flat skew.
+     - serious
+     - The partition is built to 50 ps and the top to 40 ps, with 10 ps
+       for the shift between corners. The top is balanced to the routed
+       partition at each corner, and the SRAM clock pins hang on the
+       register tree.
+     - Flat skew and insertion report at SS and FF on the routed
+       hierarchy.
+   * - R11
+     - The strip runs only beside the notch, so the histogram SRAMs of
+       ports 5 to 7 have no place beside their partitions.
+     - minor
+     - They stand in the lower arm beside their partitions, and the lower
+       arm's width counts them.
+     - Floorplan check of macro places and orientation.
+
+Second review
+=============
+
+A second review of the fixed plan worked six more cases through it. Each
+is now settled as the specification states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - S1
+     - With E0 limited to the nominal word rate, a source 20 ppm fast
+       delivers more words than E0 admits. The buffer fills and cells are
+       lost.
+     - serious
+     - ``TX_RATE`` resets to the nominal rate plus 200 ppm (0xD1A1). The
+       TX FIFO reservation sets the long-term rate.
+     - Workload run with a source 20 ppm fast and its TX clock locked to
+       it, with no cell discarded.
+   * - S2
+     - After one block's core reset its epoch bit restarts and no longer
+       matches the other blocks, so cells between them get the wrong step.
+     - serious
+     - The epoch bit is loaded with the time from the synchronisation unit
+       (``sync_tod_epoch``). ``fabN_port_ready`` stays low until the first
+       load after the reset, and that load's step is recorded as zero.
+     - Core reset in mid-traffic followed by a load, with
+       ``fabN_port_ready`` low until it, a zero step, and later releases
+       and corrections against the model.
+   * - S3
+     - The fabric resets while the buffer still holds cells, and on return
+       it receives 30 new credits, more than there are free slots.
+     - serious
+     - When ``fabN_fabric_ready`` falls, ``fabN_port_ready`` goes low and
+       stays low until the buffer holds no cell. Only then are the 30
+       credits granted.
+     - Fabric reset in mid-traffic with a full buffer, with
+       ``fabN_port_ready`` low until ``FILL_LEVEL`` is 0 and the credits
+       held by the fabric never above the free slots.
+   * - S4
+     - The header leaves when payload word 0 arrives, before the
+       correction-field word, so it cannot carry that word's ingress
+       offset.
+     - serious
+     - At ingress the builder subtracts the word's ingress offset from the
+       correction field and patches the CRC. Egress adds its stamp minus
+       the header time. The header carries no offset.
+     - Cases at each of the four places of the word, including the one
+       whose CRC word falls in the next cell, with field and CRC checked
+       against the model.
+   * - S5
+     - Writing the TX FIFO in pairs as words arrive puts the corrected
+       field first or second in its pair, so its latency varies.
+     - serious
+     - Pairs are formed by frame word index. The correction-field word has
+       the odd index 9, so it is always second in its pair or alone, and
+       enters the FIFO a constant 6 cycles after its stamp.
+     - Assertion of the 6-cycle latency on every corrected message, and
+       the pairing rule checked against the model.
+   * - S6
+     - Fabric words spaced one cycle apart land each time on the bank of
+       the next read, which halves the buffer's read rate.
+     - serious
+     - The read scheduler issues the oldest unissued word of a two-word
+       window whose bank the writer does not use, and a prefetch queue
+       restores the order.
+     - Directed run with spaced fabric writes during release, with the TX
+       rate and cycles per cell held.
