@@ -34,6 +34,9 @@ module tod_counter (
   logic        load_done;
   logic        step_enable;
   logic        step_clk;
+  logic [32:0] step_low;
+  logic [31:0] step_high;
+  logic [31:0] step_high_borrowed;
 
   // Register the synchronization unit's inputs
   always_ff @(posedge clk) begin
@@ -122,7 +125,7 @@ module tod_counter (
     first_load <= !time_valid;
   end
 
-  // Latch the step one cycle after the load, so that the subtraction has a cycle of its own
+  // Latch the step one cycle after the load
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_done <= 1'b0;
@@ -143,6 +146,12 @@ module tod_counter (
     .gated_clk   (step_clk)
   );
 
+  // Subtract in halves, the upper half for both borrows, to keep the 64-bit
+  // borrow chain out of the cycle.
+  assign step_low = {1'b0, time_of_day[31:0]} - {1'b0, expected_time[31:0]};
+  assign step_high = time_of_day[63:32] - expected_time[63:32];
+  assign step_high_borrowed = time_of_day[63:32] + ~expected_time[63:32];
+
   always_ff @(posedge step_clk) begin
     if (!rst_n) begin
       step <= '0;
@@ -150,8 +159,11 @@ module tod_counter (
     else if (first_load) begin
       step <= '0;
     end
+    else if (step_low[32]) begin
+      step <= {step_high_borrowed, step_low[31:0]};
+    end
     else begin
-      step <= time_of_day - expected_time;
+      step <= {step_high, step_low[31:0]};
     end
   end
 
