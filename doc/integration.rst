@@ -80,6 +80,11 @@ ingress (up to 16 words, about 20 ns), with margin. With the reset values
 while every TX clock runs, because a stopped TX clock can hold a released
 cell for longer.
 
+The correction covers the time from the cell builder to stage E0. The
+fixed latencies from the RX pins to the builder and from E0 to the TX pins
+are not in it, and the synchronisation unit must count them as a constant
+asymmetry of the switch. The RTL fixes both.
+
 Increment loads may come at any time. One unit of the increment is 2^-32 ns
 per cycle, about 0.23 ppb of the rate. A time load and an increment load in
 the same cycle both apply.

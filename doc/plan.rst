@@ -18,8 +18,8 @@ framer's TX clock, both 818.7 MHz and asynchronous to the core and to each
 other.
 
 Figures that come from the plan and not yet from a run are marked as
-estimates. The section *Sizes and floorplan* says which ones are redone from
-the first synthesis.
+estimates. You redo them from the first synthesis, and *Sizes and floorplan*
+keeps their inputs apart so that you can.
 
 
 Levels
@@ -54,7 +54,7 @@ and Liberty.
 The total is 8 x 24,000 + 17,000 = 209,000 placed cells and 24 SRAM macros.
 
 The partition's sizing parameter is ``CROSS_DEPTH``, the number of RX
-crossing FIFO entries (default 6, accepted 4 to 8). It is set after the
+crossing FIFO entries (default 6, accepted 4 to 8). You set it after the
 first synthesis to bring the partition nearest 24,000 cells. Each entry
 holds 262 bits in flops, so one entry moves the partition by about 600
 cells (estimate, with its share of the read multiplexer). The TX crossing
@@ -344,7 +344,8 @@ with last = 1. It then counts in ``FILL_LEVEL`` and ``CELLS_RECEIVED``.
 An open cell is abandoned when a first = 1 word arrives, when last = 1 comes
 at any other place, or when a word without first follows word 16. The slot
 is not committed, ``CELLS_MALFORMED`` is incremented and one egress credit
-is returned. A first = 1 word that ends an open cell opens the next one.
+is returned. A first = 1 word that ends an open cell opens the next one. A
+word without first while no cell is open is ignored.
 
 A cell that arrives while all 30 slots are committed or open has no credit
 behind it. It is not written, it is counted in ``CELLS_MALFORMED``, and no
@@ -395,10 +396,11 @@ back in order in the prefetch queue, which has one place for each issued
 word.
 
 A window of one word loses half the read rate when the fabric spaces its
-words one cycle apart: every write then lands on the bank of the next read.
-With two consecutive words in the window, one of them is always in the other
-bank, except where the window spans two cells (words 16 and 1 of successive
-slots share a bank), which costs at most one cycle per cell.
+words one cycle apart, because every write then lands on the bank of the
+next read. With two consecutive words in the window, one of them is always
+in the other bank. The exception is the end of a cell, where the window
+holds one word, or two words of one bank (words 16 and 1 of successive slots
+share a bank), and this costs at most one cycle per cell.
 
 The head cell's header is read ahead into a header register while the
 previous cell's payload is still being read.
@@ -450,7 +452,7 @@ reading. A cell time at full rate is 16 x 1.2214 ns = 19.54 ns. So:
 * no cell is late if ``TARGET_DELAY >= f_max``,
 * the 30 slots suffice if ``TARGET_DELAY - f_min <= 28 x 19.54 ns = 547 ns``.
 
-The window for ``TARGET_DELAY`` is therefore ``f_min + 500 ns`` to
+You therefore choose ``TARGET_DELAY`` between ``f_min + 500 ns`` and
 ``f_min + 547 ns`` when the variation is the full 500 ns, which leaves 47 ns
 (2.4 cell times) of headroom. The reset value of 1,000 ns suits a fabric
 whose ``f_min`` lies between 453 ns and 500 ns.
@@ -475,9 +477,8 @@ The reset value of ``TX_RATE`` is the nominal line rate plus 200 ppm:
 
 The limit sits above the rate of any source within the usual 20 ppm
 tolerance, so it never loses cells from a fast source. It keeps E0 from
-running far ahead of the line, while the TX FIFO reservation sets the
-long-term rate: the pipeline never stalls behind E0, and the TX FIFO holds a
-steady fill.
+running far ahead of the line. The TX FIFO reservation sets the long-term
+rate, so nothing behind E0 ever stalls and the TX FIFO holds a steady fill.
 
 TX FIFO pairing
 ---------------
@@ -680,9 +681,10 @@ reset, so a reset of one domain alone empties the FIFO on both sides.
        ``tx_data`` and ``tx_parity`` are low while ``tx_clk_fwd`` keeps
        running. E0 admits nothing while the TX side is in reset and words
        inside the egress pipeline at the reset are lost. Cells keep arriving
-       and wait, and a head cell that becomes later than ``LATE_LIMIT`` is
-       discarded with its credit returned. Release resumes with the head
-       cell when the TX side leaves reset. Ingress is unaffected.
+       and wait. When the TX side leaves reset, release resumes with the
+       head cell, and every cell found later than ``LATE_LIMIT`` at its
+       evaluation is discarded with its credit returned. Ingress is
+       unaffected.
    * - Fabric side of port N (``fab_fabric_ready`` falls)
      - The link goes down as in *Credits and link*. If ``fab_port_ready``
        was high, the port enters egress drain and holds ``fab_port_ready``
@@ -759,10 +761,10 @@ chain ends on the first stage of a synchroniser.
 Sizes and floorplan
 ===================
 
-The figures in this section are estimates from the plan. They are redone
+The figures in this section are estimates from the plan. You redo them
 from the first synthesis and again from the first placement. Each table
-keeps its inputs apart from its derivation, so that a new input changes the
-figures and the derivation stays.
+keeps its inputs apart from its derivation, so you replace the inputs and
+the derivation stays.
 
 Partition outline
 -----------------
@@ -788,7 +790,8 @@ Partition outline
      - 3,391 um2 rounded up
    * - growth to the routed design
      - x 1.16
-     - midpoint of the 8 to 24% seen on this platform
+     - midpoint of the 8 to 24% that scan, the trees, repair and RX
+       delay matching add
    * - routed cell area
      - 4,060 um2
      -
@@ -878,8 +881,8 @@ requirements, section 6).
   the repeaters of the top's M7 traffic over the column, which then runs at
   most 68 um between repeaters, and the partitions' clock entry. 2 um stay
   below the limit.
-* Inside a bank tile the strip is 12 um, the limit itself. It holds about
-  400 flops of the bank interface and, at five hold buffers for each of the
+* Inside a bank tile the strip is 12 um, the limit itself. It holds up to
+  about 400 flops of the bank interface and, at five hold buffers for each of the
   276 SRAM inputs, about 1,400 buffers. That is about 200 um2, 20% of the
   strip's 1,008 um2 (estimate).
 
@@ -950,8 +953,7 @@ um, over the column and the strip. The global router derates M2 to M7 by
 
 The cut then stands at 3,155 / 4,250 = 74% of what the router sees. This is
 the floorplan's main risk. A strip narrower than about 52 um would put it
-above 100%.
-The first top placement shows the congestion map of the cut, and the strip
+above 100%. The first top placement shows the congestion map of the cut, and the strip
 is widened or the die grown if global routing overflows there.
 
 Pins
@@ -1078,8 +1080,8 @@ Clock tree budget
      - 50 ps
      - 80 ps in a partition
    * - core skew, flat
-     - 40 + 50 + 10 for the shift between corners
-     -
+     - 40, and 10 for the shift between corners
+     - 50
      - 100 ps
    * - line clock insertion
      - wire only
