@@ -4,9 +4,9 @@ Colemanite-SEG integration notes
 
 Colemanite-SEG is an L-shaped hard block of 406 x 568 um (estimate from the
 plan) with eight port partitions in a column against its west edge. Its
-north-east corner is left free for the chip's synchronisation unit. These
-notes say what the chip must provide around the block: clocks, time, the
-fabric's side of the link, the reset order, and where the pins are. The
+north-east corner is left free for the chip's synchronisation unit. The
+block needs from the chip a core clock, a line clock pair per port, the time
+of day, a fabric that keeps the link rules below, and an AHB-Lite bus. The
 rules of the data path and the registers are in the specification and the
 interface document.
 

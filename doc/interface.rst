@@ -2,12 +2,13 @@
 Colemanite-SEG interface
 ========================
 
-This document gives every port of ``seg_top`` and ``seg_port``, the
-register bus between them, the AHB-Lite behaviour and every register. Where
-two requests can meet on one address or resource, it gives the outcome, or
-says that the order is free. Formats, budgets and the rules of the data path
-are in the specification, and the sections named below are those of the
-specification.
+``seg_top`` connects eight ``seg_port`` partitions to their framers, to
+the switch fabric, to the synchronisation unit and to an AHB-Lite bus. The
+top reaches each partition through the buffer, histogram, register and
+time-of-day interfaces described here. Formats, budgets and the rules of the
+data path are in the specification, and the sections named in italics are
+those of the specification. Wherever two requests can meet on one address
+or resource, the table under Meeting requests below gives the outcome.
 
 All core-domain signals are sampled and launched on the rising edge of
 ``core_clk``. A "cycle" is a core cycle unless it names another clock.
@@ -410,8 +411,8 @@ One access at a time runs between the top and a partition.
   read-only register is acknowledged and ignored.
 
 The partition answers every register except ``HIST_DATA`` within 4 cycles
-of the request. ``HIST_DATA`` waits for the histogram SRAM (see *Meeting
-requests*).
+of the request. ``HIST_DATA`` waits for the histogram SRAM (see Meeting
+requests below).
 
 
 AHB-Lite behaviour
