@@ -53,7 +53,12 @@ module ahb_slave (
   assign transfer_start = hsel & htrans_active & hready & hreadyout;
 
   always_ff @(posedge clk) begin
-    if (transfer_start) begin
+    if (!rst_n) begin
+      block <= '0;
+      index <= '0;
+      write <= 1'b0;
+    end
+    else if (transfer_start) begin
       block <= haddr[11:8];
       index <= haddr[7:2];
       write <= hwrite;
