@@ -31,11 +31,14 @@ module ahb_slave (
   logic        transfer_start;
   logic        data_phase;
   logic        waiting;
-  logic [3:0]  block;
+  logic [7:0]  port_decode;
+  logic        top_decode;
+  logic [7:0]  port_select;
+  logic        top_select;
   logic [5:0]  index;
   logic        write;
   logic        port_access;
-  logic [2:0]  port;
+  logic [31:0] port_rdata;
   logic        issue;
   logic        local_finish;
   logic        port_finish;
@@ -52,26 +55,36 @@ module ahb_slave (
   // Accept a transfer only while out of reset and not busy
   assign transfer_start = hsel & htrans_active & hready & hreadyout;
 
+  // Decode the block in the address phase, the ports at 0x100 to 0x8FF
+  always_comb begin
+    port_decode = '0;
+    for (int port = 0; port < 8; port++) begin
+      port_decode[port] = (haddr[11:8] == 4'(port + 1));
+    end
+  end
+
+  assign top_decode = (haddr[11:8] == 4'd0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      block <= '0;
+      port_select <= '0;
+      port_access <= 1'b0;
+      top_select <= 1'b0;
       index <= '0;
       write <= 1'b0;
     end
     else if (transfer_start) begin
-      block <= haddr[11:8];
+      port_select <= port_decode;
+      port_access <= |port_decode;
+      top_select <= top_decode;
       index <= haddr[7:2];
       write <= hwrite;
     end
   end
 
-  // Decode the port blocks at 0x100 to 0x8FF
-  assign port_access = (block != 4'd0) & (!block[3] | (block[2:0] == 3'd0));
-  assign port = block[2:0] - 3'd1;
-
   assign issue = data_phase & port_access;
   assign local_finish = data_phase & !port_access;
-  assign port_finish = waiting & reg_ack[port];
+  assign port_finish = waiting & |(reg_ack & port_select);
 
   // Hold the data phase until the access is answered
   always_ff @(posedge clk) begin
@@ -98,7 +111,7 @@ module ahb_slave (
       reg_req <= '0;
     end
     else if (issue) begin
-      reg_req <= 8'd1 << port;
+      reg_req <= port_select;
     end
     else begin
       reg_req <= '0;
@@ -121,7 +134,7 @@ module ahb_slave (
   // Read the top block
   always_comb begin
     local_rdata = '0;
-    if (block == 4'd0) begin
+    if (top_select) begin
       case (index)
         6'd0: local_rdata = IDENTIFIER;
         6'd1: local_rdata = time_of_day[31:0];
@@ -137,7 +150,7 @@ module ahb_slave (
   end
 
   // Latch the upper half of the time when the lower half is read
-  assign tod_high_enable = (local_finish & !write & (block == 4'd0) & (index == 6'd1)) | !rst_n;
+  assign tod_high_enable = (local_finish & !write & top_select & (index == 6'd1)) | !rst_n;
 
   clock_gate u_tod_high_gate (
     .clk         (clk),
@@ -155,7 +168,16 @@ module ahb_slave (
     end
   end
 
+  // Select the answering port
+  always_comb begin
+    port_rdata = '0;
+    for (int port = 0; port < 8; port++) begin
+      port_rdata = port_rdata | (reg_rdata[port] & {32{port_select[port]}});
+    end
+  end
+
   // Load read data for the last cycle of the data phase
+  // Only the selected block gives a value other than 0, so the two sources are ORed.
   assign rdata_enable = local_finish | port_finish | !rst_n;
 
   clock_gate u_rdata_gate (
@@ -169,11 +191,8 @@ module ahb_slave (
     if (!rst_n) begin
       hrdata <= '0;
     end
-    else if (local_finish) begin
-      hrdata <= local_rdata;
-    end
     else begin
-      hrdata <= reg_rdata[port];
+      hrdata <= local_rdata | port_rdata;
     end
   end
 
