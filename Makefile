@@ -1,0 +1,38 @@
+# Colemanite-SEG build
+
+LEVELS := seg_port seg_top
+
+# Partition
+seg_port_TOP := seg_port
+seg_port_RTL := rtl/common/*.sv rtl/port/*.sv
+seg_port_CLOCKS := core_clk rx_clk tx_clk
+seg_port_RESETS := core_rst_n rx_rst_n tx_rst_n
+
+# Top level
+seg_top_TOP := seg_top
+seg_top_RTL := rtl/common/*.sv rtl/port/*.sv rtl/top/*.sv
+seg_top_CLOCKS := core_clk $(foreach n,0 1 2 3 4 5 6 7,rx$(n)_clk tx$(n)_clk)
+seg_top_RESETS := core_rst_n $(foreach n,0 1 2 3 4 5 6 7,rx$(n)_rst_n tx$(n)_rst_n)
+
+# Cells kept out of synthesis and repair
+# DFFHQx4 has no scan twin, the x1p and xp cells crowd the routing, and the
+# clock gates in the RTL are ICGx1 alone.
+BARRED_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+
+# Testbench
+BENCH_TOP ?= seg_tb
+BENCH_FILES ?= $(wildcard rtl/common/*.sv rtl/port/*.sv rtl/top/*.sv tb/models/*.sv tb/*.sv)
+
+.PHONY: all test
+all: $(foreach level,$(LEVELS),place-$(level))
+
+include tools/tools.mk
+
+# Early sign-off of a placed level
+.PHONY: $(foreach level,$(LEVELS),early-$(level))
+$(foreach level,$(LEVELS),early-$(level)): early-%:
+	signoff run signoff/$*.toml --early build/$*/3_place.def --out build/signoff-early/$*
+
+test:
+	@echo "make test: the CI test command is not written yet" >&2
+	@exit 1

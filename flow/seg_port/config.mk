@@ -1,0 +1,44 @@
+# seg_port flow settings
+
+LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(LEVEL_DIR)/../..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = seg_port
+
+# Design
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/port/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/seg_port.sdc
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/seg_port.v
+
+# Libraries
+# Synthesis maps at the slow corner; placement and repair see both.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+
+# Floorplan
+# The outline is worked out from the netlist's area in floorplan.tcl.
+export OUTLINE_GROWTH = 1.16
+export OUTLINE_UTILIZATION = 0.56
+export OUTLINE_ASPECT = 2.155
+export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/scan_swap.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/line_flops.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place_report.tcl
+
+# Clock tree and repair
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
