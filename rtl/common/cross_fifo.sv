@@ -138,7 +138,15 @@ module cross_fifo #(
     end
   end
 
-  assign rd_data = entry[rd_addr];
+  // Select the head entry. The address never passes DEPTH - 1.
+  always_comb begin
+    rd_data = entry[0];
+    for (int i = 1; i < DEPTH; i++) begin
+      if (rd_addr == ADDR_BITS'(i)) begin
+        rd_data = entry[i];
+      end
+    end
+  end
 
   // Invariants
   assert property (@(posedge wr_clk) disable iff (!wr_rst_n) used <= ENTRIES)

@@ -102,48 +102,23 @@ module cell_builder (
     end
   end
 
-  // Subtract the correction word's wait since the header time
+  // Measure the correction word's wait since the header time on arrival
   logic        event_message;
   logic        patch_field;
-  logic [63:0] step_offset;
-  logic [63:0] corrected_field;
-  logic [63:0] field_change;
-  logic [31:0] crc_change;
-  logic [31:0] crc_change_reg;
-  logic        crc_pending;
   logic        patch_crc;
-  logic [127:0] payload;
+  logic        crc_pending;
+  logic [63:0] step_offset;
+  logic [63:0] field_offset;
 
   assign event_message = (word_data[115:112] == 4'd2) & (word_data[123:122] == 2'b00);
   assign patch_field = payload_push & (position != 4'd0) & (word_index == CF_INDEX) & event_message;
-  assign step_offset = (header_epoch != current_epoch) ? step : 64'd0;
-  assign corrected_field = word_data[63:0] + header_time + step_offset - local_tod;
   assign patch_crc = payload_push & crc_pending & (word_index == CRC_INDEX);
-
-  always_comb begin
-    payload = word_data;
-    if (patch_field) begin
-      payload[63:0] = corrected_field;
-    end
-    if (patch_crc) begin
-      payload[31:0] = word_data[31:0] ^ crc_change_reg;
-    end
-  end
-
-  // Patch the CRC three words later, from the registered field change
-  crc_patch u_crc_patch (
-    .field_change (field_change),
-    .crc_change   (crc_change)
-  );
+  assign step_offset = (header_epoch != current_epoch) ? step : 64'd0;
 
   always_ff @(posedge clk) begin
     if (patch_field) begin
-      field_change <= word_data[63:0] ^ corrected_field;
+      field_offset <= header_time + step_offset - local_tod;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    crc_change_reg <= crc_change;
   end
 
   always_ff @(posedge clk) begin
@@ -167,6 +142,8 @@ module cell_builder (
   logic [127:0] queue_data [2];
   logic [1:0]   queue_first;
   logic [1:0]   queue_last;
+  logic [1:0]   queue_patch_field;
+  logic [1:0]   queue_patch_crc;
   logic [127:0] header;
 
   assign header = {53'd0, current_epoch, word_index, local_tod};
@@ -174,25 +151,35 @@ module cell_builder (
   always_ff @(posedge clk) begin
     case (queue_count)
       2'd0: begin
-        queue_data[0] <= payload;
+        queue_data[0] <= word_data;
         queue_first[0] <= 1'b0;
         queue_last[0] <= last_payload;
+        queue_patch_field[0] <= patch_field;
+        queue_patch_crc[0] <= patch_crc;
       end
       2'd1: begin
-        queue_data[0] <= start ? header : payload;
+        queue_data[0] <= start ? header : word_data;
         queue_first[0] <= start;
         queue_last[0] <= ~start & last_payload;
-        queue_data[1] <= payload;
+        queue_patch_field[0] <= ~start & patch_field;
+        queue_patch_crc[0] <= ~start & patch_crc;
+        queue_data[1] <= word_data;
         queue_first[1] <= 1'b0;
         queue_last[1] <= last_payload;
+        queue_patch_field[1] <= patch_field;
+        queue_patch_crc[1] <= patch_crc;
       end
       default: begin
         queue_data[0] <= queue_data[1];
         queue_first[0] <= queue_first[1];
         queue_last[0] <= queue_last[1];
-        queue_data[1] <= payload;
+        queue_patch_field[0] <= queue_patch_field[1];
+        queue_patch_crc[0] <= queue_patch_crc[1];
+        queue_data[1] <= word_data;
         queue_first[1] <= 1'b0;
         queue_last[1] <= last_payload;
+        queue_patch_field[1] <= patch_field;
+        queue_patch_crc[1] <= patch_crc;
       end
     endcase
   end
@@ -209,25 +196,81 @@ module cell_builder (
     end
   end
 
-  // Offer the next channel word
+  // Pick the next channel word
+  logic         next_valid;
+  logic         next_first;
+  logic         next_last;
+  logic         next_patch_field;
+  logic         next_patch_crc;
+  logic [127:0] next_data;
+
   always_comb begin
-    out_valid = 1'b0;
-    out_first = 1'b0;
-    out_last = 1'b0;
-    out_data = '0;
+    next_valid = 1'b0;
+    next_first = 1'b0;
+    next_last = 1'b0;
+    next_patch_field = 1'b0;
+    next_patch_crc = 1'b0;
+    next_data = '0;
     if (queue_count != 2'd0) begin
-      out_valid = 1'b1;
-      out_first = queue_first[0];
-      out_last = queue_last[0];
-      out_data = queue_data[0];
+      next_valid = 1'b1;
+      next_first = queue_first[0];
+      next_last = queue_last[0];
+      next_patch_field = queue_patch_field[0];
+      next_patch_crc = queue_patch_crc[0];
+      next_data = queue_data[0];
     end else if (start) begin
-      out_valid = 1'b1;
-      out_first = 1'b1;
-      out_data = header;
+      next_valid = 1'b1;
+      next_first = 1'b1;
+      next_data = header;
     end else if (zero_remaining != 5'd0) begin
-      out_valid = 1'b1;
-      out_last = (zero_remaining == 5'd1);
+      next_valid = 1'b1;
+      next_last = (zero_remaining == 5'd1);
     end
+  end
+
+  // Patch the correction field and, three words later, the CRC
+  logic [63:0] corrected_field;
+  logic [63:0] field_change;
+  logic [31:0] crc_change;
+  logic [31:0] crc_change_reg;
+
+  assign corrected_field = next_data[63:0] + field_offset;
+
+  always_ff @(posedge clk) begin
+    out_data <= next_data;
+    if (next_patch_field) begin
+      out_data[63:0] <= corrected_field;
+    end
+    if (next_patch_crc) begin
+      out_data[31:0] <= next_data[31:0] ^ crc_change_reg;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_first <= 1'b0;
+      out_last <= 1'b0;
+    end else begin
+      out_valid <= next_valid & link_up;
+      out_first <= next_first;
+      out_last <= next_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_patch_field) begin
+      field_change <= next_data[63:0] ^ corrected_field;
+    end
+  end
+
+  crc_patch u_crc_patch (
+    .field_change (field_change),
+    .crc_change   (crc_change)
+  );
+
+  always_ff @(posedge clk) begin
+    crc_change_reg <= crc_change;
   end
 
   // Invariants
