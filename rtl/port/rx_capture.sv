@@ -23,18 +23,12 @@ module rx_capture (
   logic         holding;
   logic         lost;
 
-  // Capture the line at the pins
+  // Capture the line at the pins. The valid flop has no reset gate either,
+  // so that every capture flop takes its pin through the same path.
   always_ff @(posedge clk) begin
     capture_data <= rx_data;
     capture_parity <= rx_parity;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      capture_valid <= 1'b0;
-    end else begin
-      capture_valid <= rx_valid;
-    end
+    capture_valid <= rx_valid;
   end
 
   // Keep the last word, which is the held one while holding is set
