@@ -47,6 +47,24 @@ modes = ["func"]
 output_ns = [0.09, -0.09]
 against = "pin"
 
+# Scan chain ends, timed to their own domain's clock in functional mode
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.55]
+
+# Shift mode gives every port a fifth of the 10 ns shift period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
