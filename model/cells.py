@@ -85,10 +85,10 @@ class CellCutter:
         return self._pad() if self.open_cell else []
 
     def link_down(self):
+        # Keep the cut phase, so that every cell still starts at an even frame word index
         if self.open_cell:
             self.cells_aborted += 1
         self.open_cell = None
-        self.position = None
         self.crc_change = None
 
     def push(self, aligned, tod, epoch=0, step=0, start_ok=True):

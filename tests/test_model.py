@@ -401,6 +401,18 @@ def test_cutter_rx_reset_and_link_down():
     assert cutter.rx_reset() == []
 
 
+def test_link_down_keeps_cut_phase():
+    cutter = CellCutter()
+    starts = []
+    for index in range(40):
+        if index == 21:
+            cutter.link_down()
+        for cell in cutter.push(AlignedWord(line.pattern_word("index", 0, index), index, True), 10 * index):
+            starts.append(cell.index)
+    assert cutter.cells_aborted == 1
+    assert all(start % 16 == 0 for start in starts)
+
+
 def test_ingress_correction_in_cells():
     words = line.make_frames(6, slots=event_slots)
     ingress = PortIngress()

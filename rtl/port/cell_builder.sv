@@ -64,7 +64,7 @@ module cell_builder (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       position <= '0;
-    end else if (!in_frame || link_drop) begin
+    end else if (!in_frame) begin
       position <= '0;
     end else if (cut) begin
       position <= position + 4'd1;
