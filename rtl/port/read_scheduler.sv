@@ -1,0 +1,149 @@
+// Buffer read scheduler
+
+module read_scheduler (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  input  logic       write_busy_next,
+  input  logic       write_bank_next,
+
+  input  logic       header_request,
+  input  logic [8:0] header_addr,
+  output logic       header_taken,
+  output logic       header_return,
+
+  input  logic       release_cell,
+  input  logic [8:0] release_addr,
+  output logic       payload_busy,
+  output logic       cell_read,
+
+  output logic       buf_rd_en,
+  output logic [8:0] buf_rd_addr,
+
+  output logic       queue_write,
+  output logic [2:0] queue_place,
+  input  logic       queue_pop
+);
+
+  localparam logic [4:0] LAST_WORD = 5'd16;
+  localparam logic [3:0] PLACES = 4'd8;
+
+  logic [8:0] next_addr;
+  logic [4:0] next_word;
+  logic       skipped;
+  logic [2:0] tail;
+  logic [3:0] outstanding;
+
+  logic       header_blocked;
+  logic       next_blocked;
+  logic       take_header;
+  logic       take_next;
+  logic       take_skip;
+  logic       finishing;
+
+  logic [3:0] issue_header;
+  logic [3:0] issue_payload;
+  logic [2:0] issue_place [4];
+
+  // Keep off the bank that the writer takes in the same cycle
+  assign header_blocked = write_busy_next & (header_addr[0] == write_bank_next);
+  assign next_blocked = write_busy_next & (next_addr[0] == write_bank_next);
+
+  // Header reads go first, then the oldest payload word, else the one after it
+  assign take_header = header_request & ~header_blocked;
+  assign take_next = payload_busy & ~take_header & ~next_blocked & (skipped | (outstanding != PLACES));
+  assign take_skip = payload_busy & ~take_header & next_blocked & ~skipped & (next_word != LAST_WORD)
+                     & (outstanding < PLACES - 4'd1);
+  assign finishing = take_next & (skipped ? (next_word == LAST_WORD - 5'd1) : (next_word == LAST_WORD));
+
+  assign header_taken = take_header;
+
+  // Issue the read request
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buf_rd_en <= 1'b0;
+    end else begin
+      buf_rd_en <= take_header | take_next | take_skip;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_header) begin
+      buf_rd_addr <= header_addr;
+    end else if (take_skip) begin
+      buf_rd_addr <= next_addr + 9'd1;
+    end else begin
+      buf_rd_addr <= next_addr;
+    end
+  end
+
+  // Walk the released cell's payload
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      payload_busy <= 1'b0;
+      skipped <= 1'b0;
+      next_word <= 5'd0;
+      next_addr <= 9'd0;
+    end else if (release_cell) begin
+      payload_busy <= 1'b1;
+      skipped <= 1'b0;
+      next_word <= 5'd1;
+      next_addr <= release_addr + 9'd1;
+    end else if (take_next) begin
+      payload_busy <= ~finishing;
+      skipped <= 1'b0;
+      next_word <= next_word + (skipped ? 5'd2 : 5'd1);
+      next_addr <= next_addr + (skipped ? 9'd2 : 9'd1);
+    end else if (take_skip) begin
+      skipped <= 1'b1;
+    end
+  end
+
+  // Queue places are taken in word order, one for each payload read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail <= 3'd0;
+      outstanding <= 4'd0;
+    end else begin
+      if (take_next) begin
+        tail <= tail + (skipped ? 3'd2 : 3'd1);
+      end
+      outstanding <= outstanding + (take_next & ~skipped ? 4'd1 : 4'd0) + (take_skip ? 4'd2 : 4'd0)
+                     - 4'(queue_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cell_read <= 1'b0;
+    end else begin
+      cell_read <= finishing;
+    end
+  end
+
+  // Follow each read to its data, 3 cycles after the request
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_header <= 4'd0;
+      issue_payload <= 4'd0;
+    end else begin
+      issue_header <= {issue_header[2:0], take_header};
+      issue_payload <= {issue_payload[2:0], take_next | take_skip};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_place[0] <= take_skip ? tail + 3'd1 : tail;
+    issue_place[1] <= issue_place[0];
+    issue_place[2] <= issue_place[1];
+    issue_place[3] <= issue_place[2];
+  end
+
+  assign header_return = issue_header[3];
+  assign queue_write = issue_payload[3];
+  assign queue_place = issue_place[3];
+
+  queue_bound: assert property (@(posedge clk) disable iff (!rst_n) outstanding <= PLACES)
+    else $error("read_scheduler: %0d queue places taken", outstanding);
+
+endmodule
