@@ -881,3 +881,16 @@ def test_histogram_file():
         assert egress.residence(stamp, ingress_time, step, bool(old_epoch)) == value
         assert egress.histogram_bin(value, base, shift) == bin_number
         assert egress.count_increment(count) == new_count
+
+
+def test_e0_rate_passes_a_fast_source_on_a_slow_core():
+    # A source 20 ppm fast against a core clock 100 ppm slow still fits under the E0 rate
+    from model.egress import RateLimiter, TX_RATE_RESET, RATE_ONE
+    source_words_per_core_cycle = 0.8187 * (1 + 20e-6) / (1 - 100e-6)
+    limiter = RateLimiter(TX_RATE_RESET)
+    cycles = 200000
+    admitted = sum(limiter.cycle(True) for _ in range(cycles))
+    assert admitted / cycles > source_words_per_core_cycle
+    nominal = RateLimiter(round(0.8187 * RATE_ONE))
+    admitted_nominal = sum(nominal.cycle(True) for _ in range(cycles))
+    assert admitted_nominal / cycles < source_words_per_core_cycle
