@@ -40,5 +40,10 @@ export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place_report.tcl
 
 # Clock tree and repair
+# The flow's own repair after the tree is skipped, because the port budgets
+# follow the tree only once the constraints are read again in cts_repair.tcl.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LEVEL_DIR)/cts_repair.tcl
+export LEVEL_SDC = $(PROJECT_DIR)/constraints/seg_port.sdc
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
