@@ -89,6 +89,14 @@ module egress_pipeline (
   assign contiguous = (payload_word != 4'd0) | (cell_index == expected_index);
   assign odd = index[0];
 
+  // Hold E0 while the TX FIFO's write side is in reset. The reset comes from the
+  // synchronisers through a large tree, so it is registered before the admission logic.
+  logic        blocked;
+
+  always_ff @(posedge clk) begin
+    blocked <= kill;
+  end
+
   // E0 admission by rate and TX FIFO entry
   logic [17:0] accumulator;
   logic [17:0] accumulator_sum;
@@ -104,7 +112,7 @@ module egress_pipeline (
 
   assign rate_allows = (accumulator >= ONE);
   assign new_entry = ~odd | ~entry_open;
-  assign admit = head_valid & rate_allows & (~new_entry | (credits != 4'd0)) & ~kill;
+  assign admit = head_valid & rate_allows & (~new_entry | (credits != 4'd0)) & ~blocked;
   assign reserve = admit & new_entry;
   assign pop = admit;
   assign cell_done = admit & (payload_word == LAST_PAYLOAD);
@@ -147,7 +155,7 @@ module egress_pipeline (
 
   // Mirror the pairing at E0 so that each reservation matches one FIFO write
   always_ff @(posedge clk) begin
-    if (!rst_n || kill) begin
+    if (!rst_n || blocked) begin
       entry_open <= 1'b0;
       entry_idle <= 1'b0;
     end else if (admit) begin
@@ -164,7 +172,7 @@ module egress_pipeline (
   assign entries_free = fifo_free - in_flight - 4'(reserve);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || kill) begin
+    if (!rst_n || blocked) begin
       in_flight <= 4'd0;
       credits <= 4'd0;
     end else begin
@@ -180,7 +188,7 @@ module egress_pipeline (
   assign patch_crc = patch_pending & contiguous & (index == CRC_INDEX);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || kill) begin
+    if (!rst_n || blocked) begin
       patch_pending <= 1'b0;
     end else if (admit) begin
       patch_pending <= (index == CF_INDEX) | (patch_pending & contiguous & (index != CRC_INDEX));
@@ -392,7 +400,7 @@ module egress_pipeline (
 
   // Stage valid bits
   always_ff @(posedge clk) begin
-    if (!rst_n || kill) begin
+    if (!rst_n || blocked) begin
       stage0_valid <= 1'b0;
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
@@ -428,17 +436,17 @@ module egress_pipeline (
 
   // Stamp-to-FIFO latency. A correction-field word in E0 in cycle t is written at the end of cycle
   // t+5 unless a kill falls between. Written with $past because not every simulator takes ##5.
-  correction_latency: assert property (@(posedge clk) disable iff (!rst_n || kill)
-    ($past(admit && index == CF_INDEX, 5) && !$past(kill, 4) && !$past(kill, 3) && !$past(kill, 2)
+  correction_latency: assert property (@(posedge clk) disable iff (!rst_n || kill || blocked)
+    ($past(admit && index == CF_INDEX && !kill, 5) && !$past(kill, 4) && !$past(kill, 3) && !$past(kill, 2)
      && !$past(kill, 1)) == (fifo_write && out_valid && stage4_cf))
     else $error("egress_pipeline: correction-field word not written 6 cycles after E0");
 
   // Every FIFO write uses an entry reserved at E0, and reservations never outrun the room
-  reservation_used: assert property (@(posedge clk) disable iff (!rst_n || kill)
+  reservation_used: assert property (@(posedge clk) disable iff (!rst_n || kill || blocked)
     !(fifo_write && in_flight == 4'd0 && !reserve))
     else $error("egress_pipeline: TX FIFO entry written without a reservation");
 
-  reservation_bound: assert property (@(posedge clk) disable iff (!rst_n || kill)
+  reservation_bound: assert property (@(posedge clk) disable iff (!rst_n || kill || blocked)
     in_flight <= fifo_free)
     else $error("egress_pipeline: %0d entries reserved for %0d free", in_flight, fifo_free);
 

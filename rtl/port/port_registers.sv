@@ -229,8 +229,10 @@ module port_registers (
       FILL_LEVEL: read_value = {27'd0, fill_level};
       LAST_RESIDENCE: read_value = last_residence;
       default: begin
-        if (addr[5:4] == FIRST_COUNTER[5:4] && addr[3:0] < 4'(COUNTERS)) begin
-          read_value = count[addr[3:0]];
+        for (int i = 0; i < COUNTERS; i++) begin
+          if (addr == FIRST_COUNTER + 6'(i)) begin
+            read_value = count[i];
+          end
         end
       end
     endcase
