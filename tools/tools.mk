@@ -139,3 +139,6 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 .PHONY: sim
 sim:
 	$(SIM_EXE) sim $(BENCH_FILES) --top $(BENCH_TOP) --seed $(or $(SEED),1) $(BENCH_ARGS)
+
+# Project checks
+include $(PROJECT_ROOT)/tools/checks.mk
