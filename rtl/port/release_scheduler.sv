@@ -32,7 +32,7 @@ module release_scheduler (
 
   localparam logic [8:0] CELL_WORDS = 9'd17;
   localparam logic [8:0] LAST_BASE = 9'd493;
-  localparam logic [2:0] DECISION_AGE = 3'd5;
+  localparam logic [2:0] DECISION_AGE = 3'd6;
 
   typedef enum logic [2:0] {
     IDLE  = 3'd0,
@@ -48,24 +48,24 @@ module release_scheduler (
   logic        header_clk;
   logic [2:0]  age;
   logic        epoch_seen;
-  logic [1:0]  settling;
+  logic [2:0]  settling;
   logic        stable;
 
   logic [31:0] base_low;
   logic        base_carry;
   logic [31:0] base_high;
   logic [32:0] base_sum;
-  logic [63:0] adjust;
+  logic        old_epoch;
+  logic [32:0] release_low_sum;
+  logic [31:0] release_low;
+  logic        release_carry;
+  logic [31:0] adjust_high;
+  logic [31:0] release_high;
 
-  logic [63:0] minus_base;
-  logic [63:0] minus_adjust;
-  logic [63:0] fold_sum;
-  logic [63:0] fold_carry;
   logic [32:0] low_sum;
   logic [31:0] lateness_low;
   logic        low_carry;
-  logic [31:0] upper_sum;
-  logic [31:0] upper_carry;
+  logic [31:0] time_high;
   logic [31:0] lateness_high;
   logic        low_zero;
   logic        low_above_limit;
@@ -125,29 +125,29 @@ module release_scheduler (
     end
   end
 
-  // Step for a header of the previous epoch
+  // Release time with the step for a header of the previous epoch, kept up to date every cycle
+  assign old_epoch = (release_epoch != current_epoch);
+  assign release_low_sum = {1'b0, base_low} + {1'b0, old_epoch ? step[31:0] : 32'd0};
+
   always_ff @(posedge clk) begin
-    adjust <= (release_epoch != current_epoch) ? step : 64'd0;
+    release_low <= release_low_sum[31:0];
+    release_carry <= release_low_sum[32];
+    adjust_high <= old_epoch ? step[63:32] : 32'd0;
+    release_high <= base_high + adjust_high + 32'(release_carry);
   end
 
-  // Lateness, stage 1: fold time minus base minus step into two terms and add the low half
-  assign minus_base = ~{base_high, base_low};
-  assign minus_adjust = ~adjust;
-  assign fold_sum = local_tod ^ minus_base ^ minus_adjust;
-  assign fold_carry = {(local_tod[62:0] & minus_base[62:0]) | (local_tod[62:0] & minus_adjust[62:0])
-                       | (minus_base[62:0] & minus_adjust[62:0]), 1'b1};
-  assign low_sum = {1'b0, fold_sum[31:0]} + {1'b0, fold_carry[31:0]} + 33'd1;
+  // Lateness, stage 1: low half of time minus release time
+  assign low_sum = {1'b0, local_tod[31:0]} + {1'b0, ~release_low} + 33'd1;
 
   always_ff @(posedge clk) begin
     lateness_low <= low_sum[31:0];
     low_carry <= low_sum[32];
-    upper_sum <= fold_sum[63:32];
-    upper_carry <= fold_carry[63:32];
+    time_high <= local_tod[63:32];
   end
 
   // Stage 2: high half, and the low half against zero and the limit
   always_ff @(posedge clk) begin
-    lateness_high <= upper_sum + upper_carry + 32'(low_carry);
+    lateness_high <= time_high + ~release_high + 32'(low_carry);
     low_zero <= (lateness_low == 32'd0);
     low_above_limit <= (lateness_low > late_limit);
   end
@@ -159,9 +159,9 @@ module release_scheduler (
     discard <= ~lateness_high[31] & ((lateness_high != 32'd0) | low_above_limit);
   end
 
-  // Decide once the base and the three stages hold the new header. A new epoch
-  // reaches the step register a cycle after the time, so the decisions pause
-  // until the stages agree again.
+  // Decide once the release time and the three stages hold the new header. The
+  // release time follows a new epoch two cycles late, so the decisions pause until
+  // every stage has seen it.
   always_ff @(posedge clk) begin
     if (!rst_n || header_return) begin
       age <= 3'd0;
@@ -173,18 +173,18 @@ module release_scheduler (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       epoch_seen <= 1'b0;
-      settling <= 2'd0;
+      settling <= 3'd0;
     end else begin
       epoch_seen <= current_epoch;
       if (current_epoch != epoch_seen) begin
-        settling <= 2'd3;
-      end else if (settling != 2'd0) begin
-        settling <= settling - 2'd1;
+        settling <= 3'd4;
+      end else if (settling != 3'd0) begin
+        settling <= settling - 3'd1;
       end
     end
   end
 
-  assign stable = (current_epoch == epoch_seen) & (settling == 2'd0);
+  assign stable = (current_epoch == epoch_seen) & (settling == 3'd0);
 
   assign decide = (state == EVAL) & (age == DECISION_AGE) & stable;
   assign go = ~payload_busy & ((state == READY) | ((state == WAIT) & due & stable) | (decide & due & ~discard));
