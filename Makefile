@@ -33,6 +33,6 @@ include tools/tools.mk
 $(foreach level,$(LEVELS),early-$(level)): early-%:
 	signoff run signoff/$*.toml --early build/$*/3_place.def --out build/signoff-early/$*
 
+# Test suite run by continuous integration
 test:
-	@echo "make test: the CI test command is not written yet" >&2
-	@exit 1
+	bash scripts/run_tests.sh

@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# Project test suite
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+log_dir=build/tests
+mkdir -p "$log_dir"
+
+# Run one named step, keep its log, and count the verdict
+step() {
+    local name=$1
+    shift
+    local log="$log_dir/$name.log"
+    local start=$SECONDS
+    echo "test: $name ..."
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "test: $name passed ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "test: $name FAILED ($((SECONDS - start)) s); last lines of $log:"
+        tail -25 "$log" | sed 's/^/    /'
+    fi
+}
+
+# Pass only where a check fails on its bad input
+expect_fail() {
+    ! "$@"
+}
+
+# Model and case files
+step model python3 -m pytest -q tests
+
+# Own checks on their bad inputs, then on the design
+step floorplan_check_case expect_fail python3 scripts/check_floorplan.py \
+    --def tests/cases/floorplan/bad_floorplan.def --config tests/cases/floorplan/bad_config.mk
+step slvt_case python3 scripts/slvt_share.py tests/cases/slvt_share/too_many_slvt.def --expect-fail
+step reset_x_case make --no-print-directory check-reset-x-case
+step scan_shift_case make --no-print-directory check-scan-shift-case
+step reset_x make --no-print-directory check-reset-x
+
+# Specification checks of both levels: lock, design description and bench
+step signoff_seg_port signoff run signoff/seg_port.toml --only "${SIGNOFF_FUNCTION_CHECKS:-lock,design,bench}" \
+    --out build/tests/signoff/seg_port
+step signoff_seg_top signoff run signoff/seg_top.toml --only "${SIGNOFF_FUNCTION_CHECKS:-lock,design,bench}" \
+    --out build/tests/signoff/seg_top
+
+# Partition through global placement, then its netlist against the RTL
+step place_seg_port make --no-print-directory place-seg_port
+step equiv_seg_port make --no-print-directory equiv-seg_port
+step floorplan_seg_port python3 scripts/check_floorplan.py --def build/seg_port/3_place.def --config flow/seg_port/config.mk
+step scan_shift_seg_port make --no-print-directory check-scan-shift SCAN_NETLIST=build/seg_port/3_place.def
+step slvt_seg_port python3 scripts/slvt_share.py build/seg_port/3_place.def
+
+# Constraints of every level before routing
+step early_seg_port signoff run signoff/seg_port.toml --early build/seg_port/3_place.def \
+    --out build/tests/signoff/seg_port.early
+step synth_seg_top make --no-print-directory synth-seg_top
+step early_seg_top signoff run signoff/seg_top.toml --early build/seg_top/synth/seg_top.v \
+    --out build/tests/signoff/seg_top.early
+
+echo
+if [ "$failed" -gt 0 ]; then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
