@@ -3,6 +3,9 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Bar cells before the floorplan's own repair, which the flow leaves open
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Sum the cell area as it will stand once every flop is a scan flop
 set cell_area 0.0
 set flop_count 0

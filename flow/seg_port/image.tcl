@@ -5,9 +5,13 @@ foreach lef $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# Draw cells and pins, without the grid and the row rails
-save_image -width 1000 \
+# Draw the cells over their placement density, with the pins and without
+# the power grid
+save_image -width 640 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
+  -display_option {Layers/M1 false} \
+  -display_option {Layers/M2 false} \
+  -display_option {{Heat Maps/Placement Density} true} \
   -display_option {{Misc/Scale bar} true} \
   $::env(IMAGE_FILE)

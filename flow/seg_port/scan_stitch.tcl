@@ -61,6 +61,26 @@ proc centre {inst} {
   list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]
 }
 
+# Put a buffer next to a flop whose scan wire runs far, so that the long
+# wire loads the buffer and not the flop's functional output
+set ::scan_hop_buffers 0
+proc isolate_hop {from to net} {
+  lassign [centre $from] x1 y1
+  lassign [centre $to] x2 y2
+  if {abs($x1 - $x2) + abs($y1 - $y2) < 20.0} {
+    return $net
+  }
+  set block [ord::get_db_block]
+  set index [incr ::scan_hop_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_hop_buffer_$index"]
+  set hop_net [odb::dbNet_create $block "scan_hop_$index"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $hop_net
+  $buffer setLocation [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+  $buffer setPlacementStatus PLACED
+  return $hop_net
+}
+
 # Sort the scan flops into their clock domains
 set domain {}
 set flops {}
@@ -112,16 +132,27 @@ set band_height 2.7
 set total 0
 for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
   set keyed {}
+  set line {}
   foreach inst $flops {
     if {[dict get $domain $inst] != $chain || [dict exists $first_stages $inst]} {
       continue
     }
     lassign [centre $inst] x y
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      lappend line [list $y $inst]
+      continue
+    }
     set band [expr {int(($die_top - $y) / $band_height)}]
     set along [expr {$band % 2 ? $x : -$x}]
     lappend keyed [list $band $along $inst]
   }
+
+  # Take the line flops at the west edge first, from north to south, so
+  # that each of their outputs carries only a short scan wire
   set order {}
+  foreach entry [lsort -real -decreasing -index 0 $line] {
+    lappend order [lindex $entry 1]
+  }
   dict for {first next} $first_stages {
     if {$next eq "" && [dict get $domain $first] == $chain} {
       lappend order $first
@@ -133,7 +164,7 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
       dict lappend ahead $next $first
     }
   }
-  foreach entry [lsort -real -index 1 [lsort -integer -index 0 $keyed]] {
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
     set inst [lindex $entry 2]
     if {[dict exists $ahead $inst]} {
       lappend order {*}[dict get $ahead $inst]
@@ -157,7 +188,11 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
   $in_buffer setPlacementStatus PLACED
 
   # Stitch: each scan input takes the inverted output of the flop before it
+  set previous_inst ""
   foreach inst $order {
+    if {$previous_inst ne ""} {
+      set previous [isolate_hop $previous_inst $inst $previous]
+    }
     [$inst findITerm SI] connect $previous
     set output [$inst findITerm QN]
     if {[$output getNet] eq "NULL"} {
@@ -165,6 +200,7 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
       $output connect $net
     }
     set previous [$output getNet]
+    set previous_inst $inst
   }
 
   # Drive the scan output from the last flop through the port's buffer
@@ -172,7 +208,7 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
   set driver [driver_of $port_net]
   set driver_inst [$driver getInst]
   if {[is_repeater $driver_inst] && ![string match INV* [[$driver_inst getMaster] getName]]} {
-    [$driver_inst findITerm A] connect $previous
+    [$driver_inst findITerm A] connect [isolate_hop $previous_inst $driver_inst $previous]
   } else {
     $driver disconnect
     set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
@@ -200,4 +236,4 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "scan_stitch.tcl: $total flops in [llength $chain_clocks] chains"
+puts "scan_stitch.tcl: $total flops in [llength $chain_clocks] chains, $::scan_hop_buffers buffers on long hops"
