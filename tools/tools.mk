@@ -8,7 +8,7 @@ IMAGE_EXE ?= openroad
 
 # Pin the thread budget
 NUM_CORES := 4
-SYNTH_EFFORT ?= medium
+SYNTH_EFFORT ?= high
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 BUILD_ROOT := $(PROJECT_ROOT)/build
