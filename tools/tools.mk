@@ -34,7 +34,7 @@ ORFS_$(1) = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) finish-$(1) \
-  image-$(1) equiv-$(1) clean-$(1)
+  image-$(1) equiv-$(1) equiv-synth-$(1) clean-$(1)
 
 # Synthesis: gatesyn on the level's RTL at the slow corner
 $$($(1)_NETLIST): $$(wildcard $$($(1)_RTL)) $(PROJECT_ROOT)/constraints/$(1).sdc $(PROJECT_ROOT)/tools/synth.tcl
@@ -93,36 +93,17 @@ image-$(1):
 	IMAGE_LEFS="$$(call orfs_value,$(1),TECH_LEF) $$(call orfs_value,$(1),SC_LEF) $$(call orfs_value,$(1),ADDITIONAL_LEFS)" \
 	$(IMAGE_EXE) -no_init -no_splash -exit $(PROJECT_ROOT)/flow/$(1)/image.tcl
 
-# Equivalence of the synthesized netlist with the RTL. eqcheck refuses
-# links and inputs in its working folder, so it runs in the real folder
-# with its inputs one level below.
-equiv-$(1): $$($(1)_NETLIST)
-	rm -rf $$($(1)_WORK)/equiv
-	mkdir -p $$($(1)_WORK)/equiv/in
-	$(SYNTH_EXE) ref --top $$($(1)_TOP) \
-	  $$(foreach lib,$$(call orfs_value,$(1),LIB_FILES),--lib $$(lib)) \
-	  -o $$($(1)_WORK)/equiv/in/ref.v $$(wildcard $$($(1)_RTL))
-	cp $$($(1)_NETLIST) $$($(1)_WORK)/equiv/in/net.v
-	cp -r $$($(1)_WORK)/synth/stages $$($(1)_WORK)/equiv/in/stages
-	{ echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: '$$($(1)_TOP)'"; \
-	  echo "verilog_design2_top: '$$($(1)_TOP)'"; \
-	  echo "liberty_files: [$$(subst $$(space),$$(comma) ,$$(strip $$(call orfs_value,$(1),LIB_FILES)))]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: [$$(subst $$(space),$$(comma) ,$$(strip $$($(1)_CLOCKS)))]"; \
-	  echo "reset: {$$(subst :,: ,$$(subst $$(space),$$(comma) ,$$(foreach reset,$$($(1)_RESETS),$$(reset):0)))}"; \
-	  echo "reset_cycles: 4"; \
-	  echo "control_rule: off"; \
-	  echo "hints: ['in/stages']"; \
-	  echo "budget_wall_s: 3600"; \
-	  echo "threads: $(NUM_CORES)"; \
-	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'equiv.log'"; } > $$($(1)_WORK)/equiv/job.yaml
-	cd -P $$($(1)_WORK)/equiv && $(EQUIV_EXE) --config job.yaml
+# Equivalence with the RTL, of the synthesized netlist (equiv-synth-L) or
+# of the placed one with its scan chains (equiv-L). eqcheck refuses links
+# and inputs in its working folder, so it runs in the real folder with its
+# inputs one level below. The scan outputs leave the reference and a copy
+# of the placed netlist, whose scan enable is held low.
+equiv-synth-$(1): $$($(1)_NETLIST)
+	$$(call equiv_job,$(1),$$($(1)_NETLIST),)
+
+equiv-$(1):
+	$$(ORFS_$(1)) 3_place.odb.v
+	$$(call equiv_job,$(1),$$($(1)_RESULTS)/3_place.odb.v,scan)
 
 clean-$(1):
 	rm -rf $$($(1)_WORK)
@@ -132,6 +113,38 @@ endef
 comma := ,
 empty :=
 space := $(empty) $(empty)
+
+# The equivalence job: level, netlist, and "scan" where chains are stitched
+define equiv_job
+	rm -rf $($(1)_WORK)/equiv
+	mkdir -p $($(1)_WORK)/equiv/in
+	$(SYNTH_EXE) ref --top $($(1)_TOP) $(if $(3),--remove-port scan_out) \
+	  $(foreach lib,$(call orfs_value,$(1),LIB_FILES),--lib $(lib)) \
+	  -o $($(1)_WORK)/equiv/in/ref.v $(wildcard $($(1)_RTL))
+	perl -0pe 's/,\n\s*scan_out\)/)/; s/\n\s*scan_out,//; s/\boutput (\[\d+:\d+\] )?scan_out;/wire $$1scan_out;/; s/^ TAPCELL_\S+ \S+ \(\);\n//mg' \
+	  $(2) > $($(1)_WORK)/equiv/in/net.v
+	cp -r $($(1)_WORK)/synth/stages $($(1)_WORK)/equiv/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$($(1)_TOP)'"; \
+	  echo "verilog_design2_top: '$($(1)_TOP)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(call orfs_value,$(1),LIB_FILES)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(strip $($(1)_CLOCKS)))]"; \
+	  echo "reset: {$(subst :,: ,$(subst $(space),$(comma) ,$(foreach reset,$($(1)_RESETS),$(reset):0)))}"; \
+	  echo "reset_cycles: 4"; \
+	  $(if $(3),echo "constants: {scan_en: 0}";) \
+	  echo "control_rule: off"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "threads: $(NUM_CORES)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'equiv.log'"; } > $($(1)_WORK)/equiv/job.yaml
+	cd -P $($(1)_WORK)/equiv && $(EQUIV_EXE) --config job.yaml
+endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
