@@ -17,9 +17,10 @@ port's RX side runs on its forwarded RX clock and its TX side on the
 framer's TX clock, both 818.7 MHz and asynchronous to the core and to each
 other.
 
-Figures that come from the plan and not yet from a run are marked as
-estimates. You redo them from the first synthesis, and *Sizes and floorplan*
-keeps their inputs apart so that you can.
+Figures that rest on the plan's estimates and not yet on a run are marked
+as estimates. The sizes have been redone from the first synthesis of each
+level, and *Sizes and floorplan* says which figures come from a run and
+which are still estimates.
 
 
 Levels
@@ -35,30 +36,38 @@ and Liberty.
 
    * - Module
      - Instances
-     - Cells (plan estimate)
+     - Cells (first synthesis)
      - Contents
    * - ``seg_port``
      - ``u_port0`` to ``u_port7``
-     - 24,000 each
+     - 27,404 each (plan 24,000)
      - RX capture, RX crossing FIFO, frame aligner, cell builder, fabric
        channels and credits, buffer writer, release scheduler, egress
        pipeline, TX crossing FIFO, TX output, histogram update, port
        registers
    * - ``seg_top``
      - top
-     - 17,000 of its own
+     - 14,250 of its own (plan 17,000)
      - time-of-day counter, 16 buffer SRAMs and 8 histogram SRAMs behind
        wrappers, bank interfaces, fabric and register pipelines, AHB-Lite
        slave
 
-The total is 8 x 24,000 + 17,000 = 209,000 placed cells and 24 SRAM macros.
+The requirements estimate 8 x 24,000 + 17,000 = 209,000 placed cells. The
+first synthesis gives 8 x 27,404 + 14,250 = 233,482 cells before scan, the
+clock trees and repair, with 24 SRAM macros.
 
 The partition's sizing parameter is ``CROSS_DEPTH``, the number of RX
-crossing FIFO entries (default 6, accepted 4 to 8). You set it after the
-first synthesis to bring the partition nearest 24,000 cells. Each entry
-holds 262 bits in flops, so one entry moves the partition by about 600
-cells (estimate, with its share of the read multiplexer). The TX crossing
-FIFO is fixed at 8 entries (see *Crossing FIFO depths*).
+crossing FIFO entries (default 6, accepted 4 to 8). It was to be set after
+the first synthesis to bring the partition nearest 24,000 cells, but no
+accepted value does. Each entry holds 262 bits in flops, so one entry moves
+the partition by about 600 cells with its share of the read multiplexer
+(estimate). At 4, the lowest accepted depth, the partition loses 2 x 262
+flops and their multiplexer, about 1,200 cells, and still has about 26,200
+(estimate), 9% above the requirements' figure. The partition is therefore
+larger than the requirements estimate whatever the parameter is set to. The
+figures in this specification are for the default of 6, at which the
+partition was synthesized. The TX crossing FIFO is fixed at 8 entries (see
+*Crossing FIFO depths*).
 
 .. list-table:: Memories
    :header-rows: 1
@@ -145,15 +154,22 @@ The aligner works in the core domain on valid words from the RX FIFO.
      - The six FAS bytes are searched at every byte offset 0 to 15 of the
        32-byte window made of the previous and the current valid word. On a
        hit the offset is fixed, the frame word starting at that byte of the
-       previous word gets index 0, and the aligner goes to Presync.
+       previous word gets index 0, and the aligner goes to Presync. If
+       several offsets hit at once, the lowest wins.
    * - Presync
      - 956 valid words later the FAS is checked at the same offset. A hit
-       declares In-frame, a miss returns to Hunt.
+       declares In-frame. A miss returns to Hunt, and the search resumes
+       with the next valid word.
    * - In-frame
      - The FAS is checked at every word with index 0. A hit clears the miss
        count. Five consecutive misses declare Out-of-frame, add one to
        ``FRAME_LOSSES`` and return to Hunt. Aligned words keep flowing to the
        cell builder during the misses.
+
+Each aligned word goes to the cell builder with its index and with the
+In-frame flag as it stands after that word's own check. The index-0 word on
+which In-frame is declared is therefore delivered in frame, and the word
+with a Presync miss or with the fifth miss is delivered out of frame.
 
 An RX reset, as seen in the core domain, sends the aligner to Hunt at once.
 It is not counted as a frame loss.
@@ -166,9 +182,12 @@ Cutting the stream
 ------------------
 
 While the aligner is In-frame, the aligned stream is cut into payloads of 16
-consecutive words. The first cut is at the first aligned word delivered
-after In-frame is declared, and every 16 words after that. A stream that
-stays In-frame keeps one cut phase.
+consecutive words. The first cut is at the index-0 word on which In-frame is
+declared, so that word is payload word 0 of the first cell, and a cut
+follows every 16 words. The count runs over every in-frame word, whether its
+cell starts, is dropped or is aborted, so the cut phase is kept across a
+link drop. Because 16 and 956 are even, every cell starts at an even frame
+word index, which the TX pairing relies on.
 
 Because 956 = 59 x 16 + 12, frame word 0 moves 12 places in the cell each
 frame, so any given frame word returns to the same place in its cell every
@@ -179,12 +198,24 @@ general its places are four values that differ by 4, and when the place is
 
 At payload word 0 the builder decides whether the cell starts. It starts
 when the link is up (``fab_port_ready`` and ``fab_fabric_ready`` both high),
-the time is valid and the ingress credit count is above zero. Otherwise all
-16 words are dropped and ``CELLS_DROPPED`` is incremented. A started cell
-always has exactly 17 words. Its header goes out in the cycle payload word 0
-reaches the builder, and each payload word one cycle after it arrives (the
-builder has a one-word delay line). Idle cycles (valid = 0) may fall between
-the words of a cell. ``CELLS_SENT`` counts started cells.
+the time is valid, the ingress credit count is above zero and the builder's
+queue has a free place. Otherwise all 16 words are dropped and
+``CELLS_DROPPED`` is incremented. A started cell always has exactly 17
+words. Idle cycles (valid = 0) may fall between the words of a cell.
+``CELLS_SENT`` counts started cells.
+
+The builder sends payload words through a queue of two places, so each
+leaves one cycle after it arrives, while a header passes straight through
+when the queue is empty. A constant patch stage and the channel's output
+register follow. When nothing waits, the header therefore reaches
+``fab_ingress_data`` two cycles after payload word 0 reaches the builder,
+and every payload word three cycles after it arrives. A header can meet the
+last payload word of the previous cell. It then waits one cycle behind that
+word, and the queue holds two words until the stream has an idle cycle. A
+cell whose payload word 0 finds both places taken is dropped whole and
+counted in ``CELLS_DROPPED``. At the line rate the stream has an idle core
+cycle about every five, so only a backlog in the RX FIFO can cause such a
+drop.
 
 If the aligner declares Out-of-frame or the RX side is reset while a cell is
 open, the builder completes the cell with all-zero payload words, one a
@@ -192,7 +223,8 @@ cycle, so the fabric never sees a short cell. A link that goes down or a core
 reset aborts an open cell, and the fabric drops it.
 
 The ingress time in the header is the partition's local time of day in the
-cycle payload word 0 reaches the builder.
+cycle payload word 0 reaches the builder, also when the header waits in the
+queue.
 
 Header word
 -----------
@@ -303,13 +335,16 @@ registered first.
 Distribution
 ------------
 
-The time reaches every partition through two pipeline registers in the top
-and the partition's own input register, so every port's local time is the
-counter's value three cycles earlier. The bus is ``tod[63:0]``,
-``tod_epoch`` and ``tod_step``. In the cycle after a load's value is first
-sent, the bus carries the step on ``tod[63:0]`` with ``tod_step`` high, and
-the partition holds its local time for that cycle. The partition's time is
-valid from the first ``tod_step`` after its core reset.
+The time reaches every partition through two pipeline registers in the top.
+Inside the partition the time and the epoch pass three registers and the
+step two, so every port's local time is the counter's value five cycles
+earlier, and a new epoch and its step take effect in the same cycle. The bus
+is ``tod[63:0]``, ``tod_epoch`` and ``tod_step``. In the cycle after a
+load's value is first sent, the bus carries the step on ``tod[63:0]`` with
+``tod_step`` high, and the partition holds its local time for one cycle in
+its place. The partition's time becomes valid with the first step after its
+core reset, in the cycle in which its local time first shows the loaded
+value.
 
 Epoch and step
 --------------
@@ -337,19 +372,20 @@ arrival order, and cells are released in arrival order.
 Writer
 ------
 
-A word with first = 1 opens a cell in the next ring slot. Words are written
-in the cycle after they arrive. A cell is committed when its word 16 arrives
-with last = 1. It then counts in ``FILL_LEVEL`` and ``CELLS_RECEIVED``.
+A word with first = 1 opens a cell in the next ring slot. The partition
+registers each channel word and writes it in the next cycle. A cell is
+committed when its word 16 arrives with last = 1. It then counts in
+``FILL_LEVEL`` and ``CELLS_RECEIVED``.
 
 An open cell is abandoned when a first = 1 word arrives, when last = 1 comes
-at any other place, or when a word without first follows word 16. The slot
-is not committed, ``CELLS_MALFORMED`` is incremented and one egress credit
-is returned. A first = 1 word that ends an open cell opens the next one. A
-word without first while no cell is open is ignored.
+before word 16, or when word 16 comes without last. The slot is not
+committed and is used by the next cell, ``CELLS_MALFORMED`` is incremented
+and one egress credit is returned. A first = 1 word that ends an open cell
+opens the next one. A word without first while no cell is open is ignored.
 
-A cell that arrives while all 30 slots are committed or open has no credit
-behind it. It is not written, it is counted in ``CELLS_MALFORMED``, and no
-credit is returned for it.
+A cell whose first word arrives while all 30 slots hold committed cells has
+no credit behind it. It is not written, it is counted in
+``CELLS_MALFORMED``, and no credit is returned for it.
 
 Words with a parity error are kept and counted in ``EGRESS_PARITY_ERRORS``.
 
@@ -391,9 +427,10 @@ Read scheduler
 The reader follows the head cell's words in order. In each cycle it may
 issue the oldest unissued word of a two-word window, ``next`` and
 ``next + 1``, whose bank the writer does not use in that cycle. ``next`` is
-the oldest unissued word of the head cell's sequence. Returned words are put
-back in order in the prefetch queue, which has one place for each issued
-word.
+the oldest unissued word of the head cell's sequence. A header read takes
+the cycle before any payload read. Returned words are put back in order in
+the prefetch queue, which has 8 places, and a payload word is issued only
+when a place is free for it.
 
 A window of one word loses half the read rate when the fabric spaces its
 words one cycle apart, because every write then lands on the bank of the
@@ -414,8 +451,11 @@ For the head cell the scheduler computes
   from the current epoch) + TARGET_DELAY``, modulo 2^64,
 * ``lateness = tod - release_time``, as a signed 64-bit value.
 
-It evaluates the cell once, when the header is in the header register, with
-the register values of that cycle:
+The comparison of the 64-bit times is split into halves over three pipeline
+stages, so every decision sees the local time of three cycles earlier. The
+scheduler evaluates the head cell once, six cycles after its header has
+arrived in the header register. It takes ``TARGET_DELAY`` as it stands when
+the header arrives and ``LATE_LIMIT`` as it stands at the evaluation:
 
 .. list-table::
    :header-rows: 1
@@ -430,15 +470,27 @@ the register values of that cycle:
    * - ``0 < lateness <= LATE_LIMIT``
      - ``CELLS_LATE`` is incremented and the cell is released at once.
    * - ``lateness <= 0``
-     - The cell is released in the first cycle in which ``lateness >= 0``.
+     - The cell is released exactly 3 cycles after the first cycle in which
+       the local time reaches its release time.
+
+A cell is released only once every payload read of the previous cell has
+been issued, and a release that falls due earlier waits for that. Decisions
+and releases also pause in the cycle in which the epoch changes and in the
+four cycles after it, while the release time takes up the new step.
 
 Released payload words are read in order into the prefetch queue. A cell's
-slot is freed when its last payload word has been read. ``FILL_LEVEL`` is
-the number of committed cells not yet fully read or discarded (0 to 30).
+slot is freed when the read of its last payload word has been issued.
+``FILL_LEVEL`` is the number of committed cells not yet fully read or
+discarded (0 to 30).
 
-The late limit lets the buffer regain its headroom after a stall, such as a
-stopped TX clock. Without it every later cell would leave late by the length
-of the stall.
+The late limit bounds how late cells leave after a stall, such as a stopped
+TX clock. Cells found later than ``LATE_LIMIT`` are discarded, the first one
+within the limit is released at once, and the cells behind it follow at the
+pace of the TX clock. If the TX clock runs at exactly the source rate, that
+backlog never drains. Up to ``LATE_LIMIT`` of lateness then stays, and every
+later cell counts in ``CELLS_LATE``. The port regains its target delay only
+when the TX clock runs faster than the source, or is steered by
+``FILL_LEVEL`` (see *Clocks and modes*).
 
 Choosing the target delay
 -------------------------
@@ -470,6 +522,11 @@ reserved for it. In each cycle a word may enter when the accumulator is at
 least 1.0. The accumulator then adds ``TX_RATE`` (a 16-bit fraction),
 subtracts 1.0 for an entering word, and saturates at 2.0. It resets to 0.
 
+E0 takes the room from the TX FIFO's free-entry count, less the entries
+that it has reserved and that are not yet written. The count follows the
+read pointer through its synchroniser and lags it, so it is never above the
+true room. E0 admits nothing while the TX FIFO's write side is in reset.
+
 The reset value of ``TX_RATE`` is the nominal line rate plus 200 ppm:
 
    818.7 MHz / 1,000 MHz x 1.0002 = 0.818864 words a cycle, and
@@ -484,24 +541,31 @@ TX FIFO pairing
 ---------------
 
 A TX FIFO entry holds two word places, each with a valid bit. Pairs are
-formed by frame word index:
+formed by the frame word index:
 
-* A word with an even index opens an entry.
-* A word with an odd index completes the open entry if that entry holds its
-  predecessor (index minus 1, same frame). Otherwise it is written alone as
-  the second word, with the first place invalid.
-* An open entry with no partner is written alone (second place invalid) when
-  the next word is not its partner, or after two cycles with no word.
+* A word with an even index opens an entry. An entry that is still open is
+  first written alone, with its second place invalid.
+* A word with an odd index is written at once, in the second place of the
+  open entry, or alone with the first place invalid when no entry is open.
+* An open entry with no partner is written alone after two cycles with no
+  word.
 
-Every word leaves the pipeline exactly 6 cycles after E0. An odd word is
-written into the FIFO in the cycle it leaves, and an even word waits at most
-two cycles more for its partner. The reservation counts entries. E0 reserves
-one for each word that opens an entry under the same rule, and the TX side
-frees it when it has read the entry and the read pointer has returned
-through the synchroniser.
+Every cell starts at an even index, so in a well-formed stream the open
+entry always holds the odd word's predecessor. Only a malformed stream, such
+as a header from the fabric with an odd index, brings an odd word that does
+not follow the open even word, and that word is placed in the open entry's
+second place all the same.
 
-On the TX side an invalid place carries no word. Whether TX output spends a
-cycle on it (with ``tx_valid`` low) is left to the implementation.
+Every word leaves the pipeline a constant 6 cycles after E0. An odd word is
+written into the FIFO as it leaves, and an even word waits up to two cycles
+more for its partner. The reservation counts entries. E0 reserves one for
+each word that opens an entry under the same rule, and the TX side frees it
+when it has read the entry and the read pointer has returned through the
+synchroniser.
+
+TX output sends the valid places of each entry, one word a TX cycle, and
+spends no cycle on an invalid place. ``tx_valid`` is low only while the
+FIFO is empty.
 
 Stamp-to-FIFO latency
 ---------------------
@@ -511,7 +575,10 @@ word of its entry or alone. Its egress stamp is the local time of day in the
 cycle it is in E0 (cycle t), and the entry holding the corrected field is
 written at the clock edge that ends cycle t+5. This latency is a constant 6
 core cycles for every message, within the limit that the requirements set in
-section 7. The RTL asserts it.
+section 7. It binds the correction-field word. Even words can take up to 8
+cycles, because they wait for their partner. An RTL assertion checks the
+latency on every correction-field word, except across a TX reset, which
+empties the pipeline.
 
 Residence, filter and histogram
 -------------------------------
@@ -536,9 +603,12 @@ The histogram bin is
 
    ``bin = (residence - HIST_BASE) >> HIST_SHIFT``, clamped to 0 to 255,
 
-with a residence below ``HIST_BASE`` counted in bin 0. With the reset values
-(``HIST_BASE`` 0, ``HIST_SHIFT`` 16) the bins are 1 ns wide and cover 0 to
-255 ns. Each cell does one read-modify-write of a 32-bit saturating count in
+with a residence below ``HIST_BASE`` counted in bin 0 and one past the last
+bin in bin 255. With the reset values (``HIST_BASE`` 0, ``HIST_SHIFT`` 16)
+the bins are 1 ns wide and cover 0 to 255 ns, so at the reset
+``TARGET_DELAY`` every residence falls in bin 255. You program
+``HIST_BASE``, for example to ``TARGET_DELAY`` less 128 ns, to centre the
+bins on the target. Each cell does one read-modify-write of a 32-bit saturating count in
 the histogram SRAM. Requests to the SRAM are driven from partition flops in
 cycle t, and read data arrive on ``hist_rdata`` in cycle t+1. The interface
 document gives the order of updates, register reads and clears.
@@ -622,9 +692,9 @@ Remaining error
      - one RX cycle (first or second word of its entry) plus two core
        cycles (synchroniser phase and the core-edge stamp)
    * - TX FIFO wait of the corrected word
-     - varies by up to 2.2 ns
-     - steady fill set by the reservation, varying with the pointer
-       synchronisers' phase by one core cycle plus one TX cycle
+     - varies by up to 2.2 ns while the fill is steady
+     - varying with the pointer synchronisers' phase by one core cycle
+       plus one TX cycle
    * - Time held after a load
      - up to 1 ns
      - a stamp taken in the step cycle sees the local time held for one
@@ -639,8 +709,13 @@ Remaining error
      - RX spread of 120 ps at the capture flops and TX launch within
        100 ps of the forwarded clock
 
-The variable part is bounded by the first two rows, about 5.4 ns per
-message.
+While the TX FIFO fill is steady, the variable part is bounded by the first
+two rows, about 5.4 ns per message. The fill is steady when the TX clock
+runs at least at the source rate, because the FIFO then stays close to
+empty. A slower TX clock fills the FIFO to its reservation limit, and while
+the fill moves between empty and full, as it does around discards, the wait
+of a corrected word can change by up to the FIFO's 8 entries of two words
+(19.5 ns). The bound does not hold then.
 
 
 Resets
@@ -652,8 +727,12 @@ and released through a two-flop synchroniser in its own domain, so the
 domain leaves reset two rising edges of its clock after the pin rises (three
 on silicon when the first flop goes metastable). Registers use the
 synchronised reset. Each side of a crossing FIFO is held in reset while
-either domain is in reset, through a synchronised copy of the other domain's
-reset, so a reset of one domain alone empties the FIFO on both sides.
+either domain is in reset. Its reset is the AND of its own domain's
+synchronised reset and a synchronised copy of the other domain's, so a reset
+of one domain alone empties the FIFO on both sides. The FIFO's pointer
+synchronisers have no reset, so a reset pin must stay low for at least
+about three cycles of both clocks that the FIFO joins, until each side's
+reset pointer has crossed to the other side.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -679,12 +758,14 @@ reset, so a reset of one domain alone empties the FIFO on both sides.
    * - TX of port N
      - TX output and both sides of the TX FIFO are reset. ``tx_valid``,
        ``tx_data`` and ``tx_parity`` are low while ``tx_clk_fwd`` keeps
-       running. E0 admits nothing while the TX side is in reset and words
-       inside the egress pipeline at the reset are lost. Cells keep arriving
-       and wait. When the TX side leaves reset, release resumes with the
-       head cell, and every cell found later than ``LATE_LIMIT`` at its
-       evaluation is discarded with its credit returned. Ingress is
-       unaffected.
+       running. E0 admits nothing while the TX side is in reset. Words
+       inside the egress pipeline and the TX FIFO at the reset are lost, and
+       a cell that was passing E0 goes on with its next word afterwards.
+       Cells keep arriving and wait. When the TX side leaves reset, release
+       resumes with the head cell, and every cell found later than
+       ``LATE_LIMIT`` at its evaluation is discarded with its credit
+       returned. The port then returns to its target delay as *Release*
+       describes. Ingress is unaffected.
    * - Fabric side of port N (``fab_fabric_ready`` falls)
      - The link goes down as in *Credits and link*. If ``fab_port_ready``
        was high, the port enters egress drain and holds ``fab_port_ready``
@@ -742,16 +823,22 @@ All clocks are asynchronous to each other, except a forwarded clock and its
 master. There are no divided clocks. The line period is 128 bits of the
 ODU4 rate, 1 / 818.7 MHz.
 
-The TX clock of a port must be locked to the rate of that port's egress
-stream (the source port's RX clock), steered by the port's ``FILL_LEVEL``,
-or run faster than any source. A faster clock shows as gaps in ``tx_valid``
-and loses nothing. A slower one fills the buffer until the late limit
+The egress stream of a port arrives at the rate of its source port's RX
+clock. The port's TX clock must either follow that rate while being steered
+by the port's ``FILL_LEVEL``, or run faster than any source. A faster clock
+shows as gaps in ``tx_valid`` and loses nothing, and after a stall it drains
+the backlog, so the port returns to its target delay. A clock locked to the
+source rate without steering carries the stream, but after a stall it keeps
+up to ``LATE_LIMIT`` of lateness for good, and every later cell counts as
+late (see *Release*). A slower clock fills the buffer until the late limit
 discards cells, which are counted.
 
 There are two modes. In ``func`` both ``scan_en`` and ``scan_mode`` are 0.
 In ``shift`` every clock pin is driven at 10 ns (100 MHz) and both are 1.
 ``scan_mode`` forces every synchronised reset inactive. Clock gates are the
-kit's ICG behind the ``clock_gate`` wrapper, with ``scan_en`` as test
+kit's ICG behind the ``clock_gate`` wrapper. They gate the wide registers of
+the partition and the top (FIFO entries, pipeline stages, request and read
+data registers, configuration and counters), with ``scan_en`` as test
 enable. A partition has three chains (0 core, 1 RX, 2 TX), and the top
 carries 24: chain 3N + i runs through chain i of ``u_portN``, and the top's
 own core flops join the chains 3N. Chains never mix clock domains, and no
@@ -761,46 +848,62 @@ chain ends on the first stage of a synchroniser.
 Sizes and floorplan
 ===================
 
-The figures in this section are estimates from the plan. You redo them
-from the first synthesis and again from the first placement. Each table
-keeps its inputs apart from its derivation, so you replace the inputs and
-the derivation stays.
+The inputs below come from the first synthesis of each level: the
+partition at the balanced goal with ``CROSS_DEPTH`` = 6, and the top with
+the partitions as black boxes. No placement has been recorded yet, so every
+figure derived from them is an estimate, which the first placement checks.
+Each table keeps its inputs apart from its derivation, so a later run
+replaces the inputs and the derivation stays. The partition's floorplan
+script applies the same rule to the netlist it is given, so the outline that
+is built follows that netlist.
 
 Partition outline
 -----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 46 26 28
 
    * - Quantity
      - Value
      - Basis
    * - cells per partition
-     - 24,000
-     - plan estimate
-   * - flops, as scan flops
-     - 5,900 x 0.36 um2 = 2,124 um2
-     - plan estimate
-   * - other cells
-     - 18,100 x 0.07 um2 = 1,267 um2
-     - plan estimate
+     - 27,404
+     - first synthesis (plan 24,000)
+   * - flops
+     - 9,942
+     - first synthesis (plan 5,900)
+   * - synthesized cell area
+     - 4,757 um2
+     - first synthesis
+   * - scan flops in place of plain ones
+     - 9,928 x 0.073 um2 = 724 um2
+     - every flop but the 14 of the reset synchronisers
    * - scan netlist area
-     - 3,500 um2
-     - 3,391 um2 rounded up
+     - 5,481 um2
+     - 4,757 + 724
    * - growth to the routed design
      - x 1.16
      - midpoint of the 8 to 24% that scan, the trees, repair and RX
        delay matching add
    * - routed cell area
-     - 4,060 um2
+     - 6,358 um2
      -
    * - outline at 56% utilisation
-     - 7,250 um2
-     - 4,060 / 0.56
+     - 11,354 um2
+     - 6,358 / 0.56
    * - outline
-     - 125 x 58 um
-     -
+     - 156 x 73 um
+     - the plan's aspect ratio of 2.155 (125 x 58 um)
+
+The flops are well above the plan's 5,900 because the FIFOs, the egress
+pipeline and the prefetch queue are wide. The TX FIFO holds about 2,100
+flops (8 entries of 258 bits), the RX FIFO 1,600 (6 entries of 262 bits),
+the egress pipeline 1,340 and the prefetch queue 1,040 (8 words of 128
+bits). ``CROSS_DEPTH`` at its lowest accepted value of 4 would take away
+2 x 262 flops and their multiplexer, and the partition would still be far
+above 24,000 cells (see *Levels*). Its size is therefore off the
+requirements' estimate with the parameter at any accepted value.
 
 If growth reaches 24%, utilisation rises to 56% x 1.24 / 1.16 = 60%. The
 first placement checks it.
@@ -810,47 +913,59 @@ Die
 
 The eight partitions stand in one column against the west edge, all placed
 R0, port 0 at the north, so that every port's pins follow the framer's order
-and its line flops lie within a few microns of the die edge.
+and its line flops lie within a few microns of the die edge. Ports 5 to 7
+stand beside the lower arm and ports 0 to 4 beside the strip, so the lower
+arm is as tall as three partitions. That is more than the bank tiles and
+the fabric register row need (30 + 84 + 10 + 84 + 7 = 215 um). The notch
+keeps about 30% of the box, and the strip takes the width that is left.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 36 38 26
 
    * - Quantity
      - Derivation
      - Value (um)
    * - column height
-     - 8 x 58 + 7 x 10
-     - 534
+     - 8 x 73 + 7 x 10
+     - 654
    * - die height
-     - 534 + 2 x 17 margin
-     - 568
+     - 654 + 2 x 17 margin
+     - 688
    * - die width (box 1.4 : 1)
-     - 568 / 1.4
-     - 406
-   * - vertical arm
-     - 5 west margin + 125 + 80 strip
-     - 210
+     - 688 / 1.4
+     - 491
    * - lower arm height
-     - 30 fabric row + 84 + 10 + 84 tile rows + 7
-     - 215
-   * - notch
-     - (406 - 210) x (568 - 215)
-     - 196 x 353
+     - 17 margin + 3 x 73 + 2 x 10 + 5 (half a channel)
+     - 261
+   * - notch height
+     - 688 - 261
+     - 427
+   * - notch width (30% of the box)
+     - 0.30 x 491 x 688 / 427
+     - 237
+   * - vertical arm
+     - 491 - 237
+     - 254
+   * - strip
+     - 254 - 5 west margin - 156
+     - 93
    * - notch share of the box
-     - 69,188 / 230,608
+     - 101,199 / 337,808
      - 30.0%
    * - L area
-     - 230,608 - 69,188
-     - 161,420 um2
+     - 337,808 - 101,199
+     - 236,609 um2
 
+The plan's figures (partition 125 x 58 um, die 406 x 568 um, strip 80 um,
+lower arm 215 um) rested on its cell estimates and are replaced by these.
 The 17-um margins at the north and south ends of the column hold the
 AHB-Lite slave's escapes and the corner of the fabric register row.
 
 Regions
 -------
 
-* The strip, 80 um wide, runs between the column and the notch's west face.
+* The strip, 93 um wide, runs between the column and the notch's west face.
   It holds the histogram SRAMs of ports 0 to 4 beside their partitions (pins
   facing west), the time-of-day counter at mid-height next to the ``sync_``
   and ``core_`` pins, the AHB-Lite slave at the north end, and the repeaters
@@ -860,16 +975,17 @@ Regions
   7 beside their partitions, then the eight bank tiles in two rows of four.
   A tile is two buffer SRAMs whose pin edges face each other across a 12-um
   strip of bank-interface logic, 2 x 16.72 + 12 = 45.44 um by 84 um. A row
-  is 4 x 45.44 + 3 x 10 = 212 um, against the 276 um east of the column.
+  is 4 x 45.44 + 3 x 10 = 212 um, against the 330 um east of the column.
   The tiles are ordered so that each port's route from its partition is
   short and crosses no other port's.
 * The fabric I/O registers sit in a row along the south edge, and each
   port's fabric pins lie below its own bank tile, so the fabric and buffer
   traffic of one port share one route.
 
-The top's own 17,000 cells need about 17,000 / 24,000 x 3,500 = 2,480 um2
-(estimate), far less than the strip's 28,000 um2, so the top's regions are
-sized by routing, not by cell area.
+The top's own 14,250 cells (first synthesis, plan 17,000) take about 2,320
+um2 (27,084 um2 less the macros' 24,767 um2), far less than the strip's
+39,700 um2 beside the notch (93 x 427 um), so the top's regions are sized
+by routing, not by cell area.
 
 Channels
 --------
@@ -879,7 +995,7 @@ requirements, section 6).
 
 * Between partitions they are 10 um, which is 37 rows of 0.27 um. They hold
   the repeaters of the top's M7 traffic over the column, which then runs at
-  most 68 um between repeaters, and the partitions' clock entry. 2 um stay
+  most 83 um between repeaters, and the partitions' clock entry. 2 um stay
   below the limit.
 * Inside a bank tile the strip is 12 um, the limit itself. It holds up to
   about 400 flops of the bank interface and, at five hold buffers for each of the
@@ -889,7 +1005,7 @@ requirements, section 6).
 Corner cut
 ----------
 
-The traffic from ports 0 to 4 to the lower arm crosses the line at y = 215
+The traffic from ports 0 to 4 to the lower arm crosses the line at y = 261
 um, over the column and the strip. The global router derates M2 to M7 by
 0.25 on this platform, so it sees 0.75 of each layer's tracks.
 
@@ -935,26 +1051,27 @@ um, over the column and the strip. The global router derates M2 to M7 by
      - Raw
      - Seen (x 0.75)
      - Less straps (about 20%)
-   * - column, 125 um
+   * - column, 156 um
      - M7 (0.064)
-     - 1,953
-     - 1,465
-     - 1,170
-   * - strip, 80 um
+     - 2,437
+     - 1,828
+     - 1,462
+   * - strip, 93 um
      - M3 (0.036), M5 (0.048), M7 (0.064)
-     - 5,139
-     - 3,854
-     - 3,080
+     - 5,974
+     - 4,481
+     - 3,584
    * - total
      -
-     - 7,092
-     - 5,319
-     - 4,250
+     - 8,411
+     - 6,309
+     - 5,046
 
-The cut then stands at 3,155 / 4,250 = 74% of what the router sees. This is
-the floorplan's main risk. A strip narrower than about 52 um would put it
-above 100%. The first top placement shows the congestion map of the cut, and the strip
-is widened or the die grown if global routing overflows there.
+The cut then stands at 3,155 / 5,046 = 63% of what the router sees. This is
+still the floorplan's main risk. A strip narrower than about 44 um would put
+it above 100%. The first top placement shows the congestion map of the cut,
+and the strip is widened or the die grown if global routing overflows
+there.
 
 Pins
 ----
@@ -971,11 +1088,11 @@ Pins
      - RX and TX line, port 0 north to port 7 south, each port's RX group
        above its TX group, each clock in the middle of its bus
      - 2,136
-     - 3.8 per um on 568 um, 10% of the M4 and M6 tracks
+     - 3.1 per um on 688 um, 9% of the M4 and M6 tracks
    * - south
      - fabric channels and link, each port below its bank tile
      - 2,144
-     - 7.8 per um on 276 um, 21% of the M5 and M7 tracks
+     - 6.5 per um on 330 um, 18% of the M5 and M7 tracks
    * - notch faces
      - synchronisation unit (both faces), ``core_clk`` and ``core_rst_n``
        (west face)
@@ -987,13 +1104,20 @@ Pins
      -
 
 The partition has its 267 line pins on its west edge and the other 767 on
-its east edge, toward the strip and the banks: 13.2 pins per um on 58 um,
-36% of the M4 and M6 tracks. Partitions route to M6 and the top to M7, so
+its east edge, toward the strip and the banks: 10.5 pins per um on 73 um,
+29% of the M4 and M6 tracks. Partitions route to M6 and the top to M7, so
 over the column the top has M7 alone, running north to south.
 
 
 Crossing FIFO depths
 ====================
+
+Both FIFOs are one design. Their pointers are Gray-coded over 2 x DEPTH
+codes, placed so that any depth works, and each pointer crosses through a
+two-flop synchroniser without reset. The entries are flops behind one clock
+gate each, with ``scan_en`` as test enable. The write side gives a
+free-entry count besides the full flag, and E0's reservation uses it on the
+TX FIFO.
 
 A synchroniser is counted as one to two cycles of the receiving clock after
 the pointer changes.
@@ -1140,7 +1264,11 @@ top wire. Every core-clock input comes from a top register (or the histogram
 SRAM) within one cycle. The top keeps 0.55 ns of each cycle for its wire,
 repeaters and register, so the partition has 1.000 - 0.030 - 0.55 = 0.42
 ns. A path from a partition to its bank or to the fabric registers is at
-most one cycle of wire and repeaters, up to about 500 um.
+most one cycle of wire and repeaters. In the die of *Sizes and floorplan*
+the longest, from port 0 at the north end of the column to a bank tile at
+the far end of the lower arm, is near 800 um of route (estimate), more than
+the 500 um that the plan allowed. The first top placement must show it
+within the top's 0.55 ns.
 
 .. list-table::
    :header-rows: 1
