@@ -152,8 +152,9 @@ meaning.
      - 1
      - link signal of the fabric
 
-The top registers every fabric signal on its way, in a pipeline of the same
-length for every port. The credit protocol does not depend on that length.
+The top registers every fabric signal once on its way, alike for every
+port, and the partition registers its inputs once more. The credit protocol
+does not depend on these lengths.
 
 .. list-table:: Synchronisation unit (core clock)
    :header-rows: 1
@@ -188,8 +189,9 @@ length for every port. The credit protocol does not depend on that length.
      - 40
      - increment per core cycle in 2^-32 ns (nominal 2^32)
 
-The inputs are registered first. A load presented in cycle c appears on
-``sync_tod`` in cycle c+2, and in the partitions' local time in cycle c+5.
+The inputs are registered first. A time load presented in cycle c appears
+on ``sync_tod`` in cycle c+2, and in the partitions' local time in cycle
+c+7. The increment resets to 2^32.
 
 .. list-table:: AHB-Lite slave (core clock)
    :header-rows: 1
@@ -354,6 +356,12 @@ budgets*.
      -
      - chain outputs
 
+``buf_wr_addr``, ``buf_wr_data`` and ``reg_rdata`` come from gated flops
+without reset, so they are unknown until the first write request or the
+first answer. ``hist_addr`` is unknown until the histogram's first access,
+the clear that starts in the first cycle after the core reset. The enables
+that qualify them (``buf_wr_en``, ``reg_ack``, ``hist_ce``) are reset.
+
 The buffer address splits into bank (bit 0) and bank address (bits 8:1).
 The top's bank interface presents ``buf_wr_*`` and ``buf_rd_*`` to the two
 SRAMs one cycle later (*Bank timing*). The ``hist_*`` outputs drive the
@@ -363,7 +371,8 @@ Time-of-day bus
 ---------------
 
 The top drives the same bus to every partition, two registers after the
-counter. The partition registers it once more.
+counter. The partition passes the time and the epoch through three registers
+and the step through two.
 
 .. list-table::
    :header-rows: 1
@@ -372,13 +381,14 @@ counter. The partition registers it once more.
    * - Cycle at the pins
      - ``tod``
      - ``tod_step``
-     - Partition's local time in the next cycle
+     - Partition's local time three cycles later
    * - ordinary
      - counter value two cycles earlier
      - 0
      - ``tod``
    * - k
-     - loaded value (first cycle after a load)
+     - loaded value, first sent (k = c+4 for a load at the top pins in
+       cycle c)
      - 0
      - loaded value
    * - k+1
@@ -390,8 +400,10 @@ counter. The partition registers it once more.
      - 0
      - ``tod``
 
-``tod_epoch`` carries the epoch bit with the time. The partition's time is
-valid from the first cycle with ``tod_step`` high after its core reset.
+``tod_epoch`` carries the epoch bit with the time. In cycle k+3 the local
+time shows the loaded value, and the new epoch and the new step take effect
+in that same cycle. The partition's time becomes valid in cycle k+3 of the
+first load after its core reset.
 
 Register bus
 ------------
@@ -400,19 +412,20 @@ One access at a time runs between the top and a partition.
 
 * The top raises ``reg_req`` for one cycle with ``reg_write``, ``reg_addr``
   (the register offset divided by 4) and ``reg_wdata`` valid in that cycle.
-* The partition answers with ``reg_ack`` high for one cycle, one or more
-  cycles after the request. ``reg_rdata`` is valid with ``reg_ack`` and is 0
-  for a write.
+* The partition answers with ``reg_ack`` high for one cycle. ``reg_rdata``
+  is valid with ``reg_ack`` and is 0 for a write.
 * The top issues no further request to that partition before the answer.
-* A write takes effect in the cycle of its ``reg_ack`` at the latest. A read
-  returns the register's value in one cycle between the request and the
-  answer.
 * A read of an unmapped offset returns 0, and a write to it or to a
   read-only register is acknowledged and ignored.
 
-The partition answers every register except ``HIST_DATA`` within 4 cycles
-of the request. ``HIST_DATA`` waits for the histogram SRAM (see Meeting
-requests below).
+For a request in cycle r the partition samples the register in cycle r+1
+and answers in cycle r+2, and a write takes effect from cycle r+2. A
+``HIST_DATA`` read waits for the histogram SRAM. It is answered in cycle r+6
+when the SRAM is free, up to 4 cycles later when an update holds it, and
+after the clear when one runs (see Meeting requests below).
+
+The top passes each request and each answer through one register stage
+between the AHB-Lite slave and the partition.
 
 
 AHB-Lite behaviour
@@ -428,14 +441,19 @@ with no wait state. Bursts are taken beat by beat as single transfers.
   returns the whole word.
 * ``ahb_haddr[11:2]`` selects the register, so the map repeats every 4 KB.
 * Every transfer ends OKAY. There is no error response.
-* A top register takes one wait state.
+* Every transfer takes at least one wait state, and a top register exactly
+  one.
 * A port register holds ``ahb_hreadyout`` low until the partition's answer
-  has come back through the top. This takes at least one wait state, and at
-  most 16 for every register except ``HIST_DATA``.
+  has come back through the top. Every port register takes 6 wait states,
+  except ``HIST_DATA``, which takes 10 when the histogram SRAM is free, up
+  to 14 when an update holds it, and more during a clear.
+* A port register write takes effect in the fifth cycle after its address
+  phase, two cycles before the transfer ends.
 * ``ahb_hrdata`` is valid in the cycle in which ``ahb_hreadyout`` returns
   high and carries no meaning for a write.
 * An unmapped address reads 0 and ignores writes, with the wait states of
-  its block (one for 0x900 to 0xFFF).
+  its block (6 in a port block, one for 0x020 to 0x0FF and for 0x900 to
+  0xFFF).
 
 While the top's core is in reset, ``ahb_hreadyout`` is high, ``ahb_hrdata``
 is 0 and every transfer is answered OKAY without effect.
@@ -673,7 +691,8 @@ resource, with the outcome.
    * - Histogram update and a ``HIST_DATA`` read of the same bin
      - The update has priority on the SRAM. The read waits, and returns the
        count including every update that has completed before its own SRAM
-       read, the colliding one included. It waits for at most one update.
+       read, the colliding one included. It waits for at most one update,
+       4 cycles.
    * - Histogram update during a clear
      - The update is dropped and ``HIST_DROPPED`` incremented, whatever its
        bin.
@@ -687,16 +706,16 @@ resource, with the outcome.
      - Every histogram is cleared as by ``HIST_CLEAR`` after the release,
        and ``STATUS`` bit 4 shows it.
    * - Configuration write while a cell uses the register
-     - The new value applies from the cycle it takes effect.
-       ``TARGET_DELAY`` and ``LATE_LIMIT`` are used once per cell, when its
-       header is evaluated, so a waiting head cell keeps its release time.
+     - The new value applies from the cycle in which the write takes
+       effect. ``TARGET_DELAY`` and ``LATE_LIMIT`` are used once per cell,
+       the first when the head cell's header arrives and the second at its
+       evaluation, so a waiting head cell keeps its release time.
        ``HIST_BASE`` and ``HIST_SHIFT`` are used when a cell's bin is
        computed, and counts already made stay where they are.
        ``FILTER_SHIFT`` is used at each filter update. ``TX_RATE`` is used
-       every cycle and the accumulator keeps its content. Because the cycle
-       in which a write takes effect is not visible at the AHB-Lite pins, a
-       check accepts either value for a cell whose use falls between the
-       address phase and the end of the data phase.
+       every cycle and the accumulator keeps its content. These uses fall
+       on internal cycles, so a check accepts either value for a cell whose
+       use falls between the address phase and the end of the data phase.
    * - Counter increment and a read of the counter in one cycle
      - The order is free. The read returns the value before or after the
        increment.
@@ -715,13 +734,30 @@ resource, with the outcome.
        and the cell is dropped.
    * - Ingress credit pulse at count 63
      - The count saturates at 63 and the credit is lost.
+   * - Header of a new cell and the last payload word of the previous cell
+       at the cell builder
+     - The payload word goes first and the header waits one cycle behind
+       it. The header keeps the time at which payload word 0 arrived. A
+       cell whose payload word 0 finds both places of the builder's queue
+       taken is dropped whole and counted in ``CELLS_DROPPED``.
+   * - Header read and payload read in the read scheduler
+     - The header read goes first and the payload read waits one cycle.
+   * - Release of a head cell and an epoch change
+     - Decisions and releases pause in the cycle in which the epoch changes
+       and in the four cycles after it. A cell that falls due in the pause
+       is released when it ends.
+   * - Odd word at the TX pairing while the open entry does not hold its
+       predecessor
+     - Only a malformed stream does this. The odd word is placed in the
+       open entry's second place all the same.
    * - Egress slot freed and a cell's first word arriving in one cycle
      - Independent. The credit for the freed slot goes out in a later
        cycle, so the arriving cell uses a slot granted earlier.
    * - Two egress credits due in one cycle (a cell read out and a malformed
        cell abandoned)
      - Sent on successive cycles. None is lost.
-   * - Egress cell arriving with all 30 slots in use
+   * - Egress cell whose first word arrives while all 30 slots hold
+       committed cells
      - The fabric has used a credit it did not have. The cell is not
        written, ``CELLS_MALFORMED`` is incremented and no credit is
        returned.
@@ -760,11 +796,13 @@ after the reset.
        the partition, and fabric words and credits are ignored until the
        link is up. The histogram clear runs for 256 cycles.
    * - RX reset of port N
-     - A word with ``rxN_valid`` high is captured and reaches the core once
-       the RX FIFO's core side has left reset, two core cycles later.
+     - A word with ``rxN_valid`` high is captured, and reaches the core once
+       the RX FIFO's core side has left reset, on the second core edge after
+       ``rxN_rst_n`` rises.
    * - TX reset of port N
-     - The TX FIFO's core side leaves reset two core cycles later, and E0
-       starts to admit words. ``txN_valid`` rises once the first entry has
+     - The TX FIFO's core side leaves reset on the second core edge after
+       ``txN_rst_n`` rises, and E0 admits words again from the third core
+       cycle after that. ``txN_valid`` rises once the first entry has
        crossed.
    * - fabric up (``fabN_fabric_ready`` rises)
      - With ``fabN_port_ready`` high, the link comes up at the partition
@@ -774,5 +812,6 @@ after the reset.
 
 Hold each reset pin low for at least four cycles of the slower of its own
 clock and ``core_clk``, with both clocks running. The registers reset
-synchronously, and the crossing FIFOs need the reset to pass to their other
-side.
+synchronously, and the crossing FIFOs' pointer synchronisers have no reset,
+so each side's reset pointer must reach the other side before the reset
+ends. That takes at least about three cycles of each clock.
