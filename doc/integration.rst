@@ -2,8 +2,9 @@
 Colemanite-SEG integration notes
 ================================
 
-Colemanite-SEG is an L-shaped hard block of 406 x 568 um (estimate from the
-plan) with eight port partitions in a column against its west edge. Its
+Colemanite-SEG is an L-shaped hard block of about 491 x 688 um (estimate
+from the first synthesis, until the first placement) with eight port
+partitions in a column against its west edge. Its
 north-east corner is left free for the chip's synchronisation unit. The
 block needs from the chip a core clock, a line clock pair per port, the time
 of day, a fabric that keeps the link rules below, and an AHB-Lite bus. The
@@ -28,14 +29,22 @@ A port's egress stream is the ODU4 of its source port, somewhere in the
 switch, and arrives at the source's RX rate. Every TX clock must follow one
 of these rules:
 
-* It is locked to the rate of the port's egress stream, steered by the
-  port's ``FILL_LEVEL`` register so that the fill stays at its mean.
+* It follows the rate of the port's egress stream and is steered by the
+  port's ``FILL_LEVEL`` register, so that it runs faster than the stream
+  while the fill is above its mean.
 * It runs faster than any source can run, which for ODU4 sources within 20
   ppm means at least 20 ppm above the nominal 818.7 MHz.
 
 A faster TX clock shows as gaps in ``txN_valid`` and loses nothing. The
 block's own admission limit resets to the nominal rate plus 200 ppm, above
 every source, so the gaps come from the stream and not from the block.
+
+A TX clock locked to the stream's rate without steering is not enough.
+After any stall (a stopped TX clock, a TX reset) the late limit discards
+the cells that are too late, but the backlog behind them never drains. Up
+to ``LATE_LIMIT`` of lateness then stays for good, and every later cell
+counts in ``CELLS_LATE``. Only a TX clock faster than the source brings the
+port back to its target delay.
 
 A TX clock slower than its stream fills the buffer. With the 500 ns of
 fabric variation that the target delay absorbs, about 2.4 cell times of
@@ -46,8 +55,13 @@ are discarded and counted in ``CELLS_DISCARDED``. Counting continues, but
 the stream is damaged, so a slow TX clock is an integration fault.
 
 A TX clock that stops holds the cell being sent, and the cells behind it
-wait. When it runs again the late ones are discarded and the port returns to
-the target delay.
+wait. When it runs again the late ones are discarded, and the port returns
+to the target delay as fast as the TX clock outruns the source.
+
+The correction of PTP messages stays within its stated error only while the
+TX FIFO fill is steady, which needs a TX clock at least at the source rate.
+With a slower clock the FIFO's wait can change by up to 19.5 ns between
+messages.
 
 
 Time of day
@@ -56,8 +70,9 @@ Time of day
 The synchronisation unit owns the time. It loads ``sync_tod_value`` with
 ``sync_tod_epoch`` and ``sync_incr_value`` into every block, and reads the
 block's time on ``sync_tod``. A load presented in cycle c appears on
-``sync_tod`` in cycle c+2. Every port of every block stamps with the same
-fixed delay behind the counter, so that delay cancels in each residence.
+``sync_tod`` in cycle c+2 and in every port's stamps in cycle c+7. Every
+port of every block stamps five cycles behind ``sync_tod``, so that delay
+cancels in each residence. The increment resets to 2^32, 1 ns a cycle.
 
 Follow these rules for loads:
 
@@ -134,7 +149,9 @@ Reset sequencing
 Every reset is active low, asserted asynchronously and released through a
 synchroniser in its own domain. Registers reset synchronously, so a domain's
 clock and ``core_clk`` must both run while its reset is low, for at least
-four cycles of the slower of the two.
+four cycles of the slower of the two. The crossing FIFOs' pointer
+synchronisers have no reset and need about three cycles of each clock to
+carry the reset pointers across, and the fourth is margin.
 
 At power-up:
 
