@@ -62,8 +62,8 @@ First review
      - serious
      - The TX clock rate rule is stated for chip integration, and the late
        limit (R7) bounds the loss.
-     - Run with TX slower than RX (late and discard counters move, the
-       buffer recovers) and with TX faster (gaps in ``tx_valid``, no loss).
+     - Run with TX slower than RX (late and discard counters move, no
+       credit is lost) and with TX faster (gaps in ``tx_valid``, no loss).
    * - R5
      - Port 3 holds 20 cells with 8 credits unused in the fabric. After a
        core reset it grants 30 more, so the fabric holds 38 credits for 30
@@ -90,9 +90,10 @@ First review
        every cell leaves about 586 ns late with no headroom left.
      - serious
      - A head cell later than ``LATE_LIMIT`` is discarded whole, counted,
-       and its credit returned.
-     - Run with a stopped TX clock, showing discards and the return to the
-       target delay.
+       and its credit returned. The target delay returns only with a TX
+       clock faster than the source (see the changes below).
+     - Run with a stopped TX clock that then runs faster than the source,
+       showing discards and the return to the target delay.
    * - R8
      - About 3,150 signals turn the corner to the lower arm. The router
        derates M2 to M7 by 0.25 and sees 2,960 tracks, so the cut stands
@@ -127,6 +128,10 @@ First review
      - They stand in the lower arm beside their partitions, and the lower
        arm's width counts them.
      - Floorplan check of macro places and orientation.
+
+R8 and R9 rest on the plan's cell estimates. The specification has since
+redone the outline by the same rule from the first synthesis, and the
+covering checks apply to its figures (see the changes below).
 
 Second review
 =============
@@ -201,3 +206,38 @@ is now settled as the specification states.
        restores the order.
      - Directed run with spaced fabric writes during release, with the TX
        rate and cycles per cell held.
+
+Changes after the reviews
+=========================
+
+The RTL and the first synthesis brought the changes below. The
+specification states each of them. They have not had a review of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Change
+     - Effect
+   * - The partition synthesizes to 27,404 cells and 9,942 flops, against
+       24,000 and 5,900 planned.
+     - The outline grows to about 156 x 73 um and the die to about 491 x
+       688 um, with a 93-um strip and a 261-um lower arm. The corner cut
+       falls to about 63% of the router's tracks, and the longest partition
+       to bank route grows to near 800 um. No accepted ``CROSS_DEPTH``
+       brings the partition to 24,000 cells.
+   * - The cell builder queues a header behind the last payload word of
+       the previous cell, in two places.
+     - A cell whose payload word 0 finds both places taken is dropped and
+       counted. Only a backlog in the RX FIFO can cause it.
+   * - The release compare is pipelined over three stages.
+     - A cell is released 3 cycles after its release time, and decisions
+       pause for five cycles at each epoch change.
+   * - The late limit discards late cells but cannot drain the backlog
+       behind them.
+     - With a TX clock at the source rate, up to ``LATE_LIMIT`` of
+       lateness stays after a stall. The TX clock rule in the integration
+       notes asks for a faster or steered clock.
+   * - The TX FIFO wait is steady only while the TX clock keeps up with
+       the source.
+     - The correction error bound of about 5.4 ns holds only then.
