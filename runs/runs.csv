@@ -1,0 +1,6 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
+seg_port-place-01,seg_port,detailed placement,-0.085,-4.616,0.000,-,-,5397,runs/seg_port/place_01.rst
+seg_port-place-02,seg_port,detailed placement,-0.105,-4.088,0.000,-,-,5412,runs/seg_port/place_01.rst
+seg_port-place-03,seg_port,detailed placement,-0.110,-3.791,0.000,-,-,5369,runs/seg_port/place_02.rst
+seg_port-place-04,seg_port,detailed placement,-0.033,-3.604,0.000,-,-,5610,runs/seg_port/place_02.rst
+seg_port-place-05,seg_port,detailed placement,-0.033,-3.616,0.000,-,-,5386,runs/seg_port/place_02.rst
