@@ -26,9 +26,9 @@ scan wire, and went on through a 33-bit carry chain::
                              -62.8   slack (VIOLATED)
 
 The placed netlist also held 1,055 cells of the barred ``xp67`` kinds,
-which the
-synthesized netlist did not contain. The flow's repair in the floorplan
-step runs before any ``set_dont_use``, so it was free to pick them.
+which the synthesized netlist did not contain. The flow's repair in the
+floorplan step runs before any ``set_dont_use``, so it was free to pick
+them.
 
 Fix
 ---
