@@ -102,8 +102,8 @@ Ingress runs from the RX pins to the fabric:
 1. RX capture (RX clock) registers ``rx_data``, ``rx_valid`` and
    ``rx_parity`` in flops at the west edge.
 2. The RX crossing FIFO carries two words per entry into the core domain.
-   The RX side never waits. A word that meets a full FIFO is lost and counted
-   in ``RX_OVERFLOW``.
+   The RX side never waits. An entry that meets a full FIFO is lost, and its
+   one or two words are counted in ``RX_OVERFLOW``.
 3. The frame aligner checks parity, finds the frame alignment signal at any
    of the 16 byte offsets, shifts the stream into alignment and numbers each
    word with its frame word index.
