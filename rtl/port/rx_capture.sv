@@ -21,6 +21,7 @@ module rx_capture (
   logic [127:0] held_data;
   logic [1:0]   held_parity;
   logic         holding;
+  logic         capture_live;
   logic         lost;
 
   // Capture the line at the pins. The valid flop has no reset gate either,
@@ -37,11 +38,21 @@ module rx_capture (
     held_parity <= capture_parity;
   end
 
+  // Ignore the word captured on the edge that ends the reset. The capture flops
+  // have no reset gate, so that word was taken while the domain was still in reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_live <= 1'b0;
+    end else begin
+      capture_live <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       holding <= 1'b0;
     end else begin
-      holding <= capture_valid & ~holding;
+      holding <= capture_valid & capture_live & ~holding;
     end
   end
 
