@@ -219,10 +219,11 @@ specification states each of them. They have not had a review of their own.
 
    * - Change
      - Effect
-   * - The partition synthesizes to 27,404 cells and 9,942 flops, against
-       24,000 and 5,900 planned.
-     - The outline grows to about 156 x 73 um and the die to about 491 x
-       688 um, with a 93-um strip and a 261-um lower arm. The corner cut
+   * - The partition places 27,197 cells with about 9,950 flops (runs
+       ``seg_port-place-01`` and ``seg_port-place-02``), against 24,000
+       and 5,900 planned.
+     - The outline grows to 152.9 x 71.8 um and the die to about 484 x 678
+       um, with a 92-um strip and a 257-um lower arm. The corner cut
        falls to about 63% of the router's tracks, and the longest partition
        to bank route grows to near 800 um. No accepted ``CROSS_DEPTH``
        brings the partition to 24,000 cells.

@@ -2,14 +2,14 @@
 Colemanite-SEG integration notes
 ================================
 
-Colemanite-SEG is an L-shaped hard block of about 491 x 688 um (estimate
-from the first synthesis, until the first placement) with eight port
-partitions in a column against its west edge. Its
-north-east corner is left free for the chip's synchronisation unit. The
-block needs from the chip a core clock, a line clock pair per port, the time
-of day, a fabric that keeps the link rules below, and an AHB-Lite bus. The
-rules of the data path and the registers are in the specification and the
-interface document.
+Colemanite-SEG is an L-shaped hard block of about 484 x 678 um (estimate
+from the partition's first placement, until the top is placed) with eight
+port partitions in a column against its west edge. Its north-east corner is
+left free for the chip's synchronisation unit. The block needs from the
+chip a core clock, a line clock pair per port, the time of day, a fabric
+that keeps the link rules below, and an AHB-Lite bus. The rules of the data
+path and the registers are in the specification and the interface
+document.
 
 
 Clocks

@@ -796,9 +796,10 @@ after the reset.
        the partition, and fabric words and credits are ignored until the
        link is up. The histogram clear runs for 256 cycles.
    * - RX reset of port N
-     - A word with ``rxN_valid`` high is captured, and reaches the core once
-       the RX FIFO's core side has left reset, on the second core edge after
-       ``rxN_rst_n`` rises.
+     - A word with ``rxN_valid`` high in this cycle is the first one taken.
+       A word sampled on the edge that ends the reset is ignored. The word
+       reaches the core once the RX FIFO's core side has left reset, on the
+       second core edge after ``rxN_rst_n`` rises.
    * - TX reset of port N
      - The TX FIFO's core side leaves reset on the second core edge after
        ``txN_rst_n`` rises, and E0 admits words again from the third core

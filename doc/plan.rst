@@ -36,25 +36,29 @@ and Liberty.
 
    * - Module
      - Instances
-     - Cells (first synthesis)
+     - Cells
      - Contents
    * - ``seg_port``
      - ``u_port0`` to ``u_port7``
-     - 27,404 each (plan 24,000)
+     - 27,197 placed, each (plan 24,000)
      - RX capture, RX crossing FIFO, frame aligner, cell builder, fabric
        channels and credits, buffer writer, release scheduler, egress
        pipeline, TX crossing FIFO, TX output, histogram update, port
        registers
    * - ``seg_top``
      - top
-     - 14,250 of its own (plan 17,000)
+     - 14,250 of its own, synthesized (plan 17,000)
      - time-of-day counter, 16 buffer SRAMs and 8 histogram SRAMs behind
        wrappers, bank interfaces, fabric and register pipelines, AHB-Lite
        slave
 
-The requirements estimate 8 x 24,000 + 17,000 = 209,000 placed cells. The
-first synthesis gives 8 x 27,404 + 14,250 = 233,482 cells before scan, the
-clock trees and repair, with 24 SRAM macros.
+The partition's figure is from run ``seg_port-place-02``, after scan and
+placement but before the clock tree and repair. It synthesizes to between
+24,217 and 27,404 cells, depending on the synthesis goal, with about 9,950
+flops. The top's figure is from its first synthesis, with the partitions as
+black boxes. The requirements estimate 8 x 24,000 + 17,000 = 209,000
+placed cells. These figures give about 8 x 27,200 + 14,250 = 231,850, with
+24 SRAM macros (estimate until the top is placed).
 
 The partition's sizing parameter is ``CROSS_DEPTH``, the number of RX
 crossing FIFO entries (default 6, accepted 4 to 8). It was to be set after
@@ -62,11 +66,11 @@ the first synthesis to bring the partition nearest 24,000 cells, but no
 accepted value does. Each entry holds 262 bits in flops, so one entry moves
 the partition by about 600 cells with its share of the read multiplexer
 (estimate). At 4, the lowest accepted depth, the partition loses 2 x 262
-flops and their multiplexer, about 1,200 cells, and still has about 26,200
-(estimate), 9% above the requirements' figure. The partition is therefore
-larger than the requirements estimate whatever the parameter is set to. The
-figures in this specification are for the default of 6, at which the
-partition was synthesized. The TX crossing FIFO is fixed at 8 entries (see
+flops and their multiplexer, about 1,200 cells, and still has about 26,000
+placed cells (estimate), 8% above the requirements' figure. The partition is
+therefore larger than the requirements estimate whatever the parameter is
+set to. The figures in this specification are for the default of 6, at
+which every run so far was made. The TX crossing FIFO is fixed at 8 entries (see
 *Crossing FIFO depths*).
 
 .. list-table:: Memories
@@ -848,53 +852,64 @@ chain ends on the first stage of a synchroniser.
 Sizes and floorplan
 ===================
 
-The inputs below come from the first synthesis of each level: the
-partition at the balanced goal with ``CROSS_DEPTH`` = 6, and the top with
-the partitions as black boxes. No placement has been recorded yet, so every
-figure derived from them is an estimate, which the first placement checks.
-Each table keeps its inputs apart from its derivation, so a later run
-replaces the inputs and the derivation stays. The partition's floorplan
-script applies the same rule to the netlist it is given, so the outline that
-is built follows that netlist.
+The partition's inputs below come from its first placements, runs
+``seg_port-place-01`` to ``seg_port-place-05`` (``CROSS_DEPTH`` = 6), and
+the top's from its first synthesis, with the partitions as black boxes. The
+top has not been placed, so every figure of the die is an estimate, which
+the first top placement checks. Each table keeps its inputs apart from its
+derivation, so a later run replaces the inputs and the derivation stays.
 
 Partition outline
 -----------------
 
+The partition's floorplan script sizes the core from the netlist it is
+given, by the rule below, so the outline that is built follows that netlist.
+
 .. list-table::
    :header-rows: 1
-   :widths: 46 26 28
+   :widths: 40 26 34
 
    * - Quantity
      - Value
      - Basis
-   * - cells per partition
-     - 27,404
-     - first synthesis (plan 24,000)
+   * - cells, synthesized
+     - 24,878
+     - run ``seg_port-place-01`` (plan 24,000)
    * - flops
-     - 9,942
-     - first synthesis (plan 5,900)
+     - 9,950
+     - run ``seg_port-place-01`` (plan 5,900)
    * - synthesized cell area
-     - 4,757 um2
-     - first synthesis
-   * - scan flops in place of plain ones
-     - 9,928 x 0.073 um2 = 724 um2
-     - every flop but the 14 of the reset synchronisers
+     - 4,458 um2
+     - run ``seg_port-place-01``
    * - scan netlist area
-     - 5,481 um2
-     - 4,757 + 724
+     - 5,182 um2
+     - every flop as its scan twin, run ``seg_port-place-01``
    * - growth to the routed design
      - x 1.16
      - midpoint of the 8 to 24% that scan, the trees, repair and RX
        delay matching add
    * - routed cell area
-     - 6,358 um2
-     -
-   * - outline at 56% utilisation
-     - 11,354 um2
-     - 6,358 / 0.56
-   * - outline
-     - 156 x 73 um
-     - the plan's aspect ratio of 2.155 (125 x 58 um)
+     - 6,011 um2
+     - 1.16 x 5,182
+   * - core at 56% utilisation
+     - 10,734 um2
+     - 6,011 / 0.56
+   * - core
+     - 151.8 x 70.7 um
+     - run ``seg_port-place-01``, at the plan's aspect ratio of 2.155
+       (125 x 58 um), rounded up to whole rows and sites
+   * - partition outline
+     - 152.9 x 71.8 um
+     - the core and a margin of 0.54 um on each side
+   * - utilisation after placement
+     - 50.3%
+     - run ``seg_port-place-05``, before the clock tree and repair
+
+The plan's figures (3,500 um2 of cells, an outline of 125 x 58 um) are
+replaced by these. The first synthesis at the balanced goal gave 27,404
+cells and 4,757 um2, and would have made the outline about 3% larger in
+each direction. Runs ``seg_port-place-03`` to ``seg_port-place-05``
+synthesize at high effort (24,217 cells) and size the core by the same rule.
 
 The flops are well above the plan's 5,900 because the FIFOs, the egress
 pipeline and the prefetch queue are wide. The TX FIFO holds about 2,100
@@ -905,8 +920,9 @@ bits). ``CROSS_DEPTH`` at its lowest accepted value of 4 would take away
 above 24,000 cells (see *Levels*). Its size is therefore off the
 requirements' estimate with the parameter at any accepted value.
 
-If growth reaches 24%, utilisation rises to 56% x 1.24 / 1.16 = 60%. The
-first placement checks it.
+The clock tree, repair and the RX delay matching are still to come, so
+utilisation rises from 50.3% toward 56%. If growth reaches 24%, it rises to
+56% x 1.24 / 1.16 = 60%. The routed partition checks it.
 
 Die
 ---
@@ -927,45 +943,45 @@ keeps about 30% of the box, and the strip takes the width that is left.
      - Derivation
      - Value (um)
    * - column height
-     - 8 x 73 + 7 x 10
-     - 654
+     - 8 x 71.8 + 7 x 10
+     - 644
    * - die height
-     - 654 + 2 x 17 margin
-     - 688
+     - 644 + 2 x 17 margin
+     - 678
    * - die width (box 1.4 : 1)
-     - 688 / 1.4
-     - 491
+     - 678 / 1.4
+     - 484
    * - lower arm height
-     - 17 margin + 3 x 73 + 2 x 10 + 5 (half a channel)
-     - 261
+     - 17 margin + 3 x 71.8 + 2 x 10 + 5 (half a channel)
+     - 257
    * - notch height
-     - 688 - 261
-     - 427
+     - 678 - 257
+     - 421
    * - notch width (30% of the box)
-     - 0.30 x 491 x 688 / 427
-     - 237
+     - 0.30 x 484 x 678 / 421
+     - 234
    * - vertical arm
-     - 491 - 237
-     - 254
+     - 484 - 234
+     - 250
    * - strip
-     - 254 - 5 west margin - 156
-     - 93
+     - 250 - 5 west margin - 152.9
+     - 92
    * - notch share of the box
-     - 101,199 / 337,808
+     - 98,514 / 328,152
      - 30.0%
    * - L area
-     - 337,808 - 101,199
-     - 236,609 um2
+     - 328,152 - 98,514
+     - 229,638 um2
 
-The plan's figures (partition 125 x 58 um, die 406 x 568 um, strip 80 um,
-lower arm 215 um) rested on its cell estimates and are replaced by these.
-The 17-um margins at the north and south ends of the column hold the
-AHB-Lite slave's escapes and the corner of the fabric register row.
+The plan's die (406 x 568 um, with an 80-um strip and a 215-um lower arm)
+rested on its cell estimates and is replaced by this one. The 17-um margins
+at the north and south ends of the column hold the AHB-Lite slave's escapes
+and the corner of the fabric register row.
 
 Regions
 -------
 
-* The strip, 93 um wide, runs between the column and the notch's west face.
+* The strip, 92 um wide, runs between the column and the notch's west face.
   It holds the histogram SRAMs of ports 0 to 4 beside their partitions (pins
   facing west), the time-of-day counter at mid-height next to the ``sync_``
   and ``core_`` pins, the AHB-Lite slave at the north end, and the repeaters
@@ -975,7 +991,7 @@ Regions
   7 beside their partitions, then the eight bank tiles in two rows of four.
   A tile is two buffer SRAMs whose pin edges face each other across a 12-um
   strip of bank-interface logic, 2 x 16.72 + 12 = 45.44 um by 84 um. A row
-  is 4 x 45.44 + 3 x 10 = 212 um, against the 330 um east of the column.
+  is 4 x 45.44 + 3 x 10 = 212 um, against the 326 um east of the column.
   The tiles are ordered so that each port's route from its partition is
   short and crosses no other port's.
 * The fabric I/O registers sit in a row along the south edge, and each
@@ -984,7 +1000,7 @@ Regions
 
 The top's own 14,250 cells (first synthesis, plan 17,000) take about 2,320
 um2 (27,084 um2 less the macros' 24,767 um2), far less than the strip's
-39,700 um2 beside the notch (93 x 427 um), so the top's regions are sized
+38,700 um2 beside the notch (92 x 421 um), so the top's regions are sized
 by routing, not by cell area.
 
 Channels
@@ -995,7 +1011,7 @@ requirements, section 6).
 
 * Between partitions they are 10 um, which is 37 rows of 0.27 um. They hold
   the repeaters of the top's M7 traffic over the column, which then runs at
-  most 83 um between repeaters, and the partitions' clock entry. 2 um stay
+  most 82 um between repeaters, and the partitions' clock entry. 2 um stay
   below the limit.
 * Inside a bank tile the strip is 12 um, the limit itself. It holds up to
   about 400 flops of the bank interface and, at five hold buffers for each of the
@@ -1005,7 +1021,7 @@ requirements, section 6).
 Corner cut
 ----------
 
-The traffic from ports 0 to 4 to the lower arm crosses the line at y = 261
+The traffic from ports 0 to 4 to the lower arm crosses the line at y = 257
 um, over the column and the strip. The global router derates M2 to M7 by
 0.25 on this platform, so it sees 0.75 of each layer's tracks.
 
@@ -1051,24 +1067,24 @@ um, over the column and the strip. The global router derates M2 to M7 by
      - Raw
      - Seen (x 0.75)
      - Less straps (about 20%)
-   * - column, 156 um
+   * - column, 152.9 um
      - M7 (0.064)
-     - 2,437
-     - 1,828
-     - 1,462
-   * - strip, 93 um
+     - 2,389
+     - 1,792
+     - 1,433
+   * - strip, 92 um
      - M3 (0.036), M5 (0.048), M7 (0.064)
-     - 5,974
-     - 4,481
-     - 3,584
+     - 5,910
+     - 4,432
+     - 3,546
    * - total
      -
-     - 8,411
-     - 6,309
-     - 5,046
+     - 8,299
+     - 6,224
+     - 4,979
 
-The cut then stands at 3,155 / 5,046 = 63% of what the router sees. This is
-still the floorplan's main risk. A strip narrower than about 44 um would put
+The cut then stands at 3,155 / 4,979 = 63% of what the router sees. This is
+still the floorplan's main risk. A strip narrower than about 45 um would put
 it above 100%. The first top placement shows the congestion map of the cut,
 and the strip is widened or the die grown if global routing overflows
 there.
@@ -1088,11 +1104,11 @@ Pins
      - RX and TX line, port 0 north to port 7 south, each port's RX group
        above its TX group, each clock in the middle of its bus
      - 2,136
-     - 3.1 per um on 688 um, 9% of the M4 and M6 tracks
+     - 3.2 per um on 678 um, 9% of the M4 and M6 tracks
    * - south
      - fabric channels and link, each port below its bank tile
      - 2,144
-     - 6.5 per um on 330 um, 18% of the M5 and M7 tracks
+     - 6.6 per um on 326 um, 18% of the M5 and M7 tracks
    * - notch faces
      - synchronisation unit (both faces), ``core_clk`` and ``core_rst_n``
        (west face)
@@ -1104,8 +1120,8 @@ Pins
      -
 
 The partition has its 267 line pins on its west edge and the other 767 on
-its east edge, toward the strip and the banks: 10.5 pins per um on 73 um,
-29% of the M4 and M6 tracks. Partitions route to M6 and the top to M7, so
+its east edge, toward the strip and the banks: 10.7 pins per um on 71.8
+um, 29% of the M4 and M6 tracks. Partitions route to M6 and the top to M7, so
 over the column the top has M7 alone, running north to south.
 
 
