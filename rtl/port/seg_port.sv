@@ -1,7 +1,7 @@
 // Segmenter port partition
 
 module seg_port #(
-  parameter int CROSS_DEPTH = 6
+  parameter int CROSS_DEPTH = 4
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
