@@ -78,6 +78,23 @@ modes = ["func"]
 reason = "each domain's reset is asserted at once and released through its own reset synchroniser"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.u_rx_fifo.wr_gray", "u_ingress.u_rx_fifo.rd_gray",
+        "u_egress.u_tx_fifo.wr_gray", "u_egress.u_tx_fifo.rd_gray",
+        "u_ingress.u_rx_capture.lost_entry_toggle", "u_ingress.u_rx_capture.lost_second_toggle"]
+reason = "Gray-coded FIFO pointers and the RX overflow toggles, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.u_rx_fifo.g_entry[*].value"]
+reason = "RX FIFO words, read in the core only once the synchronised write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_egress.u_tx_fifo.g_entry[*].value"]
+reason = "TX FIFO words, read on the TX side only once the synchronised write pointer shows them written"
+
+[[crossing]]
 scheme = "other"
 from = ["core_rst_n", "rx_rst_n", "tx_rst_n"]
 modes = ["shift"]
