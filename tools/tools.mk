@@ -1,5 +1,6 @@
 # Tool commands and level targets
 
+FLOW_HOME ?= /opt/orfs/flow
 SYNTH_EXE ?= gatesyn
 PNR_EXE ?= /usr/local/bin/laypnr
 SIM_EXE ?= poppy
