@@ -8,6 +8,11 @@ set_thread_count $::env(NUM_CORES)
 foreach library $::env(SYNTH_LIBS) {
   read_liberty $library
 }
+
+# Read the macros' views after the cells, whose library sets the units
+foreach library [expr {[info exists ::env(SYNTH_MACRO_LIBS)] ? $::env(SYNTH_MACRO_LIBS) : {}}] {
+  read_liberty $library
+}
 foreach lef $::env(SYNTH_LEFS) {
   read_lef $lef
 }
@@ -28,7 +33,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Read the design
+# Read the design, with hardened blocks and macros as black boxes
+foreach module [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACKBOXES) : {}}] {
+  read_rtl -blackbox $module
+}
 read_rtl -top $top {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 

@@ -47,6 +47,8 @@ $$($(1)_NETLIST): $$(wildcard $$($(1)_RTL)) $(PROJECT_ROOT)/constraints/$(1).sdc
 	SYNTH_LIBS="$$(call orfs_value,$(1),LIB_FILES)" \
 	SYNTH_LEFS="$$(call orfs_value,$(1),TECH_LEF) $$(call orfs_value,$(1),SC_LEF) $$(call orfs_value,$(1),ADDITIONAL_LEFS)" \
 	SYNTH_WIRE_RC="$$(call orfs_value,$(1),SET_RC_TCL)" \
+	SYNTH_MACRO_LIBS="$$($(1)_MACRO_LIBS)" \
+	SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
 	SYNTH_DONT_USE='$(BARRED_CELLS)' \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_REPORTS=$$(@D)/reports \
