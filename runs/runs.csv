@@ -5,3 +5,6 @@ seg_port-place-03,seg_port,detailed placement,-0.110,-3.791,0.000,-,-,5369,runs/
 seg_port-place-04,seg_port,detailed placement,-0.033,-3.604,0.000,-,-,5610,runs/seg_port/place_02.rst
 seg_port-place-05,seg_port,detailed placement,-0.033,-3.616,0.000,-,-,5386,runs/seg_port/place_02.rst
 seg_port-place-06,seg_port,detailed placement,-0.031,-3.615,0.000,-,-,5133,runs/seg_port/place_02.rst
+seg_port-synth-d4,seg_port,synthesis,-,-,-,-,-,4246,runs/seg_port/cross_depth.rst
+seg_port-synth-d6,seg_port,synthesis,-,-,-,-,-,4438,runs/seg_port/cross_depth.rst
+seg_port-synth-d8,seg_port,synthesis,-,-,-,-,-,4627,runs/seg_port/cross_depth.rst

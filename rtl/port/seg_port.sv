@@ -1,7 +1,7 @@
 // Segmenter port partition
 
 module seg_port #(
-  parameter int CROSS_DEPTH = 4
+  parameter int CROSS_DEPTH = 6
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
