@@ -225,8 +225,8 @@ specification states each of them. They have not had a review of their own.
      - The outline grows to 152.9 x 71.8 um and the die to about 484 x 678
        um, with a 92-um strip and a 257-um lower arm. The corner cut
        falls to about 63% of the router's tracks, and the longest partition
-       to bank route grows to near 800 um. No accepted ``CROSS_DEPTH``
-       brings the partition to 24,000 cells.
+       to bank route grows to near 800 um. ``CROSS_DEPTH`` = 6 brings the
+       synthesized partition nearest 24,000 cells (24,275).
    * - The cell builder queues a header behind the last payload word of
        the previous cell, in two places.
      - A cell whose payload word 0 finds both places taken is dropped and

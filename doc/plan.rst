@@ -61,16 +61,13 @@ placed cells. These figures give about 8 x 27,200 + 14,250 = 231,850, with
 24 SRAM macros (estimate until the top is placed).
 
 The partition's sizing parameter is ``CROSS_DEPTH``, the number of RX
-crossing FIFO entries (default 6, accepted 4 to 8). It was to be set after
-the first synthesis to bring the partition nearest 24,000 cells, but no
-accepted value does. Each entry holds 262 bits in flops, so one entry moves
-the partition by about 600 cells with its share of the read multiplexer
-(estimate). At 4, the lowest accepted depth, the partition loses 2 x 262
-flops and their multiplexer, about 1,200 cells, and still has about 26,000
-placed cells (estimate), 8% above the requirements' figure. The partition is
-therefore larger than the requirements estimate whatever the parameter is
-set to. The figures in this specification are for the default of 6, at
-which every run so far was made. The TX crossing FIFO is fixed at 8 entries (see
+crossing FIFO entries (default 6, accepted 4 to 8). It is set from the
+first synthesis to bring the partition nearest 24,000 cells. Synthesized
+at 4, 6 and 8 entries with nothing else changed, the partition has 23,468,
+24,275 and 24,950 cells (runs ``seg_port-synth-d4``, ``-d6`` and ``-d8``),
+so ``CROSS_DEPTH`` is 6, 275 cells (1.1%) above the requirements'
+estimate. Placement adds scan flops, repair buffers and taps on top of the
+synthesized count. The TX crossing FIFO is fixed at 8 entries (see
 *Crossing FIFO depths*).
 
 .. list-table:: Memories
@@ -915,10 +912,8 @@ The flops are well above the plan's 5,900 because the FIFOs, the egress
 pipeline and the prefetch queue are wide. The TX FIFO holds about 2,100
 flops (8 entries of 258 bits), the RX FIFO 1,600 (6 entries of 262 bits),
 the egress pipeline 1,340 and the prefetch queue 1,040 (8 words of 128
-bits). ``CROSS_DEPTH`` at its lowest accepted value of 4 would take away
-2 x 262 flops and their multiplexer, and the partition would still be far
-above 24,000 cells (see *Levels*). Its size is therefore off the
-requirements' estimate with the parameter at any accepted value.
+bits). The cell count still lands near the plan, because most of the other
+logic is narrow (see *Levels*).
 
 The clock tree, repair and the RX delay matching are still to come, so
 utilisation rises from 50.3% toward 56%. If growth reaches 24%, it rises to
