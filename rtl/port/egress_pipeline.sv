@@ -19,6 +19,7 @@ module egress_pipeline (
   input  logic         head_valid,
   input  logic [127:0] head_data,
   output logic         pop,
+  output logic         cell_admitted,
 
   input  logic [3:0]   fifo_free,
   input  logic         fifo_write,
@@ -116,6 +117,7 @@ module egress_pipeline (
   assign reserve = admit & new_entry;
   assign pop = admit;
   assign cell_done = admit & (payload_word == LAST_PAYLOAD);
+  assign cell_admitted = cell_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -114,7 +114,8 @@ module port_egress (
   logic [8:0]  header_addr;
   logic        header_taken;
   logic        header_return;
-  logic        payload_busy;
+  logic        release_room;
+  logic        cell_admitted;
   logic        release_cell;
   logic [8:0]  release_addr;
   logic [63:0] release_time;
@@ -136,7 +137,8 @@ module port_egress (
     .header_taken   (header_taken),
     .header_return  (header_return),
     .header_word    (buf_rd_data[74:0]),
-    .payload_busy   (payload_busy),
+    .release_room   (release_room),
+    .cell_admitted  (cell_admitted),
     .release_cell   (release_cell),
     .release_addr   (release_addr),
     .release_time   (release_time),
@@ -161,7 +163,7 @@ module port_egress (
     .header_return   (header_return),
     .release_cell    (release_cell),
     .release_addr    (release_addr),
-    .payload_busy    (payload_busy),
+    .release_room    (release_room),
     .cell_read       (cell_read),
     .buf_rd_en       (buf_rd_en),
     .buf_rd_addr     (buf_rd_addr),
@@ -210,6 +212,7 @@ module port_egress (
     .head_valid      (head_valid),
     .head_data       (head_data),
     .pop             (queue_pop),
+    .cell_admitted   (cell_admitted),
     .fifo_free       (fifo_free),
     .fifo_write      (fifo_write),
     .out_valid       (out_valid),

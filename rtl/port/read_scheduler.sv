@@ -14,7 +14,7 @@ module read_scheduler (
 
   input  logic       release_cell,
   input  logic [8:0] release_addr,
-  output logic       payload_busy,
+  output logic       release_room,
   output logic       cell_read,
 
   output logic       buf_rd_en,
@@ -28,6 +28,11 @@ module read_scheduler (
   localparam logic [4:0] LAST_WORD = 5'd16;
   localparam logic [3:0] PLACES = 4'd8;
 
+  logic       payload_busy;
+  logic       pending;
+  logic [8:0] pending_addr;
+  logic       start_cell;
+  logic [8:0] start_addr;
   logic [8:0] next_addr;
   logic [4:0] next_word;
   logic       skipped;
@@ -77,18 +82,40 @@ module read_scheduler (
     end
   end
 
-  // Walk the released cell's payload
+  // Take a release while the previous cell is still read and hold it until that cell's
+  // last read, so that the prefetch queue stays full across the cell boundary.
+  assign release_room = ~pending;
+  assign start_cell = (release_cell | pending) & (~payload_busy | finishing);
+  assign start_addr = pending ? pending_addr : release_addr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else if (start_cell) begin
+      pending <= 1'b0;
+    end else if (release_cell) begin
+      pending <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_cell) begin
+      pending_addr <= release_addr;
+    end
+  end
+
+  // Walk the payload of the cell being read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       payload_busy <= 1'b0;
       skipped <= 1'b0;
       next_word <= 5'd0;
       next_addr <= 9'd0;
-    end else if (release_cell) begin
+    end else if (start_cell) begin
       payload_busy <= 1'b1;
       skipped <= 1'b0;
       next_word <= 5'd1;
-      next_addr <= release_addr + 9'd1;
+      next_addr <= start_addr + 9'd1;
     end else if (take_next) begin
       payload_busy <= ~finishing;
       skipped <= 1'b0;

@@ -19,7 +19,8 @@ module release_scheduler (
   input  logic         header_return,
   input  logic [74:0]  header_word,
 
-  input  logic         payload_busy,
+  input  logic         release_room,
+  input  logic         cell_admitted,
   output logic         release_cell,
   output logic [8:0]   release_addr,
   output logic [63:0]  release_time,
@@ -76,6 +77,8 @@ module release_scheduler (
 
   logic        decide;
   logic        go;
+  logic [1:0]  released;
+  logic        room;
 
   // Cells committed but not yet fetched
   always_ff @(posedge clk) begin
@@ -186,8 +189,19 @@ module release_scheduler (
 
   assign stable = (current_epoch == epoch_seen) & (settling == 3'd0);
 
+  // Cells released and not yet through E0, which holds two cell headers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      released <= 2'd0;
+    end else begin
+      released <= released + 2'(go) - 2'(cell_admitted);
+    end
+  end
+
+  assign room = release_room & (released != 2'd2);
+
   assign decide = (state == EVAL) & (age == DECISION_AGE) & stable;
-  assign go = ~payload_busy & ((state == READY) | ((state == WAIT) & due & stable) | (decide & due & ~discard));
+  assign go = room & ((state == READY) | ((state == WAIT) & due & stable) | (decide & due & ~discard));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
