@@ -86,7 +86,19 @@ set_output_delay {*}$outside -min 0 $ahb_outputs
 set_max_delay 1000 -ignore_clock_latency -from [get_ports "core_rst_n rx*_rst_n tx*_rst_n"]
 set_false_path -hold -from [get_ports "core_rst_n rx*_rst_n tx*_rst_n"]
 
-# Scan ports
+# Scan chain ends, each against its own domain's clock
+# Chain 3N runs through the core domain of port N, 3N+1 through its RX
+# domain and 3N+2 through its TX domain.
+foreach n $ports {
+  foreach {chain clock} [list [expr {3 * $n}] core_clk [expr {3 * $n + 1}] rx${n}_clk [expr {3 * $n + 2}] tx${n}_clk] {
+    set outside [at_mean_arrival $clock]
+    set_input_delay {*}$outside -max 450 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$outside -max 450 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+  }
+}
+
 # The chains carry data only in shift mode, which its own constraints time.
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]

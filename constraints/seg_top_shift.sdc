@@ -32,45 +32,39 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Line ports, at their functional budgets
-foreach n $ports {
-  set rx_inputs [get_ports "rx${n}_data* rx${n}_valid rx${n}_parity*"]
-  set_input_delay -clock rx${n}_clk -max 961.4 $rx_inputs
-  set_input_delay -clock rx${n}_clk -min 260 $rx_inputs
-
-  set tx_outputs [get_ports "tx${n}_data* tx${n}_valid tx${n}_parity*"]
-  set_output_delay -clock tx${n}_clk_fwd -clock_fall -max -100 $tx_outputs
-  set_output_delay -clock tx${n}_clk_fwd -clock_fall -min 100 $tx_outputs
-
-  # The data leave on the same edge that the forwarded clock falls on, so
-  # setup and hold are both checked against that edge.
-  set_multicycle_path -setup 0 -from [get_clocks tx${n}_clk] -to $tx_outputs
-  set_multicycle_path -hold -1 -from [get_clocks tx${n}_clk] -to $tx_outputs
-}
-
-# Scan chains, a fifth of the shift period outside
-# Chain 3N runs in the core domain of port N, 3N+1 in its RX domain and
-# 3N+2 in its TX domain.
+# Every port, a fifth of the shift period outside
 source /opt/signoff/sdc.tcl
-foreach n $ports {
-  foreach {chain clock} [list [expr {3 * $n}] core_clk [expr {3 * $n + 1}] rx${n}_clk [expr {3 * $n + 2}] tx${n}_clk] {
-    set outside [at_mean_arrival $clock]
-    set_input_delay {*}$outside -max 2000 [get_ports "scan_in\[$chain\]"]
-    set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$outside -max 2000 [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+proc shift_budget {clock inputs outputs} {
+  set outside [at_mean_arrival $clock]
+  if {[llength $inputs]} {
+    set_input_delay {*}$outside -max 2000 $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$outside -max 2000 $outputs
+    set_output_delay {*}$outside -min 0 $outputs
   }
 }
 
-# Core interfaces, at their functional budgets
-set outside [at_mean_arrival core_clk]
+# Line ports of each port
+foreach n $ports {
+  shift_budget rx${n}_clk [get_ports "rx${n}_data* rx${n}_valid rx${n}_parity*"] {}
+  shift_budget tx${n}_clk {} [get_ports "tx${n}_data* tx${n}_valid tx${n}_parity*"]
+}
 
-set core_inputs [get_ports "fab*_ingress_credit fab*_egress_data* fab*_fabric_ready sync_tod_load sync_tod_value* sync_tod_epoch sync_incr_load sync_incr_value* ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hwdata* ahb_hready"]
-set core_outputs [get_ports "fab*_ingress_data* fab*_egress_credit fab*_port_ready sync_tod\[*\] ahb_hreadyout ahb_hresp ahb_hrdata*"]
-set_input_delay {*}$outside -max 450 $core_inputs
-set_input_delay {*}$outside -min 0 $core_inputs
-set_output_delay {*}$outside -max 450 $core_outputs
-set_output_delay {*}$outside -min 0 $core_outputs
+# Scan chain ends
+# Chain 3N runs through the core domain of port N, 3N+1 through its RX
+# domain and 3N+2 through its TX domain.
+foreach n $ports {
+  shift_budget core_clk [get_ports "scan_in\[[expr {3 * $n}]\]"] [get_ports "scan_out\[[expr {3 * $n}]\]"]
+  shift_budget rx${n}_clk [get_ports "scan_in\[[expr {3 * $n + 1}]\]"] [get_ports "scan_out\[[expr {3 * $n + 1}]\]"]
+  shift_budget tx${n}_clk [get_ports "scan_in\[[expr {3 * $n + 2}]\]"] [get_ports "scan_out\[[expr {3 * $n + 2}]\]"]
+}
+
+# Fabric, synchronisation unit and AHB-Lite
+shift_budget core_clk \
+  [get_ports "fab*_ingress_credit fab*_egress_data* fab*_fabric_ready sync_tod_load sync_tod_value* sync_tod_epoch sync_incr_load sync_incr_value* ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hwdata* ahb_hready"] \
+  [get_ports "fab*_ingress_data* fab*_egress_credit fab*_port_ready sync_tod\[*\] ahb_hreadyout ahb_hresp ahb_hrdata*"]
 
 # Resets
 # Every reset is asserted asynchronously and released through a synchroniser

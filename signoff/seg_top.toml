@@ -1,6 +1,10 @@
 include = "signoff/seg_top.limits.toml"
 design = "design.json"
 
+# Where the partition build leaves its abstract
+[vars]
+partition_views = "build/seg_port/abstract"
+
 [files]
 synth = "build/seg_top/results/asap7/seg_top/base/1_2_yosys.v"
 def = "build/seg_top/results/asap7/seg_top/base/6_final.def"
@@ -15,12 +19,19 @@ sdc = ["constraints/seg_top.sdc"]
 name = "shift"
 sdc = ["constraints/seg_top_shift.sdc"]
 
+# Shift mode gives every port a fifth of the 10 ns shift period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 # Hardened partition, placed eight times
 [[macro]]
 name = "seg_port"
-lef = "build/seg_port/abstract/seg_port.lef"
+lef = "$partition_views/seg_port.lef"
 gds = "build/seg_port/results/asap7/seg_port/base/6_final.gds"
-lib = { slow = "build/seg_port/abstract/seg_port_slow.lib", typical = "build/seg_port/abstract/seg_port_typical.lib", fast = "build/seg_port/abstract/seg_port_fast.lib" }
+lib = { slow = "$partition_views/seg_port_slow.lib", typical = "$partition_views/seg_port_typical.lib", fast = "$partition_views/seg_port_fast.lib" }
 
 # SRAMs, simulated by models that replace on a write as the RTL expects
 [[macro]]
