@@ -4,7 +4,7 @@
 # The traffic of ports 0 to 4 turning into the lower arm is the floorplan's
 # main risk, so every placement is routed once to measure it. The clock tree
 # stage starts from the placement alone and the route stage routes anew.
-global_route -allow_congestion -critical_nets_percentage 0 \
+global_route -allow_congestion -critical_nets_percentage 0 -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/3_congestion.rpt
 
 # Write capacity and usage per layer for blocks of 4 x 4 gcells

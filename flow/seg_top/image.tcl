@@ -7,7 +7,7 @@ read_def $::env(IMAGE_DEF)
 
 # Draw the cells over their placement density, with the pins and without
 # the power grid
-save_image -width 640 \
+save_image -width 480 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Layers/M1 false} \
