@@ -8,3 +8,8 @@ seg_port-place-06,seg_port,detailed placement,-0.031,-3.615,0.000,-,-,5133,runs/
 seg_port-synth-d4,seg_port,synthesis,-,-,-,-,-,4246,runs/seg_port/cross_depth.rst
 seg_port-synth-d6,seg_port,synthesis,-,-,-,-,-,4438,runs/seg_port/cross_depth.rst
 seg_port-synth-d8,seg_port,synthesis,-,-,-,-,-,4627,runs/seg_port/cross_depth.rst
+seg_top-place-01,seg_top,detailed placement and global route,-0.130,-88.769,-0.021,1119,-,4660,runs/seg_top/place_01.rst
+seg_top-place-02,seg_top,detailed placement and global route,-0.282,-89.014,-0.020,1048,-,4686,runs/seg_top/place_01.rst
+seg_top-place-03,seg_top,detailed placement and global route,-0.328,-94.374,0.004,6,-,4492,runs/seg_top/place_01.rst
+seg_top-place-04,seg_top,detailed placement and global route,-0.162,-90.020,-0.004,6,-,4937,runs/seg_top/place_01.rst
+seg_top-place-05,seg_top,detailed placement and global route,-0.099,-89.416,-0.008,11,-,4963,runs/seg_top/place_01.rst
