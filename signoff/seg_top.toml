@@ -31,7 +31,7 @@ output_ns = [0.0, 2.0]
 name = "seg_port"
 lef = "$partition_views/seg_port.lef"
 gds = "build/seg_port/results/asap7/seg_port/base/6_final.gds"
-lib = { slow = "$partition_views/seg_port_slow.lib", typical = "$partition_views/seg_port_typical.lib", fast = "$partition_views/seg_port_fast.lib" }
+lib = { slow = "$partition_views/seg_port_slow.lib", typical = "$partition_views/seg_port_typ.lib", fast = "$partition_views/seg_port_fast.lib" }
 
 # SRAMs, simulated by models that replace on a write as the RTL expects
 [[macro]]

@@ -12,13 +12,14 @@ export PLATFORM        = asap7
 export CORNER = WC
 export SDC_FILE = $(PROJECT_DIR)/constraints/seg_top.sdc
 
-# The partition abstract comes from the partition build.
+# The partition's views come from the partition build. Until they exist,
+# synthesis takes the partition as a black box and the floorplan stops.
 SEG_PORT_LEF ?= $(PROJECT_DIR)/build/seg_port/abstract/seg_port.lef
 SEG_PORT_LIB ?= $(PROJECT_DIR)/build/seg_port/abstract/seg_port_slow.lib
 SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
-export ADDITIONAL_LEFS = $(SEG_PORT_LEF) $(SRAM_LEFS)
-export ADDITIONAL_LIBS = $(SEG_PORT_LIB) $(SRAM_LIBS)
+export ADDITIONAL_LEFS = $(wildcard $(SEG_PORT_LEF)) $(SRAM_LEFS)
+export ADDITIONAL_LIBS = $(wildcard $(SEG_PORT_LIB)) $(SRAM_LIBS)
 export GDS_ALLOW_EMPTY = fakeram.*
 
 # Floorplan, pins and grid
