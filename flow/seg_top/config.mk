@@ -38,6 +38,14 @@ export MACRO_ROWS_HALO_Y  = 2
 export PLACE_DENSITY = 0.60
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_report.tcl
 
+# Clock tree and repair
+# Timing repair waits until cts_repair.tcl has hung the SRAMs on the tree
+# and read the constraints again, so that port budgets follow the tree.
+export TOP_SDC = $(PROJECT_DIR)/constraints/seg_top.sdc
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_setup.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
