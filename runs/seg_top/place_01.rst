@@ -110,11 +110,23 @@ for the RTL and is open. The TX outputs of every port miss the forwarded
 clock's window by 85 ps (the whole of the -89 ns sum) because the clocks are
 ideal here, as in the partition's first placement.
 
+Clock tree trial
+----------------
+
+One trial took run 05's placement through the clock tree stage
+(``make cts-seg_top``) to try the hooks that take the 24 SRAM clock pins off
+the core clock before the tree is built and hang each on the ungated leaf of
+its nearest register afterwards. All 24 found a leaf within 35 um. The tree
+is not yet tuned: the core clock reached its sinks between 359.6 and
+686.7 ps at SS, 327 ps of skew against the 40 ps that the plan gives the top,
+and after repair setup stood at -57.4 ps and hold at +12.8 ps, through the
+stand-in's arcs. Balancing the tree against the partition's own latency is
+the next step.
+
 Not run
 -------
 
-Clock tree synthesis, timing repair, detailed routing and sign-off beyond
-the early checks were not run. Early sign-off (``signoff run
+Detailed routing and sign-off beyond the early checks were not run. Early sign-off (``signoff run
 signoff/seg_top.toml --early``) passed lock, sdc, constrained, exceptions
 and the tap rule on run 05's placement with a stand-in Liberty whose views
 differ by corner. The floorplan check (``scripts/check_top_floorplan.py``)
