@@ -240,7 +240,8 @@
    "+test=reset_tx",
    "+test=reset_fabric",
    "+test=tod",
-   "+test=tx_clock",
+   "+test=tx_clock +variant=0",
+   "+test=tx_clock +variant=1",
    "+test=frame",
    "+test=hist"
   ]
