@@ -13,6 +13,7 @@ seg_top_TOP := seg_top
 seg_top_RTL := rtl/common/*.sv rtl/port/*.sv rtl/top/*.sv
 seg_top_CLOCKS := core_clk $(foreach n,0 1 2 3 4 5 6 7,rx$(n)_clk tx$(n)_clk)
 seg_top_RESETS := core_rst_n $(foreach n,0 1 2 3 4 5 6 7,rx$(n)_rst_n tx$(n)_rst_n)
+seg_top_BLACKBOXES := seg_port
 
 # Cells kept out of synthesis and repair
 # DFFHQx4 has no scan twin, the x1p and xp cells crowd the routing, and the

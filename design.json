@@ -249,6 +249,7 @@
  "spec": "doc/plan.rst",
  "model": "model/seg_port_model.py",
  "macros": [
+  "seg_port",
   "fakeram_256x128",
   "fakeram7_256x32"
  ],

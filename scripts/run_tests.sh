@@ -52,6 +52,9 @@ step signoff_seg_top signoff run signoff/seg_top.toml --only "${SIGNOFF_FUNCTION
 # Partition through global placement, then its netlist against the RTL
 step place_seg_port make --no-print-directory place-seg_port
 step equiv_seg_port make --no-print-directory equiv-seg_port
+step top_floorplan_check_case expect_fail python3 scripts/check_top_floorplan.py \
+    --def tests/cases/top_floorplan/bad_floorplan.def --config flow/seg_top/config.mk \
+    --lef tests/cases/top_floorplan/macros.lef
 step floorplan_seg_port python3 scripts/check_floorplan.py --def build/seg_port/3_place.def --config flow/seg_port/config.mk
 step scan_shift_seg_port make --no-print-directory check-scan-shift SCAN_NETLIST=build/seg_port/3_place.def
 step slvt_seg_port python3 scripts/slvt_share.py build/seg_port/3_place.def
@@ -59,7 +62,7 @@ step slvt_seg_port python3 scripts/slvt_share.py build/seg_port/3_place.def
 # Constraints of every level before routing
 step early_seg_port signoff run signoff/seg_port.toml --early build/seg_port/3_place.def \
     --out build/tests/signoff/seg_port.early
-step synth_seg_top make --no-print-directory synth-seg_top
+step synth_seg_top make --no-print-directory "$PWD/build/seg_top/synth/seg_top.v"
 step early_seg_top signoff run signoff/seg_top.toml --early build/seg_top/synth/seg_top.v \
     --out build/tests/signoff/seg_top.early
 
