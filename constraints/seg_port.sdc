@@ -15,13 +15,20 @@ create_generated_clock -name tx_clk_fwd -source [get_ports tx_clk] \
 set_clock_uncertainty -setup 35 [get_clocks {rx_clk tx_clk tx_clk_fwd}]
 set_clock_uncertainty -hold 10 [get_clocks {rx_clk tx_clk tx_clk_fwd}]
 
-# Scan held off at sign-off
-# The flow leaves scan_en and scan_mode free so that the shift paths get
-# hold repair. Sign-off's functional mode holds both at 0, so that the scan
-# multiplexers sit on their data inputs and every reset on its synchroniser.
+# Scan held off
+# scan_mode is static in both modes and only overrides the reset
+# synchronisers, so it is held at 0 in the flow too. Left free, it gave the
+# flow false paths through every synchronised reset into the line domains.
+set_case_analysis 0 [get_ports scan_mode]
+
+# Sign-off's functional mode holds scan_en at 0, so that the scan
+# multiplexers sit on their data inputs. The flow leaves it free so that
+# the shift paths get hold repair, and drops its setup paths: scan_en
+# changes only between shift and capture, several shift cycles apart.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports scan_mode]
+} else {
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # On-chip variation
@@ -41,6 +48,15 @@ set rx_inputs [get_ports {rx_data[*] rx_valid rx_parity[*]}]
 set_input_delay -clock rx_clk -max 976.4 $rx_inputs
 set_input_delay -clock rx_clk -min 260 $rx_inputs
 
+# In shift mode the same inputs count from the RX tree's mean arrival with
+# no hold time outside, which the capture flops meet only through delay
+# matched to their tree. The flow sees functional mode alone, so it is
+# given that earlier edge to pad the capture paths for both modes.
+source /opt/signoff/sdc.tcl
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_input_delay {*}[at_mean_arrival rx_clk] -min 0 -add_delay $rx_inputs
+}
+
 # TX line outputs, against the falling edge of the forwarded clock
 # The top keeps 10 ps of its 100 ps window for its own wires.
 set tx_outputs [get_ports {tx_data[*] tx_valid tx_parity[*]}]
@@ -53,7 +69,6 @@ set_multicycle_path -setup 0 -from [get_clocks tx_clk] -to $tx_outputs
 set_multicycle_path -hold -1 -from [get_clocks tx_clk] -to $tx_outputs
 
 # Core interfaces, against the mean core clock arrival
-source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 set core_inputs [get_ports {buf_rd_data[*] fab_egress_data[*] fab_ingress_credit fab_fabric_ready
@@ -73,19 +88,22 @@ set_output_delay {*}$outside -max 550 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
 # Scan ports
-# Each chain stays in its own domain, so its ends are timed to that clock.
+# Each chain stays in its own domain, so its ends are timed to that clock's
+# mean arrival.
+set rx_outside [at_mean_arrival rx_clk]
+set tx_outside [at_mean_arrival tx_clk]
 set_input_delay {*}$outside -max 550 [get_ports {scan_in[0]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[0]}]
 set_output_delay {*}$outside -max 550 [get_ports {scan_out[0]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[0]}]
-set_input_delay -clock rx_clk -max 550 [get_ports {scan_in[1]}]
-set_input_delay -clock rx_clk -min 0 [get_ports {scan_in[1]}]
-set_output_delay -clock rx_clk -max 550 [get_ports {scan_out[1]}]
-set_output_delay -clock rx_clk -min 0 [get_ports {scan_out[1]}]
-set_input_delay -clock tx_clk -max 550 [get_ports {scan_in[2]}]
-set_input_delay -clock tx_clk -min 0 [get_ports {scan_in[2]}]
-set_output_delay -clock tx_clk -max 550 [get_ports {scan_out[2]}]
-set_output_delay -clock tx_clk -min 0 [get_ports {scan_out[2]}]
+set_input_delay {*}$rx_outside -max 550 [get_ports {scan_in[1]}]
+set_input_delay {*}$rx_outside -min 0 [get_ports {scan_in[1]}]
+set_output_delay {*}$rx_outside -max 550 [get_ports {scan_out[1]}]
+set_output_delay {*}$rx_outside -min 0 [get_ports {scan_out[1]}]
+set_input_delay {*}$tx_outside -max 550 [get_ports {scan_in[2]}]
+set_input_delay {*}$tx_outside -min 0 [get_ports {scan_in[2]}]
+set_output_delay {*}$tx_outside -max 550 [get_ports {scan_out[2]}]
+set_output_delay {*}$tx_outside -min 0 [get_ports {scan_out[2]}]
 
 # The scan enable and the scan mode come from the core side. Their paths
 # into the line domains fall under the crossing bounds below.

@@ -13,3 +13,8 @@ seg_top-place-02,seg_top,detailed placement and global route,-0.282,-89.014,-0.0
 seg_top-place-03,seg_top,detailed placement and global route,-0.328,-94.374,0.004,6,-,4492,runs/seg_top/place_01.rst
 seg_top-place-04,seg_top,detailed placement and global route,-0.162,-90.020,-0.004,6,-,4937,runs/seg_top/place_01.rst
 seg_top-place-05,seg_top,detailed placement and global route,-0.099,-89.416,-0.008,11,-,4963,runs/seg_top/place_01.rst
+seg_port-cts-01,seg_port,clock tree,-0.081,-,0.005,-,-,5265,runs/seg_port/cts_01.rst
+seg_port-cts-02,seg_port,clock tree,0.023,0.000,0.010,-,-,5513,runs/seg_port/cts_01.rst
+seg_port-route-01,seg_port,detailed route,0.034,0.000,-0.171,0,0,5766,runs/seg_port/route_01.rst
+seg_port-route-02,seg_port,detailed route,0.042,0.000,-0.017,0,0,5771,runs/seg_port/route_01.rst
+seg_port-route-03,seg_port,detailed route,0.047,0.000,0.006,0,0,5840,runs/seg_port/route_01.rst

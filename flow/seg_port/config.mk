@@ -40,10 +40,17 @@ export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place_report.tcl
 
 # Clock tree and repair
+# The tree is built of large LVT buffers and bounded in skew, because the
+# builder otherwise spends skew on timing.
+export PRE_CTS_TCL = $(LEVEL_DIR)/cts_setup.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -max_skew 40
 # The flow's own repair after the tree is skipped, because the port budgets
 # follow the tree only once the constraints are read again in cts_repair.tcl.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_repair.tcl
 export LEVEL_SDC = $(PROJECT_DIR)/constraints/seg_port.sdc
+# Cells ahead of the forwarded clock's inverter, derived in the clock tree record
+export TX_FORWARD_DELAY = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
