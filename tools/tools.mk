@@ -35,7 +35,7 @@ ORFS_$(1) = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) finish-$(1) \
-  image-$(1) equiv-$(1) equiv-synth-$(1) clean-$(1)
+  image-$(1) image-route-$(1) eco-$(1) views-$(1) equiv-$(1) equiv-synth-$(1) clean-$(1)
 
 # Synthesis: gatesyn on the level's RTL at the slow corner
 $$($(1)_NETLIST): $$(wildcard $$($(1)_RTL)) $(PROJECT_ROOT)/constraints/$(1).sdc $(PROJECT_ROOT)/tools/synth.tcl
@@ -61,8 +61,12 @@ $$($(1)_NETLIST): $$(wildcard $$($(1)_RTL)) $(PROJECT_ROOT)/constraints/$(1).sdc
 
 # Hand the netlist to the flow as if its own synthesis had made it. The
 # flow does not follow its hook scripts, so a change to them starts it
-# again from here.
-$$($(1)_RESULTS)/1_synth.odb: $$($(1)_NETLIST) $$(wildcard $(PROJECT_ROOT)/flow/$(1)/*)
+# again from here. The scripts that only read or draw a result, and the
+# ECO round, which runs on the routed database, are left out.
+$(1)_AFTER_FLOW := eco.tcl views.tcl image.tcl route_image.tcl clock_report.tcl
+
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_NETLIST) \
+  $$(filter-out $$(addprefix $(PROJECT_ROOT)/flow/$(1)/,$$($(1)_AFTER_FLOW)),$$(wildcard $(PROJECT_ROOT)/flow/$(1)/*))
 	mkdir -p $$($(1)_RESULTS)
 	cp -p $$< $$($(1)_RESULTS)/1_2_yosys.v
 	cp -p $(PROJECT_ROOT)/constraints/$(1).sdc $$($(1)_RESULTS)/1_2_yosys.sdc
@@ -88,6 +92,51 @@ route-$(1): cts-$(1)
 finish-$(1): route-$(1)
 	$$(ORFS_$(1)) finish
 
+# ECO round on the routed database, where the level has flow/L/eco.tcl.
+# It writes the flow variant eco, whose final report and GDS the flow
+# then makes as for the base run. Sign-off's parasitics of the base
+# database are used where a run on it (-D variant=base, --out
+# build/signoff/L-base) is newer than that database.
+$(1)_ECO_RESULTS := $$($(1)_WORK)/results/asap7/$(1)/eco
+$(1)_FINAL := $$(if $$(wildcard $(PROJECT_ROOT)/flow/$(1)/eco.tcl),$$($(1)_ECO_RESULTS),$$($(1)_RESULTS))
+
+$$($(1)_ECO_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb $(PROJECT_ROOT)/flow/$(1)/eco.tcl
+	rm -rf $$($(1)_ECO_RESULTS)
+	ECO_SOURCE=$$($(1)_RESULTS) ECO_SPEF_DIR=$(BUILD_ROOT)/signoff/$(1)-base/parasitics \
+	  $$(ORFS_$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	cp -p $$($(1)_ECO_RESULTS)/6_1_fill.sdc $$($(1)_ECO_RESULTS)/6_final.sdc
+	$$(ORFS_$(1)) FLOW_VARIANT=eco do-6_report do-gds
+
+eco-$(1): finish-$(1)
+	$(MAKE) --no-print-directory $$($(1)_ECO_RESULTS)/6_final.gds
+
+# Views for the level above, from the final database: the LEF abstract and
+# Liberty at the slow, typical and fast corners, each in a session of its
+# own so that no corner's delays leak into another's. Their constraints
+# drop set_driving_cell, which would count a driver into every arc.
+$(1)_VIEWS := $$($(1)_WORK)/abstract
+
+views-$(1): $$(if $$(wildcard $(PROJECT_ROOT)/flow/$(1)/eco.tcl),eco-$(1),finish-$(1))
+	mkdir -p $$($(1)_VIEWS)
+	grep -v set_driving_cell $(PROJECT_ROOT)/constraints/$(1).sdc > $$($(1)_VIEWS)/$(1)_views.sdc
+	for view in slow:WC typ:TC fast:BC; do \
+	  corner=$$$${view%%:*}; \
+	  VIEW_CORNER=$$$$corner \
+	  VIEW_LIBS="$$$$($$(ORFS_$(1)) print-$$$${view##*:}_NLDM_LIB_FILES | sed -n 's/^[A-Z_]*: //p')" \
+	  VIEW_DB=$$($(1)_FINAL)/6_final.odb VIEW_SPEF=$$($(1)_FINAL)/6_final.spef \
+	  VIEW_SDC=$$($(1)_VIEWS)/$(1)_views.sdc VIEW_DIR=$$($(1)_VIEWS) VIEW_NAME=$(1) \
+	  $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(PROJECT_ROOT)/flow/$(1)/views.tcl \
+	    > $$($(1)_VIEWS)/$(1)_$$$$corner.log 2>&1 || { tail -20 $$($(1)_VIEWS)/$(1)_$$$$corner.log; exit 1; }; \
+	done
+	VIEW_DB=$$($(1)_FINAL)/6_final.odb VIEW_DIR=$$($(1)_VIEWS) VIEW_NAME=$(1) \
+	  $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(PROJECT_ROOT)/flow/$(1)/views.tcl \
+	  > $$($(1)_VIEWS)/$(1)_lef.log 2>&1 || { tail -20 $$($(1)_VIEWS)/$(1)_lef.log; exit 1; }
+	cp -p $$($(1)_FINAL)/6_final.gds $$($(1)_VIEWS)/$(1).gds
+	cp -p $$($(1)_FINAL)/6_final.v $$($(1)_VIEWS)/$(1).v
+	cp -p $$($(1)_FINAL)/6_final.spef $$($(1)_VIEWS)/$(1).spef
+	cp -p $$($(1)_FINAL)/6_final.def $$($(1)_VIEWS)/$(1).def
+	ls -l $$($(1)_VIEWS)
+
 # Layout picture of the placed design (openroad draws; laypnr draws nothing)
 image-$(1):
 	QT_QPA_PLATFORM=offscreen \
@@ -95,6 +144,14 @@ image-$(1):
 	IMAGE_FILE=$$($(1)_WORK)/$(1)_placed.png \
 	IMAGE_LEFS="$$(call orfs_value,$(1),TECH_LEF) $$(call orfs_value,$(1),SC_LEF) $$(call orfs_value,$(1),ADDITIONAL_LEFS)" \
 	$(IMAGE_EXE) -no_init -no_splash -exit $(PROJECT_ROOT)/flow/$(1)/image.tcl
+
+# Layout picture of the routed design
+image-route-$(1):
+	QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$$($(1)_RESULTS)/6_final.def \
+	IMAGE_FILE=$$($(1)_WORK)/$(1)_routed.png \
+	IMAGE_LEFS="$$(call orfs_value,$(1),TECH_LEF) $$(call orfs_value,$(1),SC_LEF) $$(call orfs_value,$(1),ADDITIONAL_LEFS)" \
+	$(IMAGE_EXE) -no_init -no_splash -exit $(PROJECT_ROOT)/flow/$(1)/route_image.tcl
 
 # Equivalence with the RTL, of the synthesized netlist (equiv-synth-L) or
 # of the placed one with its scan chains (equiv-L). eqcheck refuses links
