@@ -18,3 +18,4 @@ seg_port-cts-02,seg_port,clock tree,0.023,0.000,0.010,-,-,5513,runs/seg_port/cts
 seg_port-route-01,seg_port,detailed route,0.034,0.000,-0.171,0,0,5766,runs/seg_port/route_01.rst
 seg_port-route-02,seg_port,detailed route,0.042,0.000,-0.017,0,0,5771,runs/seg_port/route_01.rst
 seg_port-route-03,seg_port,detailed route,0.047,0.000,0.006,0,0,5840,runs/seg_port/route_01.rst
+seg_port-eco-01,seg_port,ECO on the routed database,0.047,0.000,0.010,0,0,5881,runs/seg_port/eco_01.rst

@@ -1,10 +1,15 @@
 include = "signoff/seg_port.limits.toml"
 design = "designs/seg_port.json"
 
+# The routed database after its ECO round; -D variant=base judges the
+# flow's own result, whose parasitics the ECO round reads
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/seg_port/results/asap7/seg_port/base/1_2_yosys.v"
-def = "build/seg_port/results/asap7/seg_port/base/6_final.def"
-gds = "build/seg_port/results/asap7/seg_port/base/6_final.gds"
+def = "build/seg_port/results/asap7/seg_port/$variant/6_final.def"
+gds = "build/seg_port/results/asap7/seg_port/$variant/6_final.gds"
 
 # Modes
 [[mode]]

@@ -5,9 +5,9 @@ foreach lef $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# Draw the signal and clock wires over the cells, without the power grid
-# and the fill
-save_image -width 800 \
+# Draw the wires over the cells, without the power grid and the fill, at
+# a width that keeps the picture small
+save_image -width 480 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {{Instances/Physical/Fill cell} false} \
