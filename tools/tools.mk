@@ -135,6 +135,7 @@ views-$(1): $$(if $$(wildcard $(PROJECT_ROOT)/flow/$(1)/eco.tcl),eco-$(1),finish
 	cp -p $$($(1)_FINAL)/6_final.v $$($(1)_VIEWS)/$(1).v
 	cp -p $$($(1)_FINAL)/6_final.spef $$($(1)_VIEWS)/$(1).spef
 	cp -p $$($(1)_FINAL)/6_final.def $$($(1)_VIEWS)/$(1).def
+	cp -p $(PROJECT_ROOT)/constraints/$(1).sdc $(PROJECT_ROOT)/constraints/$(1)_shift.sdc $$($(1)_VIEWS)/
 	ls -l $$($(1)_VIEWS)
 
 # Layout picture of the placed design (openroad draws; laypnr draws nothing)
@@ -148,7 +149,7 @@ image-$(1):
 # Layout picture of the routed design
 image-route-$(1):
 	QT_QPA_PLATFORM=offscreen \
-	IMAGE_DEF=$$($(1)_RESULTS)/6_final.def \
+	IMAGE_DEF=$$($(1)_FINAL)/6_final.def \
 	IMAGE_FILE=$$($(1)_WORK)/$(1)_routed.png \
 	IMAGE_LEFS="$$(call orfs_value,$(1),TECH_LEF) $$(call orfs_value,$(1),SC_LEF) $$(call orfs_value,$(1),ADDITIONAL_LEFS)" \
 	$(IMAGE_EXE) -no_init -no_splash -exit $(PROJECT_ROOT)/flow/$(1)/route_image.tcl
