@@ -152,9 +152,17 @@ meaning.
      - 1
      - link signal of the fabric
 
-The top registers every fabric signal once on its way, alike for every
-port, and the partition registers its inputs once more. The credit protocol
-does not depend on these lengths.
+The top registers every fabric signal twice on its way, alike for every
+port and every signal, and the partition registers its inputs once more. A
+value at the fabric pins reaches the partition's logic three cycles later,
+and a partition output appears at the pins two cycles after it appears at
+the partition's pin. A credit that the fabric grants in the first cycle in
+which both link signals are high at the pins is counted. The first of the
+30 egress credits of a new link reaches the pins in the later of two
+cycles, the one after ``fabN_port_ready`` rises there and the sixth after
+``fabN_fabric_ready`` rises. The credit protocol holds for these lengths
+as long as ``fabN_fabric_ready`` stays low long enough each time it falls
+(*Credits and link*).
 
 .. list-table:: Synchronisation unit (core clock)
    :header-rows: 1

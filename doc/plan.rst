@@ -307,6 +307,20 @@ While the link is down:
 A reset of the core alone or of the fabric alone therefore leaves no credit
 counted twice or lost (see *Resets*).
 
+Between the partition and the fabric pins the top registers every channel
+and link signal twice, and the partition registers its inputs once more.
+Every signal of a port passes the same registers in each direction, so a
+credit never reaches either end ahead of the link signal that makes it
+valid, and the first egress credit reaches the fabric after it has seen the
+link come up. When ``fab_fabric_ready`` falls, the port sees the link up for
+three more cycles, and what it sends in them reaches the fabric pins up to
+five cycles after the fall. The fabric must therefore hold
+``fab_fabric_ready`` low for at least 6 cycles each time, so that no credit
+or word of the old link arrives after it has raised the signal again. The
+same length keeps the fabric from seeing a false link at the start of a
+drain, because ``fab_port_ready`` falls at the fabric pins 6 cycles after
+``fab_fabric_ready`` when the buffer holds cells.
+
 
 Time of day
 ===========
@@ -991,7 +1005,9 @@ Regions
   short and crosses no other port's.
 * The fabric I/O registers sit in a row along the south edge, and each
   port's fabric pins lie below its own bank tile, so the fabric and buffer
-  traffic of one port share one route.
+  traffic of one port share one route. A second register stage of every
+  fabric channel is placed along that route, halfway between the partition
+  and the row.
 
 The top's own 14,250 cells (first synthesis, plan 17,000) take about 2,320
 um2 (27,084 um2 less the macros' 24,767 um2), far less than the strip's
@@ -1279,7 +1295,11 @@ most one cycle of wire and repeaters. In the die of *Sizes and floorplan*
 the longest, from port 0 at the north end of the column to a bank tile at
 the far end of the lower arm, is near 800 um of route (estimate), more than
 the 500 um that the plan allowed. The first top placement must show it
-within the top's 0.55 ns.
+within the top's 0.55 ns. For the fabric it did not. Port 0's fabric route
+measured about 850 um in run ``seg_top-place-05`` and missed setup at the
+pins by 94 ps with one register stage, so the top now registers every
+fabric channel twice in each direction and leaves each stage under 500 um
+of wire.
 
 .. list-table::
    :header-rows: 1
