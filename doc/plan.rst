@@ -436,6 +436,12 @@ the read data on the way back, so a read has a fixed latency of 3 cycles.
 Reads and writes take the same path, so a read issued in a later cycle than
 a write to the same address returns the new word.
 
+The read-data register takes its bank select in cycle t+2 from four copies
+of one register, one for every 32 bits, because a single select register
+fanned out to all 128 multiplexers across the tile missed setup by 99 ps in
+the first top placement (run ``seg_top-place-05``). The latency stays
+exactly 3 cycles.
+
 Read scheduler
 --------------
 

@@ -17,18 +17,22 @@ module bank_interface (
   input  logic [1:0][127:0]    bank_rdata
 );
 
-  logic         write_pending;
-  logic         write_clk;
-  logic [8:0]   write_addr;
-  logic [127:0] write_data;
-  logic         read_pending;
-  logic [8:0]   read_addr;
-  logic [1:0]   write_hit;
-  logic [1:0]   read_hit;
-  logic         read_returning;
-  logic         read_bank;
-  logic         read_clk;
-  logic [127:0] read_data;
+  // One bank select per group of read data bits, each placed among its own multiplexers
+  localparam int GROUPS = 4;
+  localparam int GROUP_BITS = 128 / GROUPS;
+
+  logic              write_pending;
+  logic              write_clk;
+  logic [8:0]        write_addr;
+  logic [127:0]      write_data;
+  logic              read_pending;
+  logic [8:0]        read_addr;
+  logic [1:0]        write_hit;
+  logic [1:0]        read_hit;
+  logic              read_returning;
+  logic [GROUPS-1:0] read_bank;
+  logic              read_clk;
+  logic [127:0]      read_data;
 
   // Register the requests beside the banks
   always_ff @(posedge clk) begin
@@ -79,8 +83,9 @@ module bank_interface (
     end
   end
 
+  // Copy the bank select once for every group
   always_ff @(posedge clk) begin
-    read_bank <= read_addr[0];
+    read_bank <= {GROUPS{read_addr[0]}};
   end
 
   clock_gate u_read_gate (
@@ -91,7 +96,9 @@ module bank_interface (
   );
 
   always_ff @(posedge read_clk) begin
-    read_data <= bank_rdata[read_bank];
+    for (int group = 0; group < GROUPS; group++) begin
+      read_data[group * GROUP_BITS +: GROUP_BITS] <= bank_rdata[read_bank[group]][group * GROUP_BITS +: GROUP_BITS];
+    end
   end
 
   assign buf_rd_data = read_data;
