@@ -242,3 +242,17 @@ specification states each of them. They have not had a review of their own.
    * - The TX FIFO wait is steady only while the TX clock keeps up with
        the source.
      - The correction error bound of about 5.4 ns holds only then.
+   * - The first top placement (run ``seg_top-place-05``) missed setup on
+       two structural paths, a serious fault because repair alone cannot
+       close them. Port 0's fabric route, about 850 um with one register
+       stage, missed the pins by 94 ps, and the bank read select, one
+       register fanned out to 128 multiplexers, missed by 99 ps. A second
+       fabric stage would also take the core reset about 650 um from its
+       synchroniser, beyond one cycle of wire.
+     - The top registers every fabric channel and link signal twice in
+       each direction, copies the read select once for every 32 bits and
+       gives each port's fabric pipeline a registered copy of the core
+       reset. The read latency stays 3 cycles. ``fabN_fabric_ready`` must
+       now stay low for at least 6 cycles each time it falls (4 with one
+       stage). Covered by the bench's workload, ``reset_fabric`` and
+       ``reset_core`` runs and by the next top placement.

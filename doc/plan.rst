@@ -747,7 +747,14 @@ port, ``rxN_rst_n`` and ``txN_rst_n``). A reset is asserted asynchronously
 and released through a two-flop synchroniser in its own domain, so the
 domain leaves reset two rising edges of its clock after the pin rises (three
 on silicon when the first flop goes metastable). Registers use the
-synchronised reset. Each side of a crossing FIFO is held in reset while
+synchronised reset. In the top, each port's fabric pipeline takes a
+registered copy of the core reset, because its registers next to the pins
+lie farther from the synchroniser than one cycle of wire. The pipelines
+enter and leave reset one cycle after the rest of the core domain. At the
+release nothing reaches them in that cycle, because the link stays down
+until a time load has reached the partition. At the assertion they carry
+one more cycle of the traffic already under way, as they would for a reset
+one cycle later. Each side of a crossing FIFO is held in reset while
 either domain is in reset. Its reset is the AND of its own domain's
 synchronised reset and a synchronised copy of the other domain's, so a reset
 of one domain alone empties the FIFO on both sides. The FIFO's pointer

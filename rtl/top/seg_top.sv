@@ -179,6 +179,8 @@ module seg_top (
 );
 
   logic                    core_rst_sync_n;
+  logic [7:0]              fabric_rst_held_n;
+  logic [7:0]              fabric_rst_n;
   logic [63:0]             time_of_day;
   logic                    epoch;
   logic                    time_valid;
@@ -230,6 +232,16 @@ module seg_top (
     .scan_mode (scan_mode),
     .rst_n_out (core_rst_sync_n)
   );
+
+  // Copy the reset for each port's fabric pipeline
+  // The fabric registers next to the pins lie farther from the synchronizer than one cycle of wire, so
+  // they take the reset one cycle later. Nothing from the pins reaches them that early, because the
+  // link is still down.
+  always_ff @(posedge core_clk) begin
+    fabric_rst_held_n <= {8{core_rst_sync_n}};
+  end
+
+  assign fabric_rst_n = fabric_rst_held_n | {8{scan_mode}};
 
   // Count and distribute the time of day
   tod_counter u_tod_counter (
@@ -339,7 +351,7 @@ module seg_top (
 
   fabric_pipeline u_fabric0 (
     .clk                (core_clk),
-    .rst_n              (core_rst_sync_n),
+    .rst_n              (fabric_rst_n[0]),
     .scan_en            (scan_en),
     .ingress_data_in    (fab_ingress_data[0]),
     .ingress_data_out   (fab0_ingress_data),
@@ -466,7 +478,7 @@ module seg_top (
 
   fabric_pipeline u_fabric1 (
     .clk                (core_clk),
-    .rst_n              (core_rst_sync_n),
+    .rst_n              (fabric_rst_n[1]),
     .scan_en            (scan_en),
     .ingress_data_in    (fab_ingress_data[1]),
     .ingress_data_out   (fab1_ingress_data),
@@ -593,7 +605,7 @@ module seg_top (
 
   fabric_pipeline u_fabric2 (
     .clk                (core_clk),
-    .rst_n              (core_rst_sync_n),
+    .rst_n              (fabric_rst_n[2]),
     .scan_en            (scan_en),
     .ingress_data_in    (fab_ingress_data[2]),
     .ingress_data_out   (fab2_ingress_data),
@@ -720,7 +732,7 @@ module seg_top (
 
   fabric_pipeline u_fabric3 (
     .clk                (core_clk),
-    .rst_n              (core_rst_sync_n),
+    .rst_n              (fabric_rst_n[3]),
     .scan_en            (scan_en),
     .ingress_data_in    (fab_ingress_data[3]),
     .ingress_data_out   (fab3_ingress_data),
@@ -847,7 +859,7 @@ module seg_top (
 
   fabric_pipeline u_fabric4 (
     .clk                (core_clk),
-    .rst_n              (core_rst_sync_n),
+    .rst_n              (fabric_rst_n[4]),
     .scan_en            (scan_en),
     .ingress_data_in    (fab_ingress_data[4]),
     .ingress_data_out   (fab4_ingress_data),
@@ -974,7 +986,7 @@ module seg_top (
 
   fabric_pipeline u_fabric5 (
     .clk                (core_clk),
-    .rst_n              (core_rst_sync_n),
+    .rst_n              (fabric_rst_n[5]),
     .scan_en            (scan_en),
     .ingress_data_in    (fab_ingress_data[5]),
     .ingress_data_out   (fab5_ingress_data),
@@ -1101,7 +1113,7 @@ module seg_top (
 
   fabric_pipeline u_fabric6 (
     .clk                (core_clk),
-    .rst_n              (core_rst_sync_n),
+    .rst_n              (fabric_rst_n[6]),
     .scan_en            (scan_en),
     .ingress_data_in    (fab_ingress_data[6]),
     .ingress_data_out   (fab6_ingress_data),
@@ -1228,7 +1240,7 @@ module seg_top (
 
   fabric_pipeline u_fabric7 (
     .clk                (core_clk),
-    .rst_n              (core_rst_sync_n),
+    .rst_n              (fabric_rst_n[7]),
     .scan_en            (scan_en),
     .ingress_data_in    (fab_ingress_data[7]),
     .ingress_data_out   (fab7_ingress_data),
