@@ -47,7 +47,7 @@ and Liberty.
        registers
    * - ``seg_top``
      - top
-     - 14,250 of its own, synthesized (plan 17,000)
+     - 18,523 of its own, synthesized (plan 17,000)
      - time-of-day counter, 16 buffer SRAMs and 8 histogram SRAMs behind
        wrappers, bank interfaces, fabric and register pipelines, AHB-Lite
        slave
@@ -55,10 +55,11 @@ and Liberty.
 The partition's figure is from run ``seg_port-place-02``, after scan and
 placement but before the clock tree and repair. It synthesizes to between
 24,217 and 27,404 cells, depending on the synthesis goal, with about 9,950
-flops. The top's figure is from its first synthesis, with the partitions as
-black boxes. The requirements estimate 8 x 24,000 + 17,000 = 209,000
-placed cells. These figures give about 8 x 27,200 + 14,250 = 231,850, with
-24 SRAM macros (estimate until the top is placed).
+flops. The top's figure is from its synthesis with two fabric register
+stages, with the partitions as black boxes (8,215 registers, of which about
+2,180 belong to the second stage). The requirements estimate 8 x 24,000 +
+17,000 = 209,000 placed cells. These figures give about 8 x 27,200 + 18,523
+= 236,123, with 24 SRAM macros (estimate until the top is placed).
 
 The partition's sizing parameter is ``CROSS_DEPTH``, the number of RX
 crossing FIFO entries (default 6, accepted 4 to 8). It is set from the
@@ -878,7 +879,7 @@ Sizes and floorplan
 
 The partition's inputs below come from its first placements, runs
 ``seg_port-place-01`` to ``seg_port-place-05`` (``CROSS_DEPTH`` = 6), and
-the top's from its first synthesis, with the partitions as black boxes. The
+the top's from its latest synthesis, with the partitions as black boxes. The
 top has not been placed, so every figure of the die is an estimate, which
 the first top placement checks. Each table keeps its inputs apart from its
 derivation, so a later run replaces the inputs and the derivation stays.
@@ -1022,8 +1023,9 @@ Regions
   fabric channel is placed along that route, halfway between the partition
   and the row.
 
-The top's own 14,250 cells (first synthesis, plan 17,000) take about 2,320
-um2 (27,084 um2 less the macros' 24,767 um2), far less than the strip's
+The top's own 18,523 cells (synthesized with two fabric register stages,
+plan 17,000) take about 3,040 um2 (27,807 um2 less the macros' 24,767 um2),
+far less than the strip's
 38,700 um2 beside the notch (92 x 421 um), so the top's regions are sized
 by routing, not by cell area.
 
