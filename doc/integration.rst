@@ -133,8 +133,12 @@ Each port has two 132-bit credit-based channels and two link signals, all on
   most ``TARGET_DELAY`` plus ``LATE_LIMIT`` plus one cell time, about 1.12
   us with the reset values.
 
-The block registers the channels and link signals in a pipeline of the same
-length for every port. The protocol does not depend on that length.
+The block registers the channels and link signals twice in the top, alike
+for every port. When ``fabN_fabric_ready`` falls, the port still sees the
+link up for 3 more cycles, and what it sent in those cycles reaches the
+pins up to 5 cycles after the fall. The fabric must therefore hold
+``fabN_fabric_ready`` low for at least 6 core cycles each time, so that no
+old credit or word lands on the new link.
 
 Set ``TARGET_DELAY`` from the fabric's delay, measured from a cell's
 ingress stamp to its commit in the egress buffer. It must lie between the
