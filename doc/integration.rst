@@ -55,8 +55,11 @@ are discarded and counted in ``CELLS_DISCARDED``. Counting continues, but
 the stream is damaged, so a slow TX clock is an integration fault.
 
 A TX clock that stops holds the cell being sent, and the cells behind it
-wait. When it runs again the late ones are discarded, and the port returns
-to the target delay as fast as the TX clock outruns the source.
+wait. When it runs again the late ones are discarded, and the lateness
+that remains (up to ``LATE_LIMIT``) drains only as fast as the TX clock
+outruns the source, and never faster than the admission limit allows. At
+the reset ``TX_RATE`` that is 200 ppm, or about 0.5 ms for 100 ns of
+lateness, and every cell released late meanwhile counts in ``CELLS_LATE``.
 
 The correction of PTP messages stays within its stated error only while the
 TX FIFO fill is steady, which needs a TX clock at least at the source rate.
