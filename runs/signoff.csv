@@ -1,0 +1,16 @@
+name,figure,value
+seg_port,bench_cycles_per_cell,19.5459
+seg_port,cell_area_um2,5843.12
+seg_port,core_area_um2,10722.6
+seg_port,die_area_um2,10963.9
+seg_port,excepted_endpoints,1530
+seg_port,exceptions,26
+seg_port,hold_slack_ns,0.009978
+seg_port,max_delays_ns,1
+seg_port,multicycles,-1
+seg_port,period_ns,1
+seg_port,power_mw,8.10366
+seg_port,setup_slack_ns,0.047356
+seg_port,synth_cells,24394
+seg_port,timed_endpoints,40916
+seg_port,wire_length_um,167774
