@@ -43,10 +43,11 @@ step reset_x_case make --no-print-directory check-reset-x-case
 step scan_shift_case make --no-print-directory check-scan-shift-case
 step reset_x make --no-print-directory check-reset-x
 
-# Specification checks of both levels: lock, design description and bench
-step signoff_seg_port signoff run signoff/seg_port.toml --only "${SIGNOFF_FUNCTION_CHECKS:-lock,design,bench}" \
+# Specification checks of both levels: lock, design description and bench,
+# with coverage and mutants on the partition that the bench tests where it stands
+step signoff_seg_port signoff run signoff/seg_port.toml --only "${SIGNOFF_PORT_CHECKS:-lock,design,bench,coverage,mutants}" \
     --out build/tests/signoff/seg_port
-step signoff_seg_top signoff run signoff/seg_top.toml --only "${SIGNOFF_FUNCTION_CHECKS:-lock,design,bench}" \
+step signoff_seg_top signoff run signoff/seg_top.toml --only "${SIGNOFF_TOP_CHECKS:-lock,design,bench}" \
     --out build/tests/signoff/seg_top
 
 # Partition through global placement, then its netlist against the RTL
