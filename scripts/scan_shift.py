@@ -69,18 +69,40 @@ def read_verilog(path):
         take()
         return words
 
-    def net_name(words):
-        # A single bit: name, name[index], an escaped name or a constant
+    def net_bits(words):
+        # Bits from the most significant down: names, selects, constants and concatenations
         if not words:
-            return None
+            return [None]
+        if words[0] == "{" and words[-1] == "}":
+            bits = []
+            depth = 0
+            part = []
+            for word in words[1:-1]:
+                depth += {"{": 1, "}": -1}.get(word, 0)
+                if word == "," and depth == 0:
+                    bits += net_bits(part)
+                    part = []
+                else:
+                    part.append(word)
+            return bits + net_bits(part)
         name = words[0]
         if name.startswith("\\"):
             name = name[1:]
+        constant = re.match(r"^(\d+)'([bBhHdD])([0-9a-fA-F_]+)$", name)
+        if constant and len(words) == 1:
+            width = int(constant.group(1))
+            base = {"b": 2, "h": 16, "d": 10}[constant.group(2).lower()]
+            value = format(int(constant.group(3).replace("_", ""), base), f"0{width}b")[-width:]
+            return [f"1'b{bit}" for bit in value]
         if len(words) == 4 and words[1] == "[" and words[3] == "]":
-            return f"{name}[{words[2]}]"
+            return [f"{name}[{words[2]}]"]
+        if len(words) == 6 and words[1] == "[" and words[3] == ":" and words[5] == "]":
+            high, low = int(words[2]), int(words[4])
+            step = -1 if high >= low else 1
+            return [f"{name}[{index}]" for index in range(high, low + step, step)]
         if len(words) == 1:
-            return name
-        raise ValueError(f"{path}: connection {' '.join(words)} is not a single bit")
+            return bit_names(name, netlist)
+        raise ValueError(f"{path}: cannot read the connection {' '.join(words)}")
 
     while position < len(tokens):
         word = take()
@@ -103,7 +125,10 @@ def read_verilog(path):
         elif word == "assign":
             words = statement()
             split = words.index("=")
-            netlist.assigns.append((net_name(words[:split]), net_name(words[split + 1:])))
+            lefts, rights = net_bits(words[:split]), net_bits(words[split + 1:])
+            if len(lefts) != len(rights):
+                raise ValueError(f"{path}: assign {' '.join(words)} has sides of unequal width")
+            netlist.assigns += list(zip(lefts, rights))
         elif word == "endmodule":
             break
         else:
@@ -118,7 +143,7 @@ def read_verilog(path):
                     continue
                 if take() != ".":
                     raise ValueError(f"{path}: {name} has a connection by order")
-                pin = take()
+                pin = take().lstrip("\\")
                 take()
                 depth = 1
                 words = []
@@ -128,7 +153,13 @@ def read_verilog(path):
                     if depth == 0:
                         break
                     words.append(token)
-                pins[pin] = net_name(words)
+                # A bus pin is taken to run from width - 1 down to 0
+                bits = net_bits(words)
+                if len(bits) == 1:
+                    pins[pin] = bits[0]
+                else:
+                    for index, bit in enumerate(bits):
+                        pins[f"{pin}[{len(bits) - 1 - index}]"] = bit
             take()
             take()
             netlist.cells[name] = (cell_type, pins)
@@ -208,13 +239,17 @@ def read_def(path):
     return netlist
 
 
+def identifier(name):
+    return name if re.match(r"^[A-Za-z_][\w$]*$", name) else f"\\{name} "
+
+
 def verilog_name(name, netlist):
     match = re.match(r"^(.*)\[(\d+)\]$", name)
-    if re.match(r"^[A-Za-z_][\w$]*$", name) or (match and match.group(1) in netlist.buses):
+    if match and match.group(1) in netlist.buses:
         return name
     if name in ("1'b0", "1'b1"):
         return name
-    return f"\\{name} "
+    return identifier(name)
 
 
 def write_verilog(netlist, path):
@@ -239,11 +274,96 @@ def write_verilog(netlist, path):
     for left, right in netlist.assigns:
         lines.append(f"  assign {verilog_name(left, netlist)} = {verilog_name(right, netlist)};")
     for name, (cell_type, pins) in netlist.cells.items():
-        connections = ", ".join(f".{pin}({verilog_name(net, netlist) if net else ''})" for pin, net in pins.items())
+        connections = ", ".join(f".{identifier(pin)}({verilog_name(net, netlist) if net else ''})"
+                                for pin, net in pins.items())
         lines.append(f"  {cell_type} {verilog_name(name, netlist)} ({connections});")
     lines.append("endmodule")
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
+
+
+# Partitions and macros
+def flatten(netlist, partitions):
+    """Replaces every instance of a partition by its cells, named instance/cell."""
+    instances = {}
+    for instance, (cell_type, pins) in list(netlist.cells.items()):
+        if cell_type not in partitions:
+            continue
+        partition = partitions[cell_type]
+        port_bits = {bit for name in partition.ports for bit in bit_names(name, partition)}
+        strange = sorted(set(pins) - port_bits)
+        if strange:
+            raise ValueError(f"{instance}: pin {strange[0]} is no port of {cell_type}")
+
+        def inner(net):
+            if net is None or net in ("1'b0", "1'b1"):
+                return net
+            if net in port_bits:
+                return pins.get(net) or f"{instance}/{net}"
+            return f"{instance}/{net}"
+
+        del netlist.cells[instance]
+        for name, (inner_type, inner_pins) in partition.cells.items():
+            netlist.cells[f"{instance}/{name}"] = (inner_type, {pin: inner(net) for pin, net in inner_pins.items()})
+        netlist.assigns += [(inner(left), inner(right)) for left, right in partition.assigns]
+        instances[instance] = cell_type
+    return instances
+
+
+def read_lef_pins(path):
+    macros = {}
+    macro = pin = None
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = macros.setdefault(words[1], {})
+            elif words[0] == "PIN" and macro is not None:
+                pin = words[1]
+                macro[pin] = "input"
+            elif words[0] == "DIRECTION" and pin:
+                macro[pin] = words[1].lower()
+            elif words[0] == "USE" and pin and words[1].upper() in ("POWER", "GROUND"):
+                del macro[pin]
+                pin = None
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+    return macros
+
+
+def write_stubs(netlist, outputs, lefs, path):
+    """Writes a module for every macro type, with its outputs at 0, and returns their outputs."""
+    macro_pins = {}
+    for lef in lefs:
+        macro_pins.update(read_lef_pins(lef))
+    used = {}
+    for name, (cell_type, pins) in list(netlist.cells.items()):
+        if base_type(cell_type) in outputs:
+            continue
+        if not any(pins.values()):
+            del netlist.cells[name]
+            continue
+        used.setdefault(cell_type, set()).update(pins)
+    lines = []
+    for cell_type in sorted(used):
+        if cell_type not in macro_pins:
+            raise ValueError(f"no LEF gives the pins of macro {cell_type} (give --macro-lef)")
+        pins = macro_pins[cell_type]
+        missing = sorted(used[cell_type] - set(pins))
+        if missing:
+            raise ValueError(f"macro {cell_type} has no pin {missing[0]} in its LEF")
+        lines.append(f"module {cell_type} ({', '.join(identifier(pin) for pin in pins)});")
+        lines += [f"  {direction} {identifier(pin)};" for pin, direction in pins.items()]
+        lines += [f"  assign {identifier(pin)} = 1'b0;" for pin, direction in pins.items() if direction == "output"]
+        lines.append("endmodule")
+        lines.append("")
+    if lines:
+        with open(path, "w") as out:
+            out.write("\n".join(lines))
+    return {cell_type: {pin for pin, direction in macro_pins[cell_type].items() if direction == "output"}
+            for cell_type in sorted(used)}
 
 
 # Cell models in every threshold flavour
@@ -268,6 +388,10 @@ def cell_models(work):
             out.write(text.replace("_ASAP7_75t_R ", f"_ASAP7_75t_{flavour} ").replace("_ASAP7_75t_R(", f"_ASAP7_75t_{flavour}("))
         paths.append(path)
     return paths, outputs
+
+
+def read_netlist(path):
+    return read_def(path) if path.endswith(".def") else read_verilog(path)
 
 
 def base_type(cell_type):
@@ -334,6 +458,17 @@ def trace_chain(netlist, drivers, aliases, chain):
             return flops, inversions, f"net {net} is driven by {cell} ({cell_type}), not a flop or repeater"
         if net is None:
             return flops, inversions, f"scan input of {cell} is open"
+
+
+def placement(flops, instances):
+    if not instances:
+        return ""
+    count = {}
+    for name in flops:
+        instance = name.split("/", 1)[0]
+        place = instance if instance in instances and "/" in name else "top"
+        count[place] = count.get(place, 0) + 1
+    return " (" + ", ".join(f"{place} {number}" for place, number in count.items()) + ")"
 
 
 # Bench and stimulus
@@ -415,6 +550,10 @@ def main():
                         help="simulator command, with {filelist} and {top} in it (default: $SCAN_SIM_COMMAND)")
     parser.add_argument("--chain-clocks", default="core_clk,rx_clk,tx_clk",
                         help="clock port of each chain, in chain order")
+    parser.add_argument("--partition", action="append", default=[], metavar="MODULE=NETLIST",
+                        help="flatten every instance of MODULE with its stitched netlist (Verilog or DEF)")
+    parser.add_argument("--macro-lef", action="append", default=[], metavar="LEF",
+                        help="LEF with the pins of macros that are no partition")
     parser.add_argument("--work", default=os.path.join(PROJECT_ROOT, "build/checks/scan_shift"))
     parser.add_argument("--break-chain", type=int, metavar="CHAIN",
                         help="open the scan input of the middle flop of this chain in the simulated copy")
@@ -447,14 +586,43 @@ def run(args):
     if not os.path.isfile(args.netlist):
         return [f"no netlist at {args.netlist}"]
 
-    # Read the netlist
+    # Read the netlist and flatten the partitions into it
     started = time.time()
     say(f"reading {args.netlist}")
-    netlist = read_def(args.netlist) if args.netlist.endswith(".def") else read_verilog(args.netlist)
+    try:
+        netlist = read_netlist(args.netlist)
+        partitions = {}
+        for entry in args.partition:
+            module, _, path = entry.partition("=")
+            if not os.path.isfile(path):
+                return [f"no netlist of {module} at {path}"]
+            say(f"reading {path} for {module}")
+            partitions[module] = read_netlist(path)
+            if partitions[module].name != module:
+                return [f"{path} holds {partitions[module].name}, not {module}"]
+        instances = flatten(netlist, partitions)
+    except ValueError as error:
+        return [str(error)]
+    for module in partitions:
+        placed = [name for name, cell_type in instances.items() if cell_type == module]
+        if not placed:
+            return [f"{netlist.name} holds no instance of {module}"]
+        say(f"flattened {len(placed)} instances of {module} ({len(partitions[module].cells)} cells each)")
     design = netlist.name + (f"_broken{args.break_chain}" if args.break_chain is not None else "")
     work = os.path.abspath(os.path.join(args.work, design))
     os.makedirs(work, exist_ok=True)
     models, outputs = cell_models(work)
+
+    # Stand in for the other macros
+    stubs = os.path.join(work, "macros.v")
+    try:
+        macros = write_stubs(netlist, outputs, args.macro_lef, stubs)
+    except (ValueError, OSError) as error:
+        return [str(error)]
+    if macros:
+        say(f"macros {', '.join(macros)} are simulated with their outputs at 0")
+        models.append(stubs)
+        outputs.update(macros)
     drivers, aliases = connectivity(netlist, outputs)
     scan_flops = [name for name, (cell_type, _) in netlist.cells.items() if SCAN_FLOP.match(cell_type)]
     plain_flops = [name for name, (cell_type, _) in netlist.cells.items() if PLAIN_FLOP.match(cell_type)]
@@ -463,12 +631,15 @@ def run(args):
 
     # Count each clock domain's scan flops
     domain_count = {clock: 0 for clock in chain_clocks}
+    strays = {}
     for name in scan_flops:
         source = clock_source(netlist, drivers, aliases, netlist.cells[name][1].get("CLK"))
         if source in domain_count:
             domain_count[source] += 1
         else:
-            failures.append(f"{name} is clocked from {source}, which has no chain")
+            strays.setdefault(source, []).append(name)
+    for source, names in strays.items():
+        failures.append(f"{len(names)} scan flops are clocked from {source}, which has no chain, {names[0]} first")
 
     # Break one connection in the copy
     if args.break_chain is not None:
@@ -481,12 +652,16 @@ def run(args):
         drivers, aliases = connectivity(netlist, outputs)
 
     # Trace every chain back from its scan output
+    # A clock with several chains is checked on their sum, and each of its
+    # chains is shifted for the length that was traced.
+    shared = [clock for clock in domain_count if chain_clocks.count(clock) > 1]
+    traced = {clock: 0 for clock in shared}
     chains = []
     chained = set()
     for chain, clock in enumerate(chain_clocks):
         flops, inversions, problem = trace_chain(netlist, drivers, aliases, chain)
         chained.update(flops)
-        length = domain_count[clock]
+        length = len(flops) if clock in shared else domain_count[clock]
         if problem:
             failures.append(f"chain {chain} ({clock}): {problem}")
         elif len(flops) != length:
@@ -497,9 +672,19 @@ def run(args):
             if wrong:
                 failures.append(f"chain {chain} ({clock}): {len(wrong)} flops of another clock, {wrong[0]} first")
         parity = "inverts" if inversions % 2 else "keeps the polarity"
-        say(f"chain {chain} ({clock}): {length} scan flops in the domain, "
-            f"{len(flops)} traced{'' if problem else f', {parity}'}")
+        found = f"{len(flops)} traced{'' if problem else f', {parity}'}{placement(flops, instances)}"
+        if clock in shared:
+            traced[clock] += len(flops)
+            say(f"chain {chain} ({clock}): {found}")
+        else:
+            say(f"chain {chain} ({clock}): {length} scan flops in the domain, {found}")
         chains.append((chain, length, None if problem else inversions))
+    for clock in shared:
+        numbers = ",".join(str(chain) for chain, name in enumerate(chain_clocks) if name == clock)
+        say(f"{clock}: chains {numbers} hold {traced[clock]} scan flops, the domain {domain_count[clock]}")
+        if traced[clock] != domain_count[clock]:
+            failures.append(f"{clock}: chains {numbers} hold {traced[clock]} flops, "
+                            f"but the domain holds {domain_count[clock]}")
     unchained = [name for name in scan_flops if name not in chained]
     if unchained:
         failures.append(f"{len(unchained)} scan flops on no chain, {unchained[0]} first")
