@@ -19,10 +19,17 @@ foreach n $ports {
 }
 
 # Scan held off
-# Functional mode runs with the scan multiplexers on their data inputs and
-# every synchronised reset under its own synchroniser.
-set_case_analysis 0 [get_ports scan_en]
+# Functional mode runs with every synchronised reset under its own
+# synchroniser and, at sign-off, with the scan multiplexers on their data
+# inputs. The flow leaves scan_en free so that the chains' shift paths get
+# hold repair, and drops its setup paths: scan_en changes only between
+# shift and capture, several shift cycles apart.
 set_case_analysis 0 [get_ports scan_mode]
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95
@@ -43,6 +50,19 @@ foreach n $ports {
   set_input_delay -clock rx${n}_clk -min 260 $rx_inputs
 }
 
+# In shift mode the same inputs count from the RX clock's arrival at the
+# partition pin with no hold time outside, while the partition's capture
+# flops need the data about 60 ps after that pin. The flow sees functional
+# mode alone, so it is given that earlier edge to pad the top's RX input
+# paths for both modes.
+source /opt/signoff/sdc.tcl
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  foreach n $ports {
+    set rx_inputs [get_ports "rx${n}_data* rx${n}_valid rx${n}_parity*"]
+    set_input_delay {*}[at_mean_arrival rx${n}_clk] -min 0 -add_delay $rx_inputs
+  }
+}
+
 # TX line outputs, against the falling edge of the forwarded clock
 foreach n $ports {
   set tx_outputs [get_ports "tx${n}_data* tx${n}_valid tx${n}_parity*"]
@@ -56,7 +76,6 @@ foreach n $ports {
 }
 
 # Core interfaces, against the mean core clock arrival
-source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 set fabric_inputs [get_ports "fab*_ingress_credit fab*_egress_data* fab*_fabric_ready"]

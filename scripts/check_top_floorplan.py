@@ -12,6 +12,7 @@ ASPECT = 1.4
 NOTCH_SHARE = (0.25, 0.35)
 PORTS = range(8)
 TOLERANCE = 0.01
+NOTCH_SETBACK = 0.05
 
 
 def read_lef_sizes(paths):
@@ -279,8 +280,8 @@ def main():
             continue
         edges = pin["box"]
         if name.startswith("sync_") or name.startswith("core_"):
-            on_notch = (abs(edges[2] - notch_x) < TOLERANCE and edges[1] >= notch_y) or \
-                       (abs(edges[3] - notch_y) < TOLERANCE and edges[0] >= notch_x)
+            on_notch = (-TOLERANCE < notch_x - edges[2] < NOTCH_SETBACK and edges[1] >= notch_y) or \
+                       (-TOLERANCE < notch_y - edges[3] < NOTCH_SETBACK and edges[0] >= notch_x)
             check(on_notch, "%s is not on a notch edge" % name)
         elif name.startswith("ahb_") or name.startswith("scan_"):
             check(abs(edges[3] - height) < TOLERANCE and edges[2] <= notch_x, "%s is not on the north edge" % name)

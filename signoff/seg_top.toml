@@ -1,14 +1,17 @@
 include = ["signoff/seg_top.limits.toml", "signoff/seg_top_feeds.toml"]
 design = "design.json"
 
-# Where the partition build leaves its abstract
+# Where the partition build leaves its views, and the routed database
+# after its ECO round; -D variant=base judges the flow's own result, whose
+# parasitics the ECO round reads
 [vars]
 partition_views = "build/seg_port/abstract"
+variant = "eco"
 
 [files]
 synth = "build/seg_top/results/asap7/seg_top/base/1_2_yosys.v"
-def = "build/seg_top/results/asap7/seg_top/base/6_final.def"
-gds = "build/seg_top/results/asap7/seg_top/base/6_final.gds"
+def = "build/seg_top/results/asap7/seg_top/$variant/6_final.def"
+gds = "build/seg_top/results/asap7/seg_top/$variant/6_final.gds"
 
 # Modes
 [[mode]]
@@ -30,7 +33,7 @@ output_ns = [0.0, 2.0]
 [[macro]]
 name = "seg_port"
 lef = "$partition_views/seg_port.lef"
-gds = "build/seg_port/results/asap7/seg_port/base/6_final.gds"
+gds = "$partition_views/seg_port.gds"
 lib = { slow = "$partition_views/seg_port_slow.lib", typical = "$partition_views/seg_port_typ.lib", fast = "$partition_views/seg_port_fast.lib" }
 
 # SRAMs, simulated by models that replace on a write as the RTL expects

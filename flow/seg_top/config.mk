@@ -8,18 +8,28 @@ export DESIGN_NICKNAME = seg_top
 export PLATFORM        = asap7
 
 # Libraries
-# Setup is closed at SS, so synthesis and placement read the slow views.
+# Setup is closed at SS, so synthesis reads the slow views. Placement,
+# the tree and every repair see the fast corner too, where hold binds.
+# LVT joins the RVT cells for the clock tree and for repair.
 export CORNER = WC
+export CORNERS = slow fast
+export ASAP7_USE_VT = RVT LVT
 export SDC_FILE = $(PROJECT_DIR)/constraints/seg_top.sdc
 
 # The partition's views come from the partition build. Until they exist,
 # synthesis takes the partition as a black box and the floorplan stops.
-SEG_PORT_LEF ?= $(PROJECT_DIR)/build/seg_port/abstract/seg_port.lef
-SEG_PORT_LIB ?= $(PROJECT_DIR)/build/seg_port/abstract/seg_port_slow.lib
+SEG_PORT_VIEWS ?= $(PROJECT_DIR)/build/seg_port/abstract
+SEG_PORT_LEF = $(SEG_PORT_VIEWS)/seg_port.lef
+SEG_PORT_GDS = $(SEG_PORT_VIEWS)/seg_port.gds
 SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export ADDITIONAL_LEFS = $(wildcard $(SEG_PORT_LEF)) $(SRAM_LEFS)
-export ADDITIONAL_LIBS = $(wildcard $(SEG_PORT_LIB)) $(SRAM_LIBS)
+export ADDITIONAL_LIBS = $(wildcard $(SEG_PORT_VIEWS)/seg_port_slow.lib) $(SRAM_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(wildcard $(SEG_PORT_VIEWS)/seg_port_fast.lib) $(SRAM_LIBS)
+
+# The partitions' layout is merged into the GDS. The SRAMs have none.
+export ADDITIONAL_GDS = $(wildcard $(SEG_PORT_GDS))
 export GDS_ALLOW_EMPTY = fakeram.*
 
 # Floorplan, pins and grid
@@ -28,6 +38,12 @@ export GDS_ALLOW_EMPTY = fakeram.*
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export PDN_TCL       = $(TOP_FLOW_DIR)/pdn.tcl
+
+# Scan
+# The top's flops are swapped for scan flops after the floorplan and
+# stitched behind the partitions' core chains once they are placed.
+export POST_FLOORPLAN_TCL    = $(TOP_FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export MACRO_PLACE_HALO   = 2 2
 export MACRO_ROWS_HALO_X  = 2
 export MACRO_ROWS_HALO_Y  = 2
@@ -43,8 +59,21 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_report.tcl
 # and read the constraints again, so that port budgets follow the tree.
 export TOP_SDC = $(PROJECT_DIR)/constraints/seg_top.sdc
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_setup.tcl
+
+# The tree is built of large LVT buffers, as the partition's is, so that
+# both levels scale alike between corners. The builder counts each
+# partition's own insertion delay from its Liberty, so the partitions' clock
+# pins are reached that much earlier than the top's registers. Skew is
+# bounded at 30 ps of the top's 40, the rest kept for routing. A fabric
+# stage's registers run along its bus for up to 460 um under one clock
+# gate, which left them 90 ps behind the rest of the tree, so the builder
+# may copy clock gates for their far clusters.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -max_skew 30 -clone_clock_gates
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
 
 # Routing
 export MIN_ROUTING_LAYER = M2

@@ -1,57 +1,211 @@
-# seg_top repair after the clock tree
+# seg_top clock tree completion and repair
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set tree_buffer [$db findMaster BUFx12_ASAP7_75t_L]
+set ::padding_buffers {}
+source [file join [file dirname [info script]] clock_procs.tcl]
+
+proc driver_of {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return ""
+}
 
 # Tell whether a clock net reaches core_clk through buffers alone
 proc ungated {net} {
   while {[llength [$net getBTerms]] == 0} {
-    set driver ""
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
       return 0
     }
-    set net [[$driver findITerm A] getNet]
+    set net [[[$driver getInst] findITerm A] getNet]
   }
   return [expr {[[lindex [$net getBTerms] 0] getName] eq "core_clk"}]
 }
 
-# Hang each SRAM's clock pin on the leaf of its nearest register
-# The bank interface's request registers stand beside their SRAMs, so each
-# SRAM shares a leaf with the registers that launch into it. Leaves behind a
-# clock gate are passed over, since they stop while the gate is off.
-set block [ord::get_db_block]
-set leaves {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || ![$master isSequential]} {
-    continue
-  }
-  set pin [$inst findITerm CLK]
-  if {$pin eq "NULL" || [$pin getNet] eq "NULL" || ![ungated [$pin getNet]]} {
-    continue
-  }
-  lappend leaves [list {*}[$pin getAvgXY] [$pin getNet]]
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
 }
-foreach entry $::sram_clock_pins {
-  lassign $entry inst root
-  set pin [$inst findITerm clk]
+
+# Hang each SRAM on the register tree
+# Each SRAM gets a buffer of its own at its clock pin. The buffer is fed
+# from the ungated clock net near the SRAM whose arrival, with the buffer
+# and the wire to it, comes nearest the registers' mean, and it is padded
+# afterwards where it is still early. Hanging the pin on the nearest leaf
+# loaded the leaf and left some SRAMs 260 ps late, and feeding the nearest
+# leaf's own driver left others 190 ps early.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+unset_timing_derate
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || ![ungated $net]} {
+    continue
+  }
+  set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+  lappend candidates [list [microns [[$inst getBBox] xCenter]] [microns [[$inst getBBox] yCenter]] $arrival $net]
+}
+set target [lindex [tree_arrivals slow] 0]
+set ::sram_buffers {}
+set index 0
+foreach pin $::sram_clock_pins {
   lassign [$pin getAvgXY] ok x y
+  set x [microns $x]
+  set y [microns $y]
   set best ""
-  set distance 0
-  foreach leaf $leaves {
-    lassign $leaf ok leaf_x leaf_y net
-    set reach [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $reach < $distance} {
+  foreach candidate $candidates {
+    lassign $candidate net_x net_y arrival net
+    set reach [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$reach > 80.0} {
+      continue
+    }
+    set miss [expr {abs($arrival + 30.0 + 0.15 * $reach - $target)}]
+    if {$best eq "" || $miss < $best_miss} {
       set best $net
-      set distance $reach
+      set best_miss $miss
     }
   }
-  $pin connect $best
-  puts [format "cts_repair: %s clock on %s, %.1f um from its register" \
-    [$inst getName] [$best getName] [ord::dbu_to_microns $distance]]
+  set buffer [odb::dbInst_create $block $tree_buffer "clkbuf_sram_$index"]
+  set net [odb::dbNet_create $block "clknet_sram_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [ord::microns_to_dbu [expr {$x - 2.0}]] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  lappend ::sram_buffers $buffer
+  incr index
 }
+
+# Feed a late SRAM's buffer from an earlier net
+# The first choice guesses the buffer's own delay and wire. Where the SRAM
+# is still late, that guess is corrected by what was seen, and the net
+# that then comes nearest is taken.
+proc sram_arrival {pin} {
+  return [get_property [get_pins [[$pin getInst] getName]/clk] arrival_max_rise]
+}
+estimate_parasitics -placement
+foreach pin $::sram_clock_pins buffer $::sram_buffers {
+  set late [expr {[sram_arrival $pin] - $target}]
+  if {$late <= 12.0} {
+    continue
+  }
+  set source [[$buffer findITerm A] getNet]
+  lassign [$buffer getLocation] x y
+  set x [microns $x]
+  set y [microns $y]
+  set best $source
+  set best_miss $late
+  foreach candidate $candidates {
+    lassign $candidate net_x net_y arrival net
+    if {$net eq $source} {
+      set source_arrival $arrival
+    }
+  }
+  foreach candidate $candidates {
+    lassign $candidate net_x net_y arrival net
+    set reach [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$reach > 120.0} {
+      continue
+    }
+    set miss [expr {abs($arrival - $source_arrival + $late)}]
+    if {$miss < $best_miss} {
+      set best $net
+      set best_miss $miss
+    }
+  }
+  if {$best ne $source} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $best
+  }
+}
+
+# Pad each SRAM that is still early by more than half a buffer
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set padded 0
+  foreach pin $::sram_clock_pins buffer $::sram_buffers {
+    if {[sram_arrival $pin] < $target - 12.0} {
+      lassign [$buffer getLocation] x y
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [$buffer getName]/A] \
+        -buffer_name clkbuf_sram_padding -net_name clknet_sram_padding \
+        -location [list [microns $x] [microns $y]]
+      incr padded
+    }
+  }
+  if {$padded == 0} {
+    break
+  }
+}
+foreach pin $::sram_clock_pins {
+  set inst [$pin getInst]
+  puts [format "cts_repair: %s clocked at %.1f ps, the registers' mean %.1f ps" [$inst getName] \
+    [get_property [get_pins [$inst getName]/clk] arrival_max_rise] $target]
+}
+
+# Build the partitions' trunk
+# A root buffer beside the core_clk pin drives a tree of its own that
+# reaches the eight partition clock pins together.
+set port [$block findBTerm core_clk]
+set port_net [$port getNet]
+set port_box [$port getBBox]
+set root [odb::dbInst_create $block $tree_buffer partition_clock_root]
+set trunk [odb::dbNet_create $block partition_core_clk]
+$trunk setSigType CLOCK
+[$root findITerm A] connect $port_net
+[$root findITerm Y] connect $trunk
+$root setLocation [expr {[$port_box xMin] - [ord::microns_to_dbu 6.0]}] [$port_box yMin]
+$root setPlacementStatus PLACED
+foreach pin $::partition_clock_pins {
+  $pin connect $trunk
+}
+clock_tree_synthesis -clk_nets partition_core_clk -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
+
+proc measure {} {
+  estimate_parasitics -placement
+  unset_timing_derate
+  lassign [tree_arrivals slow] top partitions
+  puts [format "cts_repair: slow corner, top registers at %.1f ps, partition registers at %.1f ps" $top $partitions]
+  return [expr {$partitions - $top}]
+}
+
+# Delay the earlier of the two trees at its root
+# The later tree sets the insertion delay, so the other is padded with
+# buffers at its root until the two means lie within half a buffer.
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+set register_root ""
+foreach pin [$port_net getITerms] {
+  if {[$pin getInst] ne $root} {
+    set register_root [$pin getInst]
+  }
+}
+set offset [measure]
+set step 25.0
+while {abs($offset) > $step / 2.0 && [llength $::padding_buffers] < 12} {
+  set late [expr {$offset > 0 ? $register_root : $root}]
+  set name [[$late getMaster] getName]
+  set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [$late getName]/A] \
+    -buffer_name clkbuf_padding -net_name clknet_padding \
+    -location [list [microns [lindex [$late getLocation] 0]] [microns [lindex [$late getLocation] 1]]]]
+  lappend ::padding_buffers $buffer
+  set before $offset
+  set offset [measure]
+  set step [expr {abs($before - $offset)}]
+  set root_name [$late getName]
+  puts [format "cts_repair: padded %s, %.1f ps apart" $root_name $offset]
+}
+lassign [tree_arrivals fast] top partitions
+puts [format "cts_repair: fast corner, top registers at %.1f ps, partition registers at %.1f ps" $top $partitions]
+detailed_placement
 
 # Read the constraints again with the tree built, so that the core-clock
 # port budgets count from the mean arrival at the registers
@@ -66,6 +220,6 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-report_clock_latency -digits 1
+report_clock_latency -include_internal_latency -digits 1
 report_worst_slack -max
 report_worst_slack -min

@@ -51,13 +51,16 @@ proc bus_order {patterns} {
 
 # Place one pin on an edge, its shape inside the die
 # A pin is 0.084 um long, the least that meets the area rule of M4 and M5.
+# The router takes the cut-away corner as an obstruction, so a pin on the
+# notch's face stands back from it by the M4 end-to-end spacing (0.04 um).
 proc pin_at {name layer edge along} {
   upvar die_top top notch_x notch
   set length 0.084
   set inset [expr {$length / 2.0}]
+  set notch_setback 0.04
   switch $edge {
     west { set location [list $inset $along] }
-    notch { set location [list [expr {$notch - $inset}] $along] }
+    notch { set location [list [expr {$notch - $inset - $notch_setback}] $along] }
     south { set location [list $along $inset] }
     north { set location [list $along [expr {$top - $inset}]] }
   }
