@@ -1297,6 +1297,32 @@ clocks, and hold uncertainty 10 ps (the requirements, section 6).
 Gray pointers and reset synchronisers are bounded by a maximum delay of 1.0
 ns that ignores clock latency, and their hold checks are cut.
 
+Timing exceptions
+-----------------
+
+Each exception of the constraints has its reason written beside it. The
+one inside a clock is the TX multicycle, which compares the TX outputs
+with the forwarded clock's falling edge at the same instant as the TX
+clock edge that launches them (setup multiplier 0, hold -1). It holds for
+these reasons:
+
+- ``tx_clk_fwd`` is the TX clock through one inverter (``clock_forward``),
+  so each of its falling edges comes from the rising TX clock edge that
+  clocks the TX output registers. The forwarded clock is a generated clock
+  on that inverter's output port, so both edges are traced from the same
+  source edge.
+- The framer takes each word on the next rising edge of ``tx_clk_fwd``,
+  half a line period after the change, so the data-edge window of the
+  requirements (100 ps either side of the falling edge) is the only timing
+  that the framer sees. Without the multicycle, setup would be checked
+  against the falling edge one period later and hold against the one
+  before, and neither is the window.
+- The TX checker of the testbench takes every word at that rising edge
+  (the falling edge of ``txN_clk``), checks there that ``txN_clk_fwd`` is
+  high, and compares the word, its parity and ``txN_valid`` with the
+  expected stream. Every run of the testbench checks all eight ports in
+  this way.
+
 Partition port budgets
 ----------------------
 
