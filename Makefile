@@ -34,6 +34,11 @@ include tools/tools.mk
 $(foreach level,$(LEVELS),early-$(level)): early-%:
 	signoff run signoff/$*.toml --early build/$*/3_place.def --out build/signoff-early/$*
 
+# Both levels to GDS, the sign-off command on each and the project's checks
+.PHONY: signoff
+signoff:
+	bash scripts/signoff_all.sh
+
 # Test suite run by continuous integration
 test:
 	bash scripts/run_tests.sh

@@ -44,10 +44,10 @@ step scan_shift_case make --no-print-directory check-scan-shift-case
 step reset_x make --no-print-directory check-reset-x
 
 # Specification checks of both levels: lock, design description and bench,
-# with coverage and mutants on the partition that the bench tests where it stands
+# with coverage of both and mutants of the partition that the bench tests where it stands
 step signoff_seg_port signoff run signoff/seg_port.toml --only "${SIGNOFF_PORT_CHECKS:-lock,design,bench,coverage,mutants}" \
     --out build/tests/signoff/seg_port
-step signoff_seg_top signoff run signoff/seg_top.toml --only "${SIGNOFF_TOP_CHECKS:-lock,design,bench}" \
+step signoff_seg_top signoff run signoff/seg_top.toml --only "${SIGNOFF_TOP_CHECKS:-lock,design,bench,coverage}" \
     --out build/tests/signoff/seg_top
 
 # Partition through global placement, then its netlist against the RTL
