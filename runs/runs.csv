@@ -20,3 +20,5 @@ seg_port-route-02,seg_port,detailed route,0.042,0.000,-0.017,0,0,5771,runs/seg_p
 seg_port-route-03,seg_port,detailed route,0.047,0.000,0.006,0,0,5840,runs/seg_port/route_01.rst
 seg_port-eco-01,seg_port,ECO on the routed database,0.047,0.000,0.010,0,0,5881,runs/seg_port/eco_01.rst
 seg_port-signoff-01,seg_port,sign-off,0.047,0.000,0.010,0,0,5843,runs/seg_port/signoff_01.rst
+seg_port-eco-02,seg_port,ECO on the routed database,0.048,0.000,0.010,0,0,5806,runs/seg_port/signoff_02.rst
+seg_port-signoff-02,seg_port,sign-off,0.047,0.000,0.006,0,0,5806,runs/seg_port/signoff_02.rst
