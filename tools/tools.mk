@@ -26,7 +26,10 @@ $(1)_NETLIST := $$($(1)_WORK)/synth/$(1).v
 
 # The netlist comes from gatesyn, so the flow must not remake 1_2_yosys.v
 # and 1_2_yosys.sdc from the RTL; -o keeps it from doing so.
-ORFS_$(1) = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# A level's own laypnr settings, kept in its database from the floorplan
+# on, are in tools/L_settings.tcl where it has one.
+ORFS_$(1) = $(if $(wildcard $(PROJECT_ROOT)/tools/$(1)_settings.tcl),LAYOUT_SETTINGS_TCL=$(PROJECT_ROOT)/tools/$(1)_settings.tcl) \
+  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$$($(1)_WORK) \
   OPENROAD_EXE=$(PNR_EXE) \
@@ -65,7 +68,7 @@ $$($(1)_NETLIST): $$(wildcard $$($(1)_RTL)) $(PROJECT_ROOT)/constraints/$(1).sdc
 # ECO round, which runs on the routed database, are left out.
 $(1)_AFTER_FLOW := eco.tcl views.tcl image.tcl route_image.tcl clock_report.tcl
 
-$$($(1)_RESULTS)/1_synth.odb: $$($(1)_NETLIST) \
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_NETLIST) $(wildcard $(PROJECT_ROOT)/tools/$(1)_settings.tcl) \
   $$(filter-out $$(addprefix $(PROJECT_ROOT)/flow/$(1)/,$$($(1)_AFTER_FLOW)),$$(wildcard $(PROJECT_ROOT)/flow/$(1)/*))
 	mkdir -p $$($(1)_RESULTS)
 	cp -p $$< $$($(1)_RESULTS)/1_2_yosys.v
