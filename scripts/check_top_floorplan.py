@@ -12,7 +12,7 @@ ASPECT = 1.4
 NOTCH_SHARE = (0.25, 0.35)
 PORTS = range(8)
 TOLERANCE = 0.01
-NOTCH_SETBACK = 0.05
+NOTCH_SETBACK = 0.12
 
 
 def read_lef_sizes(paths):

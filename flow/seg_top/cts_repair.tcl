@@ -151,6 +151,91 @@ foreach pin $::sram_clock_pins {
     [get_property [get_pins [$inst getName]/clk] arrival_max_rise] $target]
 }
 
+# Feed a late clock gate from an earlier net
+# A fabric stage's gate drives registers along up to 460 um of its bus, and
+# the tree behind it left them up to 100 ps behind the registers' mean. Such
+# a gate is fed instead from the ungated net nearby whose arrival, with its
+# wire, makes up the difference.
+proc gate_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        continue
+      }
+      set inst [$pin getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} {
+          lappend nets $next
+        }
+      } else {
+        lappend sinks "[$inst getName]/[[$pin getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+estimate_parasitics -placement
+set clock_arrival [dict create]
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  dict set clock_arrival [string map {\\ {}} [get_full_name $pin]] [get_property $pin arrival_max_rise]
+}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set name [$inst getName]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  if {![dict exists $clock_arrival $name/CLK]} {
+    set pin [get_pins [string map {[ \[ ] \]} $name/CLK]]
+    dict set clock_arrival $name/CLK [get_property $pin arrival_max_rise]
+  }
+  set arrivals {}
+  foreach sink [gate_sinks $gated] {
+    if {[dict exists $clock_arrival $sink]} {
+      lappend arrivals [dict get $clock_arrival $sink]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    continue
+  }
+  set late [expr {[mean $arrivals] - $target}]
+  if {$late <= 25.0} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set x [microns $x]
+  set y [microns $y]
+  set wanted [expr {[dict get $clock_arrival $name/CLK] - $late}]
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net_x net_y arrival net
+    set reach [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$reach > 150.0} {
+      continue
+    }
+    set miss [expr {abs($arrival + 0.15 * $reach - $wanted)}]
+    if {$best eq "" || $miss < $best_miss} {
+      set best $net
+      set best_miss $miss
+    }
+  }
+  if {$best ne "" && $best_miss < $late - 15.0} {
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $best
+    puts [format "cts_repair: %s fed from %s, its registers %.1f ps late" $name [$best getName] $late]
+  }
+}
+
 # Build the partitions' trunk
 # A root buffer beside the core_clk pin drives a tree of its own that
 # reaches the eight partition clock pins together.

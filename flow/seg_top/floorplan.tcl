@@ -2,6 +2,11 @@
 
 set block [ord::get_db_block]
 
+# Take the level's own settings of the router, which the database keeps
+if {[info exists ::env(LAYOUT_SETTINGS_TCL)]} {
+  source $::env(LAYOUT_SETTINGS_TCL)
+}
+
 proc microns {value} {
   return [ord::dbu_to_microns $value]
 }

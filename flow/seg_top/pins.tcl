@@ -52,12 +52,13 @@ proc bus_order {patterns} {
 # Place one pin on an edge, its shape inside the die
 # A pin is 0.084 um long, the least that meets the area rule of M4 and M5.
 # The router takes the cut-away corner as an obstruction, so a pin on the
-# notch's face stands back from it by the M4 end-to-end spacing (0.04 um).
+# notch's face stands back from it by 0.1 um, two M4 tracks; 0.04 um, the
+# end-to-end spacing, still left it a spacing fault with the notch.
 proc pin_at {name layer edge along} {
   upvar die_top top notch_x notch
   set length 0.084
   set inset [expr {$length / 2.0}]
-  set notch_setback 0.04
+  set notch_setback 0.1
   switch $edge {
     west { set location [list $inset $along] }
     notch { set location [list [expr {$notch - $inset - $notch_setback}] $along] }
