@@ -119,5 +119,12 @@ foreach n $ports {
 }
 
 # The chains carry data only in shift mode, which its own constraints time.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# The flow sees functional mode alone, so there it keeps their hold checks,
+# which the partitions' scan inputs need padded for shift mode.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_false_path -from [get_ports scan_in*]
+  set_false_path -to [get_ports scan_out*]
+} else {
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
+}

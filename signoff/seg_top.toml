@@ -46,6 +46,22 @@ name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
 # Asynchronous inputs
+# Each partition synchronises its own resets, which its own sign-off
+# verifies, so at the top the raw resets end at the partitions' pins.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx*_rst_n", "tx*_rst_n"]
+to = ["u_port*.core_rst_n", "u_port*.rx_rst_n", "u_port*.tx_rst_n"]
+modes = ["func"]
+reason = "each partition releases its core, RX and TX resets through reset synchronisers of its own, which the partition's sign-off checks"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+modes = ["func"]
+reason = "scan_en is 0 in functional mode, so a scan input reaches no register's data inside a partition; shift mode times each chain against its own clock"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "rx*_rst_n", "tx*_rst_n"]
@@ -64,3 +80,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own flops are swapped to scan flops after the floorplan and stitched onto the partitions' core chains after global placement"
+
+# AHB-Lite inputs and outputs that the register map does not use
+# The interface document's AHB-Lite section states each of them.
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]",
+  "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]",
+  "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]",
+  "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_htrans[0]", "ahb_hsize",
+  "ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
+reason = "only 32-bit accesses within a 4 KB map, decoded from ahb_haddr[11:2]; NONSEQ and SEQ start a transfer alike, so ahb_htrans[1] alone tells a transfer; bursts are taken beat by beat"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "every transfer ends OKAY; the register map has no error response"
