@@ -22,3 +22,11 @@ seg_port-eco-01,seg_port,ECO on the routed database,0.047,0.000,0.010,0,0,5881,r
 seg_port-signoff-01,seg_port,sign-off,0.047,0.000,0.010,0,0,5843,runs/seg_port/signoff_01.rst
 seg_port-eco-02,seg_port,ECO on the routed database,0.048,0.000,0.010,0,0,5806,runs/seg_port/signoff_02.rst
 seg_port-signoff-02,seg_port,sign-off,0.047,0.000,0.006,0,0,5806,runs/seg_port/signoff_02.rst
+seg_top-route-01,seg_top,detailed route,-0.048,-0.210,-0.022,63,346,-,runs/seg_top/route_01.rst
+seg_top-eco-01,seg_top,ECO on the routed database,0.014,0.000,0.010,-,346,-,runs/seg_top/route_01.rst
+seg_top-route-02,seg_top,detailed route,0.023,0.000,-,-,173,-,runs/seg_top/route_01.rst
+seg_top-route-03,seg_top,global route (stopped by congestion),-,-,-,48344,-,-,runs/seg_top/route_01.rst
+seg_top-route-04,seg_top,detailed route,0.016,0.000,-0.004,0,0,-,runs/seg_top/route_01.rst
+seg_top-route-05,seg_top,detailed route,0.016,0.000,0.005,0,0,-,runs/seg_top/route_01.rst
+seg_top-eco-05,seg_top,ECO on the routed database,0.016,0.000,0.011,0,0,7768,runs/seg_top/route_01.rst
+seg_top-signoff-01,seg_top,sign-off,0.016,0.000,0.011,0,0,7768,runs/seg_top/signoff_01.rst

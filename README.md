@@ -6,57 +6,84 @@ time-stamped 17-word cells for the switch fabric, and on the way back releases
 every cell at a fixed delay, corrects PTP event messages for their residence,
 patches their CRC-32 and drives the framer's TX bus. The core runs at 1.0 GHz
 and the 16 forwarded-clock line interfaces at 818.7 MHz. The top level
-`seg_top` is an L-shaped block holding eight hardened port partitions
-(`seg_port`, `u_port0` to `u_port7`) and 24 SRAMs.
+`seg_top` is an L-shaped block of 486.4 x 680.9 um holding eight hardened port
+partitions (`seg_port`, `u_port0` to `u_port7`) and 24 SRAMs.
 
-![Routed seg_port partition](doc/images/seg_port_routed.png)
+![Routed seg_top](doc/images/seg_top_routed.png)
 
-The routed and ECO'd port partition, run `seg_port-eco-01` (148.9 x 70.2 um,
-RX and TX pins on the west edge, fabric pins on the south edge).
+The routed top after its ECO round, run `seg_top-eco-05`: the partitions in
+their column on the west edge, the 16 buffer SRAMs in the lower arm and the
+histogram SRAMs east of them, with the signal wires drawn (mostly M7). The
+picture is drawn by `make image-route-seg_top` and reduced to 32 colours.
 
 ## Status
 
-Figures below come from commit `c69ffe9` and later commits up to the one that
-records them in `runs/signoff.csv`; each names its run in `runs/runs.csv`.
+Figures below come from commit `7e72e55` (layout, runs `seg_top-route-05`,
+`seg_top-eco-05` and `seg_top-signoff-01`) and commit `2a5aa94` (partition,
+runs `seg_port-eco-02` and `seg_port-signoff-02`), and each names its run in
+`runs/runs.csv`. The RTL has not changed since commit `674c2ab`.
 
-- **seg_port**: routed, ECO'd and through a whole sign-off run. Every check
-  passes (setup, hold, clocks, electrical, DRC, LVS, IR drop, power, equivalence,
-  crossings, bench, coverage, mutants, gate-level simulation) and the figures
-  are recorded; the verdict of that run was FAIL only because `record` had no
-  row yet, which the run wrote (`runs/seg_port/signoff_01.rst`). The next whole
-  run is expected to give SIGNOFF PASS; it has not been run yet, so the
-  partition is not declared signed off.
-- **seg_top**: synthesized, floorplanned, placed and globally routed with a
-  stand-in partition abstract (`runs/seg_top/place_01.rst`); its clock tree and
-  routing on the partition's real views are in progress. It has not reached
-  GDS or a whole sign-off run, so the design is **not signed off**.
-- **RTL**: the bench passes all twelve runs in both simulators. RTL freeze is
-  not declared yet, because the top's layout may still call for changes.
+- **seg_port**: rebuilt from an empty build folder to GDS with its ECO round
+  and views, and signed off: the whole run gave **SIGNOFF PASS**
+  (`runs/seg_port/signoff_02.rst`).
+- **seg_top**: routed to GDS with no router violation, ECO'd, and through one
+  whole sign-off run, which is **not signed off**. Setup and hold pass in both
+  modes at every corner, and so do the clocks, electrical, DRC, routing,
+  equivalence, bench, coverage and gate-level checks. The misses stand in
+  `signoff/pending` with their figures: static IR drop, the mutation score of
+  the whole hierarchy, the n-well check inside the partitions, and two
+  configuration entries (unread AHB-Lite inputs and the crossings that end at
+  the partitions' pins) that were added after that run and wait for the next
+  one (`runs/seg_top/signoff_01.rst`).
+- **Hierarchy**: flat timing across both levels, the core clock's insertion
+  and skew across the hierarchy, and every port's RX spread and TX skew at the
+  top pins pass at SS and FF (`make check-hierarchy`).
+- **RTL freeze** is declared below.
 
 ## Targets against results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput, worst port (`bench_cycles_per_cell`) | 19.6 core cycles per cell | 19.546 | sign-off bench, `seg_port-signoff-01` |
-| Partition setup slack, SS, both modes | >= 0 | +47.4 ps | `seg_port-signoff-01` |
-| Partition hold slack, SS/TT/FF | >= 0 | +10.0 ps | `seg_port-signoff-01` |
-| Core clock skew within the partition | 80 ps (50 ps own share) | 19.4 ps | `seg_port-signoff-01` |
-| Core clock insertion in the partition | 595 ps in all (about 295 ps share) | 214 ps | `seg_port-signoff-01` |
-| Line clock insertion (rx, tx) | 350 ps | 151 ps, 84 ps | `seg_port-eco-01`, own report |
-| RX data-minus-clock spread (SS, FF) | 120 ps | 4.3 ps, 3.0 ps | `seg_port-eco-01`, own report, partition pins |
-| TX window slack, setup / hold (SS) | >= 0 within +-90 ps at partition pins | +48.1 / +36.4 ps | `seg_port-eco-01`, own report |
-| Partition utilization | 56% | 54.9% | `seg_port-signoff-01` |
-| SLVT share (partition) | 32% of cells | 5.3% | `seg_port-eco-01`, `scripts/slvt_share.py` |
-| Static IR drop, partition, SS | 1.0% | 0.33% | `seg_port-signoff-01` |
-| Partition cells, synthesized | about 24,000 | 24,275 (`CROSS_DEPTH` = 6) | `seg_port-synth-d6` |
-| Top cells of its own, synthesized | about 17,000 | 18,523 | top synthesis after the fabric stages |
-| Corner-cut global-route overflow | 0 | 11 tracks (stand-in abstract) | `seg_top-place-05` |
-| Top setup after placement, SS | within about 5% of 1 ns | -99 ps before the RTL fixes | `seg_top-place-05` |
-| Top channels | 12 um | 10.3 um (column), 12 um (SRAM) | `seg_top-place-05` |
-| Top IR drop, skew across the hierarchy, flat timing, per-port RX spread and TX skew at the top pins | 2.0%, 100 ps, >= 0, 120 ps, +-100 ps | not measured yet | |
+| Throughput, worst port (`bench_cycles_per_cell`) | 19.6 core cycles per cell | 19.546 | `seg_top-signoff-01` |
+| Partition setup / hold slack, both modes, SS/TT/FF | >= 0 | +47.4 / +6.3 ps | `seg_port-signoff-02` |
+| Top setup / hold slack, both modes, SS/TT/FF | >= 0 | +16.0 / +11.2 ps | `seg_top-signoff-01` |
+| Flat setup over the hierarchy, SS | >= 0 | +15.0 ps | `seg_top-eco-05`, own report |
+| Flat hold over the hierarchy, SS / FF | >= 0 | +22.0 / +6.1 ps | `seg_top-eco-05`, own report |
+| Core clock insertion, latest register in the hierarchy, SS | 595 ps | 566.3 ps | `seg_top-eco-05`, own report |
+| Core clock skew across the hierarchy, SS / FF | 100 ps | 73.4 / 61.1 ps | `seg_top-eco-05`, own report |
+| Core clock skew within a partition, SS | 80 ps | 19.6 ps | `seg_top-eco-05`, own report |
+| Line clock insertion, RX / TX, SS | 350 ps | 162.8 / 100.0 ps | `seg_top-eco-05`, own report |
+| RX data-minus-clock spread, worst port, SS / FF | 120 ps | 12.4 / 9.8 ps | `seg_top-eco-05`, own report, top pins |
+| TX edge minus forwarded clock fall, all ports, SS | +-100 ps | -24.1 to -14.7 ps | `seg_top-eco-05`, own report, top pins |
+| TX edge minus forwarded clock fall, all ports, FF | +-100 ps | -8.5 to -2.8 ps | `seg_top-eco-05`, own report, top pins |
+| Partition utilization | 56% | 54.5% | `seg_port-signoff-02` |
+| Top channels | 12 um | 10.3 um between partitions, at most 12 um elsewhere | `seg_top-eco-05`, `scripts/check_top_floorplan.py` |
+| SLVT share, whole hierarchy | 32% of cells | 4.26% of 315,895 cells | `seg_top-eco-05`, `scripts/slvt_share.py` |
+| Static IR drop, partition / top, SS | 1.0% / 2.0% | 0.33% / **6.21% VDD, 8.66% VSS** (open) | `seg_port-signoff-02` / `seg_top-signoff-01` |
+| Mutants caught, whole hierarchy, all / control | 85% / 70% | **80%** (open) / 70% | `seg_top-signoff-01` |
+| Lines / branches covered, top | 90% | 99.6% / 99.1% | `seg_top-signoff-01` |
+| Partition cells, synthesized | about 24,000 | 24,394 | `seg_port-signoff-02` |
+| Top cells of its own, synthesized | about 17,000 | 18,684 | `seg_top-route-05` |
+| Router violations, partition / top | 0 | 0 / 0 | `seg_port-signoff-02` / `seg_top-signoff-01` |
 
 Figures for the SRAMs rest on their typical-only Liberty with a 10% derate and
-are estimates.
+on the requirements' macro power, and are estimates.
+
+## RTL freeze
+
+The RTL is frozen at commit `674c2ab`. The runs of this status took both
+levels to GDS on it, and none of them called for an RTL change. The scan
+netlist (the synthesized netlist with its flops swapped for scan flops, at
+the floorplan, runs `seg_port-eco-02` and `seg_top-route-05`) has:
+
+| Level | Cells | Cell area |
+|---|---|---|
+| `seg_port` | 24,433 | 5,184.5 um2 |
+| `seg_top`, own cells | 18,482 | 3,639.6 um2 |
+
+The top's outline (486.432 x 680.940 um, notch 246.8 x 402.6 um) follows from
+these through `flow/seg_top/outline.tcl`. A later RTL change needs a reason
+from a report, a review or a failing test.
 
 ## Using the repository
 
@@ -66,28 +93,32 @@ The test command, which CI runs:
 
 It runs the model's unit tests, the project's own checks on their failing
 cases and on the design, sign-off's lock, design, bench, coverage and mutant
-checks of the partition and lock, design and bench of the top, the partition
-through global placement with its equivalence to the RTL, and early sign-off of
-both levels. Each step is logged under `build/tests/`, and the last line reads
-`N passed, N failed`.
+checks of the partition and lock, design, bench and coverage of the top, the
+partition through global placement with its equivalence to the RTL, and early
+sign-off of both levels. Each step is logged under `build/tests/`, and the
+last line reads `N passed, N failed`.
+
+The whole sign-off, outside CI:
+
+    make signoff
+
+It builds both levels from the committed files to GDS with their ECO rounds,
+runs `signoff run` whole on each, and then the project's own checks on the
+routed layouts, each after its failing case (`scripts/README.rst`).
 
 Other targets (per level `L`, `seg_port` or `seg_top`): `synth-L`, `place-L`,
 `cts-L`, `route-L`, `finish-L`, `eco-L`, `views-L` (LEF, Liberty at three
 corners, netlist, SPEF, DEF, GDS and both modes' constraints under
-`build/L/abstract/`), `equiv-L`, `image-L`. A whole sign-off of a level is
-
-    signoff run signoff/seg_port.toml
-    signoff run signoff/seg_top.toml
-
-`make signoff`, which is to rebuild every level from a clean checkout and run
-both, is not written yet.
+`build/L/abstract/`), `equiv-L`, `image-L`, `image-route-L`, and the checks
+`check-hierarchy`, `check-scan-shift`, `check-scan-shift-top` and
+`check-reset-x`. `tools/README.rst` lists them with the tool that runs each.
 
 ## What the project needs
 
 - The sign-off command `signoff`, which is the project's sign-off. Only
   SIGNOFF PASS is signed off; open items stand in `signoff/pending`.
 - OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD,
-  Verilator, Python 3 with pytest.
+  Verilator, KLayout, Python 3 with pytest.
 - The synthesis, place-and-route, simulation and equivalence tools named in
   `tools/README.rst`, which also says which runs each step.
 
@@ -97,11 +128,11 @@ both, is not written yet.
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers and crossings, `port/` the partition, `top/` the top |
 | `tb/` | self-checking top-level testbench, correct SRAM models in `tb/models/` |
-| `model/`, `tests/` | Python reference model of a port, its tests, and generated test cases |
+| `model/`, `tests/` | Python reference model of a port, its tests, and test cases |
 | `doc/` | specification (`plan.rst`), interface, design review, integration notes |
 | `constraints/` | SDC for the functional and shift modes of both levels |
 | `flow/` | floorplan, pins, power grid, scan, clock tree, ECO and report scripts per level |
-| `signoff/` | sign-off configurations and the specification's locked limits |
-| `scripts/` | the project's own checks and the test suite |
+| `signoff/` | sign-off configurations, the specification's locked limits, open items |
+| `scripts/` | the project's own checks, the test suite and the whole sign-off |
 | `runs/` | runs table, sign-off figures and a record of each deciding run |
-| `tools/` | tool-specific make include, synthesis script and versions |
+| `tools/` | tool-specific make include, synthesis script, settings and versions |
