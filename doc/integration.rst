@@ -2,8 +2,8 @@
 Colemanite-SEG integration notes
 ================================
 
-Colemanite-SEG is an L-shaped hard block of about 484 x 678 um (estimate
-from the partition's first placement, until the top is placed) with eight
+Colemanite-SEG is an L-shaped hard block of 486.432 x 680.940 um, with a
+notch of 246.834 x 402.570 um cut from its north-east corner, and eight
 port partitions in a column against its west edge. Its north-east corner is
 left free for the chip's synchronisation unit. The block needs from the
 chip a core clock, a line clock pair per port, the time of day, a fabric
@@ -217,14 +217,24 @@ in the specification's *Timing budgets* section.
 
 Power enters on the top's M7 straps. The block takes 2.0% of the supply as
 static drop from its feed points and 1.0% inside each partition, so the
-chip's grid above M7 must deliver the supply to the feed points. The SRAMs
-draw 108 mW at SS, and the cells' power follows the workload run.
+chip's grid above M7 must deliver the supply to the feed points. The
+block's drop is judged with one feed point on an M7 strap every 43.2 um
+across the straps and along them, VSS half that pitch away from VDD both
+ways (``signoff/seg_top_feeds.toml``), so the chip must feed the straps at
+least that densely. The SRAMs draw 108 mW at SS, and the cells' power
+follows the workload run (268 mW for the whole block at SS in the last
+sign-off run).
 
 
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout.
+The Makefile builds every view from a clean checkout. ``make
+views-seg_port`` writes the partition's views to ``build/seg_port/abstract/``,
+``make eco-seg_top`` the top's GDS, DEF, netlist and SPEF to
+``build/seg_top/results/asap7/seg_top/eco/``, and ``make check-hierarchy``
+the skew report to ``build/checks/hierarchy/hier_report.txt``. The top's own
+LEF abstract and Liberty models are not built yet.
 
 .. list-table::
    :header-rows: 1
