@@ -9,13 +9,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # The M7 straps run over everything and are the grid's pins, where the chip
 # feeds the block. M5 and M6 serve the top's own rows and stop at the
-# partitions, which own M1 to M6.
+# partitions, which own M1 to M6. The 16 buffer SRAMs draw 96 mW in the
+# lower arm, between feed points 43.2 um apart, so M6 and M7 carry straps
+# of the widest width that the kit allows (0.544 um) every 2.7 um. At 10.8
+# um with narrower straps the arm's cells sat 30 to 35 mV down.
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M6 -width 0.288 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M5 -width 0.216 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top -layer M6 -width 0.544 -pitch 2.7 -offset 1.35
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -33,6 +36,6 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.08
 # Their supply pins run across them on M4. M5 straps over each macro join
 # those pins to the core grid's M6 straps, which pass over the macros.
 define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram7_256x32} -voltage_domains CORE -halo 2
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid srams -layer M5 -width 0.216 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
