@@ -64,9 +64,9 @@ reason = "scan_en is 0 in functional mode, so a scan input reaches no register's
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "rx*_rst_n", "tx*_rst_n"]
+from = ["core_rst_n"]
 modes = ["func"]
-reason = "each domain's reset is asserted at once and released through its own reset synchroniser"
+reason = "the top's core registers take the core reset at once and are released through the top's own reset synchroniser"
 
 [[crossing]]
 scheme = "other"
