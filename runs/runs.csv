@@ -30,3 +30,7 @@ seg_top-route-04,seg_top,detailed route,0.016,0.000,-0.004,0,0,-,runs/seg_top/ro
 seg_top-route-05,seg_top,detailed route,0.016,0.000,0.005,0,0,-,runs/seg_top/route_01.rst
 seg_top-eco-05,seg_top,ECO on the routed database,0.016,0.000,0.011,0,0,7768,runs/seg_top/route_01.rst
 seg_top-signoff-01,seg_top,sign-off,0.016,0.000,0.011,0,0,7768,runs/seg_top/signoff_01.rst
+seg_top-ir-01,seg_top,detailed route (trial grid; ir check alone),-,-,-,-,0,-,runs/seg_top/route_02.rst
+seg_top-route-06,seg_top,detailed route,0.019,0.000,0.007,2853,0,-,runs/seg_top/route_02.rst
+seg_top-eco-06,seg_top,ECO on the routed database,0.019,0.000,0.010,0,0,-,runs/seg_top/route_02.rst
+seg_top-cross-01,seg_top,sign-off structure and crossings alone,-,-,-,-,-,-,runs/seg_top/signoff_02.rst
