@@ -34,3 +34,4 @@ seg_top-ir-01,seg_top,detailed route (trial grid; ir check alone),-,-,-,-,0,-,ru
 seg_top-route-06,seg_top,detailed route,0.019,0.000,0.007,2853,0,-,runs/seg_top/route_02.rst
 seg_top-eco-06,seg_top,ECO on the routed database,0.019,0.000,0.010,0,0,-,runs/seg_top/route_02.rst
 seg_top-cross-01,seg_top,sign-off structure and crossings alone,-,-,-,-,-,-,runs/seg_top/signoff_02.rst
+seg_top-signoff-02,seg_top,sign-off,0.019,0.000,0.010,0,0,7929,runs/seg_top/signoff_02.rst

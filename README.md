@@ -11,60 +11,65 @@ partitions (`seg_port`, `u_port0` to `u_port7`) and 24 SRAMs.
 
 ![Routed seg_top](doc/images/seg_top_routed.png)
 
-The routed top after its ECO round, run `seg_top-eco-05`: the partitions in
+The routed top after its ECO round, run `seg_top-eco-06`: the partitions in
 their column on the west edge, the 16 buffer SRAMs in the lower arm and the
 histogram SRAMs east of them, with the signal wires drawn (mostly M7). The
 picture is drawn by `make image-route-seg_top` and reduced to 32 colours.
 
 ## Status
 
-Figures below come from commit `7e72e55` (layout, runs `seg_top-route-05`,
-`seg_top-eco-05` and `seg_top-signoff-01`) and commit `2a5aa94` (partition,
-runs `seg_port-eco-02` and `seg_port-signoff-02`), and each names its run in
-`runs/runs.csv`. The RTL has not changed since commit `674c2ab`.
+Figures below come from commit `8ce0125` (layout: runs `seg_top-route-06`,
+`seg_top-eco-06` and `seg_top-signoff-02`, with the bench of commit
+`b0b03f0`) and commit `2a5aa94` (partition: runs `seg_port-eco-02` and
+`seg_port-signoff-02`); each names its run in `runs/runs.csv`. The RTL has not
+changed since commit `674c2ab`.
 
 - **seg_port**: rebuilt from an empty build folder to GDS with its ECO round
   and views, and signed off: the whole run gave **SIGNOFF PASS**
   (`runs/seg_port/signoff_02.rst`).
-- **seg_top**: routed to GDS with no router violation, ECO'd, and through one
-  whole sign-off run, which is **not signed off**. Setup and hold pass in both
-  modes at every corner, and so do the clocks, electrical, DRC, routing,
-  equivalence, bench, coverage and gate-level checks. The misses stand in
-  `signoff/pending` with their figures: static IR drop, the mutation score of
-  the whole hierarchy, the n-well check inside the partitions, and two
-  configuration entries (unread AHB-Lite inputs and the crossings that end at
-  the partitions' pins) that were added after that run and wait for the next
-  one (`runs/seg_top/signoff_01.rst`).
-- **Hierarchy**: flat timing across both levels, the core clock's insertion
-  and skew across the hierarchy, and every port's RX spread and TX skew at the
-  top pins pass at SS and FF (`make check-hierarchy`).
+- **seg_top**: routed to GDS with no router violation, ECO'd, and through two
+  whole sign-off runs. It is **not signed off**. In the second run setup and
+  hold pass in both modes at every corner, and so do the clocks, electrical,
+  DRC, routing, grid, equivalence, bench, coverage, mutants and gate-level
+  checks. Four items stay open in `signoff/pending` with their figures: the
+  VSS drop (2.41% against 2.0%), the n-well check inside the partitions (a
+  fault of the check), the recorded cell area and wire length, which the
+  denser power grid moved by 2% and 5%, and the core clock's insertion at the
+  latest partition register (602.6 ps against 595 ps, from the hierarchy
+  report). The
+  structure and crossing entries that the second run judged against an
+  older configuration pass since (`runs/seg_top/signoff_02.rst`).
+- **Hierarchy**: flat timing across both levels, the core clock's skew across
+  the hierarchy, and every port's RX spread and TX skew at the top pins pass
+  at SS and FF (`make check-hierarchy`); the insertion limit is missed as
+  above.
 - **RTL freeze** is declared below.
 
 ## Targets against results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput, worst port (`bench_cycles_per_cell`) | 19.6 core cycles per cell | 19.546 | `seg_top-signoff-01` |
+| Throughput, worst port (`bench_cycles_per_cell`) | 19.6 core cycles per cell | 19.546 | `seg_top-signoff-02` |
 | Partition setup / hold slack, both modes, SS/TT/FF | >= 0 | +47.4 / +6.3 ps | `seg_port-signoff-02` |
-| Top setup / hold slack, both modes, SS/TT/FF | >= 0 | +16.0 / +11.2 ps | `seg_top-signoff-01` |
-| Flat setup over the hierarchy, SS | >= 0 | +15.0 ps | `seg_top-eco-05`, own report |
-| Flat hold over the hierarchy, SS / FF | >= 0 | +22.0 / +6.1 ps | `seg_top-eco-05`, own report |
-| Core clock insertion, latest register in the hierarchy, SS | 595 ps | 566.3 ps | `seg_top-eco-05`, own report |
-| Core clock skew across the hierarchy, SS / FF | 100 ps | 73.4 / 61.1 ps | `seg_top-eco-05`, own report |
-| Core clock skew within a partition, SS | 80 ps | 19.6 ps | `seg_top-eco-05`, own report |
-| Line clock insertion, RX / TX, SS | 350 ps | 162.8 / 100.0 ps | `seg_top-eco-05`, own report |
-| RX data-minus-clock spread, worst port, SS / FF | 120 ps | 12.4 / 9.8 ps | `seg_top-eco-05`, own report, top pins |
-| TX edge minus forwarded clock fall, all ports, SS | +-100 ps | -24.1 to -14.7 ps | `seg_top-eco-05`, own report, top pins |
-| TX edge minus forwarded clock fall, all ports, FF | +-100 ps | -8.5 to -2.8 ps | `seg_top-eco-05`, own report, top pins |
+| Top setup / hold slack, both modes, SS/TT/FF | >= 0 | +19.5 / +10.3 ps | `seg_top-signoff-02` |
+| Flat setup over the hierarchy, SS | >= 0 | +2.8 ps | `seg_top-eco-06`, own report |
+| Flat hold over the hierarchy, SS / FF | >= 0 | +22.0 / +6.1 ps | `seg_top-eco-06`, own report |
+| Core clock insertion, latest register in the hierarchy, SS | 595 ps | **602.6 ps** (open) | `seg_top-eco-06`, own report |
+| Core clock skew across the hierarchy, SS / FF | 100 ps | 78.3 / 70.3 ps | `seg_top-eco-06`, own report |
+| Core clock skew within a partition, SS | 80 ps | 19.6 ps | `seg_top-eco-06`, own report |
+| Line clock insertion, RX / TX, SS | 350 ps | 162.8 / 100.2 ps | `seg_top-eco-06`, own report |
+| RX data-minus-clock spread, worst port, SS / FF | 120 ps | 12.5 / 10.6 ps | `seg_top-eco-06`, own report, top pins |
+| TX edge minus forwarded clock fall, all ports, SS | +-100 ps | -24.0 to -14.6 ps | `seg_top-eco-06`, own report, top pins |
+| TX edge minus forwarded clock fall, all ports, FF | +-100 ps | -8.4 to -2.8 ps | `seg_top-eco-06`, own report, top pins |
 | Partition utilization | 56% | 54.5% | `seg_port-signoff-02` |
-| Top channels | 12 um | 10.3 um between partitions, at most 12 um elsewhere | `seg_top-eco-05`, `scripts/check_top_floorplan.py` |
-| SLVT share, whole hierarchy | 32% of cells | 4.26% of 315,895 cells | `seg_top-eco-05`, `scripts/slvt_share.py` |
-| Static IR drop, partition / top, SS | 1.0% / 2.0% | 0.33% / **6.21% VDD, 8.66% VSS** (open) | `seg_port-signoff-02` / `seg_top-signoff-01` |
-| Mutants caught, whole hierarchy, all / control | 85% / 70% | **80%** (open) / 70% | `seg_top-signoff-01` |
-| Lines / branches covered, top | 90% | 99.6% / 99.1% | `seg_top-signoff-01` |
+| Top channels | 12 um | 10.3 um between partitions, at most 12 um elsewhere | `seg_top-eco-06`, `scripts/check_top_floorplan.py` |
+| SLVT share, whole hierarchy | 32% of cells | 4.25% of 317,140 cells | `seg_top-eco-06`, `scripts/slvt_share.py` |
+| Static IR drop, partition / top, SS | 1.0% / 2.0% | 0.33% / 1.73% VDD, **2.41% VSS** (open) | `seg_port-signoff-02` / `seg_top-signoff-02` |
+| Mutants caught, whole hierarchy, all / control | 85% / 70% | 93.3% / 80% | `seg_top-signoff-02` |
+| Lines / branches covered, top | 90% | 99.6% / 99.1% | `seg_top-signoff-02` |
 | Partition cells, synthesized | about 24,000 | 24,394 | `seg_port-signoff-02` |
-| Top cells of its own, synthesized | about 17,000 | 18,684 | `seg_top-route-05` |
-| Router violations, partition / top | 0 | 0 / 0 | `seg_port-signoff-02` / `seg_top-signoff-01` |
+| Top cells of its own, synthesized | about 17,000 | 18,684 | `seg_top-route-06` |
+| Router violations, partition / top | 0 | 0 / 0 | `seg_port-signoff-02` / `seg_top-signoff-02` |
 
 Figures for the SRAMs rest on their typical-only Liberty with a 10% derate and
 on the requirements' macro power, and are estimates.
