@@ -1418,8 +1418,13 @@ their drops add:
 
 The macros draw 16 x 6 mW + 8 x 1.5 mW = 108 mW, 171 mA at 0.63 V. The
 cells' power comes from the activity of the testbench's workload run. The
-top's power grid script sets the pitch of the feed points on the M7 straps
-to meet its 12.6 mV.
+chip is taken to feed the top's M7 straps every 43.2 um across and along
+them. The SRAMs' current gathers in the lower arm, so the top's M6 and M7
+carry straps of the kit's widest width (0.544 um) every 2.7 um, 40% of each
+layer. With a quarter of that the lower arm's cells sat 30 to 35 mV down
+(run ``seg_top-signoff-01``). The M7 straps thus take about twice the share
+of tracks that the corner-cut estimate above allowed, which the routed top
+absorbed.
 
 
 Throughput
