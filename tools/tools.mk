@@ -156,6 +156,7 @@ image-route-$(1):
 	IMAGE_FILE=$$($(1)_WORK)/$(1)_routed.png \
 	IMAGE_LEFS="$$(call orfs_value,$(1),TECH_LEF) $$(call orfs_value,$(1),SC_LEF) $$(call orfs_value,$(1),ADDITIONAL_LEFS)" \
 	$(IMAGE_EXE) -no_init -no_splash -exit $(PROJECT_ROOT)/flow/$(1)/route_image.tcl
+	convert $$($(1)_WORK)/$(1)_routed.png -colors 32 PNG8:$$($(1)_WORK)/$(1)_routed_small.png
 
 # Equivalence with the RTL, of the synthesized netlist (equiv-synth-L) or
 # of the placed one with its scan chains (equiv-L). eqcheck refuses links
