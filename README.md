@@ -14,7 +14,8 @@ partitions (`seg_port`, `u_port0` to `u_port7`) and 24 SRAMs.
 The routed top after its ECO round, run `seg_top-eco-06`: the partitions in
 their column on the west edge, the 16 buffer SRAMs in the lower arm and the
 histogram SRAMs east of them, with the signal wires drawn (mostly M7). The
-picture is drawn by `make image-route-seg_top` and reduced to 32 colours.
+picture is `build/seg_top/seg_top_routed_small.png`, which `make
+image-route-seg_top` draws and reduces to 32 colours.
 
 ## Status
 
