@@ -1,5 +1,11 @@
 # Colemanite-SEG build
 
+# Date unchanged sources from their commits, so that a kept build folder
+# is redone only where its inputs changed
+ifeq ($(MAKELEVEL),0)
+$(shell python3 scripts/restore_dates.py)
+endif
+
 LEVELS := seg_port seg_top
 
 # Partition

@@ -887,8 +887,8 @@ derivation, so a later run replaces the inputs and the derivation stays.
 Partition outline
 -----------------
 
-The partition's floorplan script sizes the core from the netlist it is
-given, by the rule below, so the outline that is built follows that netlist.
+The partition's outline was sized from its netlist by the rule below, and
+is fixed at RTL freeze as the numbers that rule gave for the frozen netlist.
 
 .. list-table::
    :header-rows: 1
@@ -946,6 +946,20 @@ logic is narrow (see *Levels*).
 The clock tree, repair and the RX delay matching are still to come, so
 utilisation rises from 50.3% toward 56%. If growth reaches 24%, it rises to
 56% x 1.24 / 1.16 = 60%. The routed partition checks it.
+
+At RTL freeze the rule gave a core of 151.578 x 70.740 um (10,722.6 um2)
+and a die of 152.658 x 71.820 um (10,963.9 um2) for a scan netlist of
+5,175.1 um2. The flow now takes these as fixed numbers (``DIE_AREA`` and
+``CORE_AREA``), so that no synthesis setting moves the partition and with
+it the whole top. The specification's outline goal for the partition is
+11,070 um2.
+
+The floorplan check accepts a routed utilisation of 52 to 56%. The frozen
+scan netlist fills 48.3% of the core, and the least growth of 8% that
+scan, the trees and repair add takes it to 52.2%. A lower figure means
+cells were lost or the outline grew, and a partition about 7% larger than
+planned already fails. The routed partition of run ``seg_port-eco-02``
+has 54.5%.
 
 Die
 ---

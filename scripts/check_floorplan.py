@@ -220,7 +220,9 @@ def main():
     parser.add_argument("--config", required=True, help="the level's flow configuration")
     parser.add_argument("--lef", action="append", help="cell LEF (default: the platform's three thresholds)")
     parser.add_argument("--utilization", type=float, default=56.0, help="utilization target, percent")
-    parser.add_argument("--least-utilization", type=float, default=40.0, help="lowest utilization taken as sized right")
+    parser.add_argument("--least-utilization", type=float, default=52.0, help="lowest utilization taken as sized right")
+    parser.add_argument("--expect-fail", metavar="TEXT",
+                        help="pass only where a failed check's message starts with TEXT (a bad input)")
     arguments = parser.parse_args()
 
     failures = []
@@ -376,6 +378,11 @@ def main():
     check(not left_out, f"every scan flop is in a chain ({len(left_out)} are not)")
 
     print(f"{len(failures) == 0 and 'PASS' or 'FAIL'}: {len(failures)} checks failed")
+    if arguments.expect_fail:
+        caught = any(message.startswith(arguments.expect_fail) for message in failures)
+        print(f"{'PASS' if caught else 'FAIL'}: the bad input {'fails' if caught else 'does not fail'} "
+              f"'{arguments.expect_fail}'")
+        return 0 if caught else 1
     return 1 if failures else 0
 
 

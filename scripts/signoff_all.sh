@@ -75,6 +75,8 @@ step slvt python3 scripts/slvt_share.py build/seg_top/results/asap7/seg_top/eco/
     build/seg_port/results/asap7/seg_port/eco/6_final.def:8
 step floorplan_case expect_fail python3 scripts/check_floorplan.py \
     --def tests/cases/floorplan/bad_floorplan.def --config tests/cases/floorplan/bad_config.mk
+step large_outline_case python3 scripts/check_floorplan.py \
+    --def tests/cases/floorplan/large_outline.def --config flow/seg_port/config.mk --expect-fail utilization
 step floorplan_seg_port python3 scripts/check_floorplan.py \
     --def build/seg_port/results/asap7/seg_port/eco/6_final.def --config flow/seg_port/config.mk
 step top_floorplan_case expect_fail python3 scripts/check_top_floorplan.py \

@@ -22,10 +22,10 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 
 # Floorplan
-# The outline is worked out from the netlist's area in floorplan.tcl.
-export OUTLINE_GROWTH = 1.16
-export OUTLINE_UTILIZATION = 0.56
-export OUTLINE_ASPECT = 2.155
+# The outline is the one fixed at RTL freeze, so that no synthesis setting
+# moves the partition and with it the top. The plan derives it.
+export DIE_AREA = 0 0 152.658 71.820
+export CORE_AREA = 0.540 0.540 152.118 71.280
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/scan_swap.tcl

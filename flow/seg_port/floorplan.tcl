@@ -20,26 +20,8 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Size the core
-# Scan, the clock trees, repair and the RX delay matching add 8 to 24 % to
-# the scan netlist, so the core holds that much more at the target
-# utilization. The plan's aspect ratio keeps the column of partitions.
-set core_area [expr {$::env(OUTLINE_GROWTH) * $cell_area / $::env(OUTLINE_UTILIZATION)}]
-set row_height 0.27
-set site_width 0.054
-set core_height [expr {sqrt($core_area / $::env(OUTLINE_ASPECT))}]
-set core_height [expr {2 * $row_height * ceil($core_height / (2 * $row_height))}]
-set core_width [expr {$site_width * ceil($core_area / $core_height / $site_width)}]
-
-# Leave a margin for the pins' shapes and the grid's ends
-set margin_x [expr {10 * $site_width}]
-set margin_y [expr {2 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
-  [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-
-puts [format "Outline: scan netlist %.1f um2 (%d flops), core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $flop_count $core_width $core_height $die_width $die_height]
+# Report what the fixed core holds
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+puts [format "Outline: scan netlist %.1f um2 (%d flops) fills %.1f %% of the %.1f um2 core, die %s" \
+  $cell_area $flop_count [expr {100.0 * $cell_area / $core_area}] $core_area $::env(DIE_AREA)]
