@@ -60,16 +60,21 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_report.tcl
 export TOP_SDC = $(PROJECT_DIR)/constraints/seg_top.sdc
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_setup.tcl
 
-# The tree is built of large LVT buffers, as the partition's is, so that
-# both levels scale alike between corners. The builder counts each
-# partition's own insertion delay from its Liberty, so the partitions' clock
-# pins are reached that much earlier than the top's registers. Skew is
-# bounded at 30 ps of the top's 40, the rest kept for routing. A fabric
-# stage's registers run along its bus for up to 460 um under one clock
-# gate, which left them 90 ps behind the rest of the tree, so the builder
-# may copy clock gates for their far clusters.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -max_skew 30 -clone_clock_gates
+# The tree is built of the largest LVT buffers, as the partition's is of
+# large ones, so that both levels scale alike between corners. Clusters of
+# up to 64 sinks across 100 um take the core clock's tree from 11 to 14
+# levels down to 9 to 12, and from 531-559 ps to 428-464 ps at placement,
+# because the deepest branches behind the clock gates set the latency
+# that the rest is padded to. The builder counts each partition's own
+# insertion delay from its Liberty, so the partitions' clock pins are
+# reached that much earlier than the top's registers. Skew is bounded at
+# 30 ps of the top's 40, the rest kept for routing. A fabric stage's
+# registers run along its bus for up to 460 um under one clock gate, so the
+# builder may copy clock gates for their far clusters.
+export CLOCK_TREE_CELL = BUFx24_ASAP7_75t_L
+export CTS_ARGS = -repair_clock_nets -clone_clock_gates -max_skew 30 \
+  -buf_list $(CLOCK_TREE_CELL) -root_buf $(CLOCK_TREE_CELL) \
+  -sink_clustering_size 64 -sink_clustering_max_diameter 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10

@@ -242,7 +242,8 @@ foreach inst [$block getInsts] {
 set port [$block findBTerm core_clk]
 set port_net [$port getNet]
 set port_box [$port getBBox]
-set root [odb::dbInst_create $block $tree_buffer partition_clock_root]
+set trunk_buffer [$db findMaster $::env(CLOCK_TREE_CELL)]
+set root [odb::dbInst_create $block $trunk_buffer partition_clock_root]
 set trunk [odb::dbNet_create $block partition_core_clk]
 $trunk setSigType CLOCK
 [$root findITerm A] connect $port_net
@@ -252,7 +253,7 @@ $root setPlacementStatus PLACED
 foreach pin $::partition_clock_pins {
   $pin connect $trunk
 }
-clock_tree_synthesis -clk_nets partition_core_clk -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
+clock_tree_synthesis -clk_nets partition_core_clk -buf_list $::env(CLOCK_TREE_CELL) -root_buf $::env(CLOCK_TREE_CELL)
 
 proc measure {} {
   estimate_parasitics -placement
@@ -291,6 +292,35 @@ while {abs($offset) > $step / 2.0 && [llength $::padding_buffers] < 12} {
 lassign [tree_arrivals fast] top partitions
 puts [format "cts_repair: fast corner, top registers at %.1f ps, partition registers at %.1f ps" $top $partitions]
 detailed_placement
+
+# Keep the trees' upper nets on the upper layers
+# Routed on M3, the partitions' trunk reached ports 4 to 7 about 35 ps
+# later than ports 0 to 3 once extracted, while it was balanced on
+# estimates. Every clock net that drives only tree cells or partition
+# clock pins is therefore routed on M5 to M7.
+set upper_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads 0
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      continue
+    }
+    set master [[[$pin getInst] getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master] && $master ne "seg_port"} {
+      set loads -1
+      break
+    }
+    incr loads
+  }
+  if {$loads > 0} {
+    lappend upper_nets [get_nets [string map {[ \[ ] \]} [$net getName]]]
+  }
+}
+set_net_routing -layers M5-M7 $upper_nets
+puts "cts_repair: [llength $upper_nets] clock nets of the trees' upper levels routed on M5 to M7"
 
 # Read the constraints again with the tree built, so that the core-clock
 # port budgets count from the mean arrival at the registers
