@@ -66,11 +66,52 @@ HIER_ARGS = --timer '$(HIER_TIMER)' --libs-SS "$(HIER_LIBS_SS)" --libs-FF "$(HIE
 
 .PHONY: check-hierarchy check-hierarchy-case
 
+# The top's parasitics per corner come from sign-off's own extraction when
+# it is newer than the routed netlist, else the flow's single SPEF serves
+# both corners. Name the run with HIER_RUN for the skew report.
+HIER_RUN ?=
+HIER_PARASITICS := $(BUILD_ROOT)/signoff/seg_top/parasitics
+HIER_SPEF_ARGS = $(foreach corner,SS FF,$(if $(shell test $(HIER_PARASITICS)/$(corner).spef -nt \
+  $(TOP_RESULTS)/eco/6_final.v && echo newer),--top-spef-$(corner) $(HIER_PARASITICS)/$(corner).spef))
+
 check-hierarchy:
-	python3 $(PROJECT_ROOT)/scripts/hier_report.py $(HIER_ARGS) --out $(BUILD_ROOT)/checks/hierarchy
+	python3 $(PROJECT_ROOT)/scripts/hier_report.py $(HIER_ARGS) $(HIER_SPEF_ARGS) --out $(BUILD_ROOT)/checks/hierarchy \
+	  --skew-report $(PROJECT_ROOT)/doc/skew_report.rst --run-name '$(HIER_RUN)'
 
 # One RX input of port 3 slowed by a large wire must fail its spread
 check-hierarchy-case:
 	python3 $(PROJECT_ROOT)/scripts/hier_report.py $(HIER_ARGS) --corners SS \
 	  --extra-spef u_port3=$(PROJECT_ROOT)/tests/cases/hierarchy/slow_rx_input.spef \
 	  --out $(BUILD_ROOT)/checks/hierarchy_case --expect-fail "port 3 RX spread SS"
+
+# Hand-off views read back against the final netlist and the die outline.
+# A partition keeps M7 and above free for the top, and the top keeps M8
+# and M9 free for the chip.
+VIEWS_LAYERS_seg_port := --blocked-layers M1,M2,M3,M4,M5,M6 --free-layers M7,M8,M9
+VIEWS_LAYERS_seg_top := --blocked-layers M1,M2,M3,M4,M5,M6,M7 --free-layers M8,M9
+
+.PHONY: check-views-seg_port check-views-seg_top check-views-case
+
+check-views-seg_port check-views-seg_top: check-views-%:
+	python3 $(PROJECT_ROOT)/scripts/check_views.py --top $* --netlist $($*_VIEWS)/$*.v --def $($*_VIEWS)/$*.def \
+	  --lef $($*_VIEWS)/$*.lef --liberty $(foreach corner,slow typ fast,$($*_VIEWS)/$*_$(corner).lib) $(VIEWS_LAYERS_$*)
+
+# The small L-shaped block must pass as written, and fail with a direction
+# flipped, a pin dropped, its notch blocked on M6, its body left open on M3
+# and the strip to its set-back notch pin closed
+VIEWS_CASE := $(PROJECT_ROOT)/tests/cases/views
+VIEWS_CASE_ARGS := --top view_case --netlist $(VIEWS_CASE)/view_case.v --def $(VIEWS_CASE)/view_case.def \
+  --liberty $(VIEWS_CASE)/view_case_typ.lib $(VIEWS_LAYERS_seg_top)
+
+check-views-case:
+	python3 $(PROJECT_ROOT)/scripts/check_views.py $(VIEWS_CASE_ARGS) --lef $(VIEWS_CASE)/view_case.lef
+	python3 $(PROJECT_ROOT)/scripts/check_views.py $(VIEWS_CASE_ARGS) --lef $(VIEWS_CASE)/flipped_direction.lef \
+	  --expect-fail "valid is input"
+	python3 $(PROJECT_ROOT)/scripts/check_views.py $(VIEWS_CASE_ARGS) --lef $(VIEWS_CASE)/dropped_pin.lef \
+	  --expect-fail "port data_out[2] has no pin"
+	python3 $(PROJECT_ROOT)/scripts/check_views.py $(VIEWS_CASE_ARGS) --lef $(VIEWS_CASE)/blocked_notch.lef \
+	  --expect-fail "outside the outline are blocked on M6"
+	python3 $(PROJECT_ROOT)/scripts/check_views.py $(VIEWS_CASE_ARGS) --lef $(VIEWS_CASE)/open_body.lef \
+	  --expect-fail "inside the outline are open on M3"
+	python3 $(PROJECT_ROOT)/scripts/check_views.py $(VIEWS_CASE_ARGS) --lef $(VIEWS_CASE)/enclosed_pin.lef \
+	  --expect-fail "pin sync_in cannot be reached"

@@ -116,7 +116,10 @@ eco-$(1): finish-$(1)
 # Views for the level above, from the final database: the LEF abstract and
 # Liberty at the slow, typical and fast corners, each in a session of its
 # own so that no corner's delays leak into another's. Their constraints
-# drop set_driving_cell, which would count a driver into every arc.
+# drop set_driving_cell, which would count a driver into every arc. A level
+# that holds blocks names their Liberty in L_VIEW_LIBS, where $$corner
+# stands for the corner. The abstract's obstructions end at the level's top
+# routing layer.
 $(1)_VIEWS := $$($(1)_WORK)/abstract
 
 views-$(1): $$(if $$(wildcard $(PROJECT_ROOT)/flow/$(1)/eco.tcl),eco-$(1),finish-$(1))
@@ -125,13 +128,14 @@ views-$(1): $$(if $$(wildcard $(PROJECT_ROOT)/flow/$(1)/eco.tcl),eco-$(1),finish
 	for view in slow:WC typ:TC fast:BC; do \
 	  corner=$$$${view%%:*}; \
 	  VIEW_CORNER=$$$$corner \
-	  VIEW_LIBS="$$$$($$(ORFS_$(1)) print-$$$${view##*:}_NLDM_LIB_FILES | sed -n 's/^[A-Z_]*: //p')" \
+	  VIEW_LIBS="$$$$($$(ORFS_$(1)) print-$$$${view##*:}_NLDM_LIB_FILES | sed -n 's/^[A-Z_]*: //p') $$($(1)_VIEW_LIBS)" \
 	  VIEW_DB=$$($(1)_FINAL)/6_final.odb VIEW_SPEF=$$($(1)_FINAL)/6_final.spef \
 	  VIEW_SDC=$$($(1)_VIEWS)/$(1)_views.sdc VIEW_DIR=$$($(1)_VIEWS) VIEW_NAME=$(1) \
 	  $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(PROJECT_ROOT)/flow/$(1)/views.tcl \
 	    > $$($(1)_VIEWS)/$(1)_$$$$corner.log 2>&1 || { tail -20 $$($(1)_VIEWS)/$(1)_$$$$corner.log; exit 1; }; \
 	done
 	VIEW_DB=$$($(1)_FINAL)/6_final.odb VIEW_DIR=$$($(1)_VIEWS) VIEW_NAME=$(1) \
+	  VIEW_TOP_LAYER=$$(call orfs_value,$(1),MAX_ROUTING_LAYER) \
 	  $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(PROJECT_ROOT)/flow/$(1)/views.tcl \
 	  > $$($(1)_VIEWS)/$(1)_lef.log 2>&1 || { tail -20 $$($(1)_VIEWS)/$(1)_lef.log; exit 1; }
 	cp -p $$($(1)_FINAL)/6_final.gds $$($(1)_VIEWS)/$(1).gds
@@ -212,6 +216,16 @@ define equiv_job
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Clock tree of the routed top, walked back from its latest and earliest
+# registers and from two partition clock pins to the core clock's pin
+.PHONY: tree-report-seg_top
+tree-report-seg_top:
+	TREE_DB=$(seg_top_FINAL)/6_final.odb TREE_SDC=$(seg_top_FINAL)/6_final.sdc \
+	TREE_SPEF=$(seg_top_FINAL)/6_final.spef TREE_LIBS="$(call orfs_value,seg_top,SLOW_LIB_FILES)" \
+	TREE_EXTRA_PINS="u_port0/core_clk u_port7/core_clk" \
+	$(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(PROJECT_ROOT)/flow/seg_top/tree_report.tcl
+
 
 # Simulation of the testbench on the RTL
 .PHONY: sim
