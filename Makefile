@@ -20,6 +20,7 @@ seg_top_RTL := rtl/common/*.sv rtl/port/*.sv rtl/top/*.sv
 seg_top_CLOCKS := core_clk $(foreach n,0 1 2 3 4 5 6 7,rx$(n)_clk tx$(n)_clk)
 seg_top_RESETS := core_rst_n $(foreach n,0 1 2 3 4 5 6 7,rx$(n)_rst_n tx$(n)_rst_n)
 seg_top_BLACKBOXES := seg_port
+seg_top_VIEW_LIBS = $(call orfs_value,seg_top,SEG_PORT_VIEWS)/seg_port_$$corner.lib $(call orfs_value,seg_top,SRAM_LIBS)
 
 # Cells kept out of synthesis and repair
 # DFFHQx4 has no scan twin, the x1p and xp cells crowd the routing, and the
@@ -44,6 +45,11 @@ $(foreach level,$(LEVELS),early-$(level)): early-%:
 .PHONY: signoff
 signoff:
 	bash scripts/signoff_all.sh
+
+# Hand-off views of both levels, copied to build/handoff from their builds
+.PHONY: handoff
+handoff:
+	python3 scripts/handoff.py
 
 # Test suite run by continuous integration
 test:

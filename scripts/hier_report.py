@@ -2,11 +2,13 @@
 """Flat timing and clock report of seg_top"""
 
 import argparse
+import filecmp
 import os
 import re
 import shlex
 import subprocess
 import sys
+import textwrap
 import time
 from pathlib import Path
 
@@ -42,14 +44,14 @@ class Unreadable(Exception):
     pass
 
 
-def pick_top(results):
+def pick_top(results, flow_spef_needed):
     """The top's final netlist and SPEF, else its latest database to estimate from."""
     for variant in ("eco", "base"):
         netlist = results / variant / "6_final.v"
         spef = results / variant / "6_final.spef"
-        if netlist.is_file() and spef.is_file():
-            return {"kind": "routed", "netlist": netlist, "spef": spef,
-                    "source": f"{variant}/6_final.v with its extracted 6_final.spef"}
+        if netlist.is_file() and (spef.is_file() or not flow_spef_needed):
+            return {"kind": "routed", "netlist": netlist, "spef": spef if spef.is_file() else None,
+                    "source": f"{variant}/6_final.v"}
     for name, estimate in (("5_1_grt.odb", "global_routing"), ("4_cts.odb", "placement"),
                            ("3_place.odb", "placement")):
         database = results / "base" / name
@@ -57,6 +59,75 @@ def pick_top(results):
             return {"kind": "estimate", "database": database, "estimate": estimate,
                     "source": f"base/{name} with parasitics estimated from its {estimate.replace('_', ' ')}"}
     return None
+
+
+def shown(path):
+    """A path relative to the checkout when it lies inside it."""
+    absolute = Path(os.path.abspath(path))
+    try:
+        return str(absolute.relative_to(ROOT))
+    except ValueError:
+        return str(absolute)
+
+
+def checkout_commit():
+    """Short commit of the checkout, marked when tracked files differ from it."""
+    try:
+        head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT, capture_output=True,
+                              text=True, check=True).stdout.strip()
+        changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], cwd=ROOT,
+                                 capture_output=True, text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError) as error:
+        raise Unreadable(f"cannot read the checkout's commit: {error}")
+    return f"{head} + uncommitted changes" if changes else head
+
+
+def joined_nets(netlist):
+    """Nets of a flat Verilog netlist that join two or more pins or ports."""
+    body = netlist.read_text(errors="replace")
+    body = body[body.find(");") + 2:]
+    uses = {}
+    for _, width, names in re.findall(r"^\s*(input|output|inout)\s*(\[\d+:\d+\])?\s*([^;]+);", body, re.M):
+        for name in (name.strip() for name in names.split(",")):
+            if width:
+                low, high = sorted(int(bound) for bound in width[1:-1].split(":"))
+                for bit in range(low, high + 1):
+                    uses[f"{name}[{bit}]"] = uses.get(f"{name}[{bit}]", 0) + 1
+            else:
+                uses[name] = uses.get(name, 0) + 1
+    for net in re.findall(r"\.\w+\(\s*(\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)\s*\)", body):
+        net = net.lstrip("\\")
+        uses[net] = uses.get(net, 0) + 1
+    return {net for net, count in uses.items() if count > 1}
+
+
+def annotated_nets(spef):
+    """Names of the nets that a SPEF file gives parasitics for."""
+    names = {}
+    nets = set()
+    in_map = False
+    with open(spef, errors="replace") as lines:
+        for line in lines:
+            if line.startswith("*D_NET"):
+                field = line.split()[1]
+                nets.add(names.get(field, field).replace("\\", ""))
+            elif line.startswith("*NAME_MAP"):
+                in_map = True
+            elif in_map and line.startswith("*") and line[1:2].isdigit():
+                key, _, name = line.partition(" ")
+                names[key] = name.strip()
+            elif in_map and line.startswith("*"):
+                in_map = False
+    return nets
+
+
+def check_coverage(netlist, spef):
+    """Fails when a SPEF leaves out a net that joins two or more pins of its netlist."""
+    missing = joined_nets(netlist) - annotated_nets(spef)
+    if missing:
+        raise Unreadable(f"{spef} gives no parasitics for {len(missing)} nets of {netlist}, "
+                         f"first {sorted(missing)[0]}")
+    print(f"  {shown(spef)} covers every joined net of {shown(netlist)}", flush=True)
 
 
 def run_timer(command, script, environment, log_path, timeout):
@@ -224,6 +295,131 @@ def detail(corner, found):
     return text
 
 
+def rst_table(headers, rows):
+    """A simple reStructuredText table, whose headers may run over several lines."""
+    headers = [header.split("\n") for header in headers]
+    widths = [max(len(cell) for cell in lines + [row[index] for row in rows])
+              for index, lines in enumerate(headers)]
+    border = "  ".join("=" * width for width in widths)
+
+    def line(cells):
+        return "  ".join(f"{cell:<{width}}" for cell, width in zip(cells, widths)).rstrip()
+
+    text = [border]
+    for depth in range(max(len(lines) for lines in headers)):
+        text.append(line([lines[depth] if depth < len(lines) else "" for lines in headers]))
+    text.append(border)
+    text += [line(row) for row in rows]
+    text.append(border)
+    return text
+
+
+def port_skews(found, n):
+    """RX spread, TX edge extremes and line clock insertion of one port at one corner."""
+    differences = [row[5] for row in found["rx"] if row[0] == n]
+    edges = [row[5] for row in found["tx"] if row[0] == n]
+    return {"rx_spread": max(differences) - min(differences), "tx_earliest": min(edges),
+            "tx_latest": max(edges), "rx_insertion": found["line"][f"rx{n}_clk"][2],
+            "tx_insertion": found["line"][f"tx{n}_clk"][2]}
+
+
+def core_skews(found):
+    """Insertion, earliest arrival and skews of core_clk over the hierarchy at one corner."""
+    core = found["core"]
+    latest = max(group[2] for group in core.values())
+    earliest = min(group[1] for group in core.values())
+    partition = max(core[f"u_port{n}"][2] - core[f"u_port{n}"][1] for n in PORTS)
+    return {"insertion": latest, "earliest": earliest, "skew": latest - earliest, "partition_skew": partition}
+
+
+def skew_report(run_name, commit, sources, results):
+    """The hand-off's skew report as reStructuredText lines."""
+    corners = ("SS", "FF")
+
+    def paragraph(words):
+        return textwrap.wrap(words, 78) + [""]
+
+    def verdict(passed):
+        return "pass" if passed else "**fail**"
+
+    text = [
+        ".. Written by scripts/hier_report.py through make check-hierarchy. Edit the",
+        "   script, not this file.",
+        "",
+        "==========================",
+        "Colemanite-SEG skew report",
+        "==========================",
+        "",
+    ]
+    run = f"run ``{run_name}``" if run_name else "a run that was not named"
+    text += paragraph(f"This report comes from {run}, on commit ``{commit}``. It was written by "
+                      "``scripts/hier_report.py`` (``make check-hierarchy``), which times the routed "
+                      "``seg_top`` flat with its eight ``seg_port`` instances at SS and FF.")
+    text += paragraph("An arrival is taken midway between its early and late arrival under the constraints' "
+                      "5% derate, and every figure is in ps. The RX spread is the largest minus the smallest "
+                      "data-minus-clock difference at the capture flops over the port's 131 inputs, each "
+                      "from the top's input pin. A TX edge is the rising or falling arrival of an output at "
+                      "its pin minus the falling edge of ``txN_clk_fwd`` at its pin. The insertion of a "
+                      "clock is its latest arrival at a register clock pin, from the clock's pin.")
+
+    # Netlists and parasitics of each corner
+    text += ["Parasitics", "==========", ""]
+    text += paragraph(f"The top's netlist is ``{sources['netlists'][0]}`` and the partition's "
+                      f"``{sources['netlists'][1]}``. Each corner read these parasitics:")
+    text += rst_table(["Corner", "Top", "Partitions (each instance)"],
+                      [[corner, sources["top"][corner], sources["port"]] for corner in corners])
+    text.append("")
+    text += paragraph(" ".join(sources["notes"])) if sources["notes"] else []
+
+    # One row per port
+    text += ["Line interfaces", "===============", ""]
+    text += paragraph(f"The specification's limits are an RX spread of {RX_SPREAD_LIMIT:.0f} ps, TX edges "
+                      f"within {TX_SKEW_LIMIT:.0f} ps either side of the forwarded clock's falling edge, "
+                      f"and a line clock insertion of {LINE_INSERTION_LIMIT:.0f} ps.")
+    headers = ["Port"] + [f"RX\nspread\n{corner}" for corner in corners]
+    headers += [f"TX edge\n{end}\n{corner}" for corner in corners for end in ("earliest", "latest")]
+    headers += [f"{side} clock\ninsertion\n{corner}" for side in ("RX", "TX") for corner in corners]
+    headers.append("Verdict")
+    rows = []
+    for n in PORTS:
+        skews = {corner: port_skews(results[corner], n) for corner in corners}
+        passed = all(value["rx_spread"] <= RX_SPREAD_LIMIT and value["tx_earliest"] >= -TX_SKEW_LIMIT
+                     and value["tx_latest"] <= TX_SKEW_LIMIT and value["rx_insertion"] <= LINE_INSERTION_LIMIT
+                     and value["tx_insertion"] <= LINE_INSERTION_LIMIT for value in skews.values())
+        rows.append([str(n)] + [f"{skews[corner]['rx_spread']:.1f}" for corner in corners]
+                    + [f"{skews[corner][key]:.1f}" for corner in corners for key in ("tx_earliest", "tx_latest")]
+                    + [f"{skews[corner][f'{side}_insertion']:.1f}" for side in ("rx", "tx") for corner in corners]
+                    + [verdict(passed)])
+    text += rst_table(headers, rows)
+    text.append("")
+
+    # Core clock over the hierarchy
+    text += ["Core clock", "==========", ""]
+    text += paragraph(f"The specification's limits are an insertion of {INSERTION_LIMIT:.0f} ps, and a skew "
+                      f"of {HIERARCHY_SKEW_LIMIT:.0f} ps across the hierarchy and {PARTITION_SKEW_LIMIT:.0f} "
+                      "ps within a partition. The sinks are every register and SRAM clock pin of the top "
+                      "and of the partitions.")
+    rows = []
+    for corner in corners:
+        skews = core_skews(results[corner])
+        passed = (skews["insertion"] <= INSERTION_LIMIT and skews["skew"] <= HIERARCHY_SKEW_LIMIT
+                  and skews["partition_skew"] <= PARTITION_SKEW_LIMIT)
+        rows.append([corner, f"{skews['earliest']:.1f}", f"{skews['insertion']:.1f}", f"{skews['skew']:.1f}",
+                     f"{skews['partition_skew']:.1f}", verdict(passed)])
+    text += rst_table(["Corner", "Earliest\nsink", "Insertion\n(latest sink)", "Skew across\nthe hierarchy",
+                       "Skew within\na partition", "Verdict"], rows)
+    text += ["", "The arrivals by group of sinks:", ""]
+    rows = []
+    for group in ["top", "sram"] + [f"u_port{n}" for n in PORTS]:
+        row = [{"top": "top registers", "sram": "SRAM clock pins"}.get(group, f"``{group}``")]
+        for corner in corners:
+            count, low, high = results[corner]["core"][group]
+            row += [f"{low:.1f}", f"{high:.1f}"]
+        rows.append(row)
+    text += rst_table(["Sinks", "Earliest\nSS", "Latest\nSS", "Earliest\nFF", "Latest\nFF"], rows)
+    return text + [""]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--timer", required=True, help="timer command; the Tcl script is appended")
@@ -237,6 +433,12 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"], choices=["SS", "FF"])
     parser.add_argument("--extra-spef", action="append", default=[], metavar="INSTANCE=FILE",
                         help="parasitics read over an instance's after its own")
+    parser.add_argument("--top-spef-SS", dest="top_spef_SS", metavar="SPEF",
+                        help="the top's parasitics extracted for the slow corner, read there instead of the flow's")
+    parser.add_argument("--top-spef-FF", dest="top_spef_FF", metavar="SPEF",
+                        help="the top's parasitics extracted for the fast corner, read there instead of the flow's")
+    parser.add_argument("--skew-report", metavar="RST", help="also write the skew report of the hand-off here")
+    parser.add_argument("--run-name", default="", help="the run that the skew report names")
     parser.add_argument("--expect-fail", metavar="FIGURE",
                         help="pass only when the run completes and this figure fails")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for one timer session")
@@ -249,12 +451,19 @@ def main():
         report_path.unlink()
 
     try:
+        if arguments.skew_report and sorted(arguments.corners) != ["FF", "SS"]:
+            raise Unreadable("the skew report needs both corners")
+        commit = checkout_commit() if arguments.skew_report else None
+
         views = Path(arguments.port_views)
         port_netlist = views / "seg_port.v"
         port_spef = views / "seg_port.spef"
         inputs = [port_netlist, port_spef, Path(arguments.sdc), Path(arguments.set_rc)]
         for extra in arguments.extra_spef:
             inputs.append(Path(extra.split("=", 1)[-1]))
+        corner_spefs = {corner: Path(getattr(arguments, f"top_spef_{corner}")) for corner in arguments.corners
+                        if getattr(arguments, f"top_spef_{corner}")}
+        inputs += list(corner_spefs.values())
         corner_libs = {corner: getattr(arguments, f"libs_{corner}").split() for corner in arguments.corners}
         for libs in corner_libs.values():
             if not libs:
@@ -264,13 +473,16 @@ def main():
         if missing:
             raise Unreadable("missing input: " + " ".join(missing))
 
-        top = pick_top(Path(arguments.top_results))
+        top = pick_top(Path(arguments.top_results), len(corner_spefs) < len(arguments.corners))
         if top is None:
             raise Unreadable(f"no routed netlist or database of the top under {arguments.top_results}")
         print(f"Top: {top['source']}", flush=True)
 
         environment = dict(os.environ)
         if top["kind"] == "estimate":
+            if corner_spefs:
+                raise Unreadable("parasitics per corner need the top's routed netlist, and there is none under "
+                                 f"{arguments.top_results}")
             estimate = out / "estimate"
             estimate.mkdir(exist_ok=True)
             print(f"Estimating the top's parasitics from {top['database']}", flush=True)
@@ -285,6 +497,23 @@ def main():
         else:
             top_netlist, top_spef = top["netlist"], top["spef"]
 
+        # Refuse parasitics extracted before the layout they are read on
+        top_spefs = {}
+        for corner in arguments.corners:
+            spef = corner_spefs.get(corner, top_spef)
+            if corner in corner_spefs and spef.stat().st_mtime < top_netlist.stat().st_mtime:
+                raise Unreadable(f"{corner} parasitics {spef} are older than {top_netlist}; "
+                                 "extract them from this layout again or leave them out")
+            top_spefs[corner] = spef
+            print(f"Top parasitics at {corner}: {shown(spef)}", flush=True)
+
+        # The timer only warns when a SPEF leaves nets out and then times them without wires, so a
+        # cut or partial SPEF is refused here
+        print("Checking that the parasitics cover their netlists", flush=True)
+        check_coverage(port_netlist, port_spef)
+        for spef in dict.fromkeys(top_spefs.values()):
+            check_coverage(top_netlist, spef)
+
         results = {}
         for corner in arguments.corners:
             corner_out = out / corner
@@ -292,7 +521,8 @@ def main():
             print(f"Timing the hierarchy at {corner}", flush=True)
             environment.update(HIER_LIBS=" ".join(corner_libs[corner]), HIER_PORT_NETLIST=str(port_netlist),
                                HIER_PORT_SPEF=str(port_spef), HIER_TOP_NETLIST=str(top_netlist),
-                               HIER_TOP_SPEF=str(top_spef), HIER_SDC=arguments.sdc, HIER_OUT=str(corner_out),
+                               HIER_TOP_SPEF=str(top_spefs[corner]), HIER_SDC=arguments.sdc,
+                               HIER_OUT=str(corner_out),
                                HIER_EXTRA_SPEF=" ".join(arguments.extra_spef))
             lines = run_timer(arguments.timer, ROOT / "scripts/flat_timing.tcl", environment,
                               corner_out / "flat_timing.log", arguments.timeout)
@@ -309,16 +539,36 @@ def main():
         table.append(f"{name:<{width}}  {value:>10}  {limit:>7}  {'PASS' if passed else 'FAIL'}")
     failed = [row[0] for row in rows if not row[3]]
 
+    # Name the parasitics that each corner read
+    if top["kind"] == "estimate":
+        kind = {corner: "estimated by the timer, figures are estimates" for corner in arguments.corners}
+    else:
+        kind = {corner: f"extracted for {corner}" if corner in corner_spefs else "the flow's extraction"
+                for corner in arguments.corners}
+    notes = []
+    if len(set(top_spefs.values())) == 1 and len(arguments.corners) > 1:
+        notes.append("Both corners read the same parasitics of the top, so they differ in their Liberty alone.")
+    elif len(corner_spefs) == 2 and filecmp.cmp(*corner_spefs.values(), shallow=False):
+        notes.append("The two extractions of the top are identical, so the corners differ in their Liberty alone.")
+    if any("fakeram" in Path(lib).name for libs in corner_libs.values() for lib in libs):
+        notes.append("The SRAMs have a typical Liberty only, which both corners read with a 10% derate, so "
+                     "figures through them are estimates.")
+    for extra in arguments.extra_spef:
+        notes.append(f"Extra parasitics read over an instance's own: {extra}.")
+
     heading = [
         "Flat timing and clock report of seg_top",
         "",
-        f"Top: {top['source']}" + (" (figures are estimates)" if top["kind"] == "estimate" else ""),
-        f"Partition: {port_netlist} with {port_spef}, read at u_port0 to u_port7",
-        f"Constraints: {arguments.sdc}, functional mode",
+        f"Top: {shown(top_netlist)}" + (" (figures are estimates)" if top["kind"] == "estimate" else ""),
+    ]
+    for corner in arguments.corners:
+        heading.append(f"Top parasitics at {corner}: {shown(top_spefs[corner])} ({kind[corner]})")
+    heading += [
+        f"Partition: {shown(port_netlist)} with {shown(port_spef)} at every corner, read at u_port0 to u_port7",
+        f"Constraints: {shown(arguments.sdc)}, functional mode",
         "Arrivals are midway between the early and the late arrival under the constraints' derates.",
     ]
-    for extra in arguments.extra_spef:
-        heading.append(f"Extra parasitics: {extra}")
+    heading += notes
     verdict = "PASS" if not failed else f"FAIL ({len(failed)} of {len(rows)} figures)"
     text = heading + [""] + table + ["", f"Verdict: {verdict}", ""]
     for corner in arguments.corners:
@@ -327,6 +577,17 @@ def main():
 
     print("\n".join(table))
     print(f"Report: {report_path}")
+
+    if arguments.skew_report:
+        sources = {"top": {corner: f"``{shown(top_spefs[corner])}``, {kind[corner]}" for corner in arguments.corners},
+                   "port": f"``{shown(port_spef)}``", "notes": notes,
+                   "netlists": (shown(top_netlist), shown(port_netlist))}
+        skew_path = Path(arguments.skew_report)
+        skew_path.parent.mkdir(parents=True, exist_ok=True)
+        skew_path.write_text("\n".join(skew_report(arguments.run_name, commit, sources, results)))
+        if not arguments.run_name:
+            print("Note: no --run-name given, so the skew report names no run")
+        print(f"Skew report: {skew_path}")
 
     if arguments.expect_fail:
         names = [row[0] for row in rows if row[0] == arguments.expect_fail]

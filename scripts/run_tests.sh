@@ -41,6 +41,7 @@ step floorplan_check_case expect_fail python3 scripts/check_floorplan.py \
 step large_outline_case python3 scripts/check_floorplan.py \
     --def tests/cases/floorplan/large_outline.def --config flow/seg_port/config.mk --expect-fail utilization
 step slvt_case python3 scripts/slvt_share.py tests/cases/slvt_share/too_many_slvt.def --expect-fail
+step views_case make --no-print-directory check-views-case
 step reset_x_case make --no-print-directory check-reset-x-case
 step scan_shift_case make --no-print-directory check-scan-shift-case
 step reset_x make --no-print-directory check-reset-x

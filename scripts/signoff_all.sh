@@ -33,10 +33,11 @@ expect_fail() {
 }
 
 # Pass only on the verdict SIGNOFF PASS
+# SIGNOFF_FLAGS reach both runs, such as --record after a deliberate change.
 signed_off() {
     local log
     log=$(mktemp)
-    signoff run "$@" | tee "$log"
+    signoff run "$@" ${SIGNOFF_FLAGS:-} | tee "$log"
     grep -q '^SIGNOFF PASS' "$log"
     local verdict=$?
     rm -f "$log"
@@ -61,9 +62,16 @@ step parasitics_seg_top extract seg_top
 step build_seg_top make --no-print-directory eco-seg_top
 step signoff_seg_top signed_off signoff/seg_top.toml
 
+# Hand-off views of the top, read back, and both levels' views collected
+step views_seg_top make --no-print-directory views-seg_top
+step views_case make --no-print-directory check-views-case
+step views_check_seg_port make --no-print-directory check-views-seg_port
+step views_check_seg_top make --no-print-directory check-views-seg_top
+step handoff make --no-print-directory handoff
+
 # Own checks on the routed levels, each after its bad input
 step hierarchy_case make --no-print-directory check-hierarchy-case
-step hierarchy make --no-print-directory check-hierarchy
+step hierarchy make --no-print-directory check-hierarchy HIER_RUN="${HIER_RUN:-seg_top-signoff}"
 step scan_shift_case make --no-print-directory check-scan-shift-case
 step scan_shift_seg_port make --no-print-directory check-scan-shift \
     SCAN_NETLIST=build/seg_port/results/asap7/seg_port/eco/6_final.v
