@@ -1431,9 +1431,18 @@ their drops add:
      - 18.9 mV
 
 The macros draw 16 x 6 mW + 8 x 1.5 mW = 108 mW, 171 mA at 0.63 V. The
-cells' power comes from the activity of the testbench's workload run. The
-chip is taken to feed the top's M7 straps every 43.2 um across and along
-them. The SRAMs' current gathers in the lower arm, so the top's M6 and M7
+cells' power comes from the activity of the testbench's workload run.
+
+The chip's grid above the block is an assumption of this project, since
+the chip is not built here. It is taken to reach the top's M7 straps every
+43.2 um across and along them, with a via stack for each rail at every
+feed site: VDD on a VDD strap, and VSS on the VSS strap beside it, 1.35 um
+away, at the same height. A chip's M8 and M9 mesh carries both rails at the
+same pitch, so both rails are fed alike along every edge of the L that the
+grid reaches, 132 points each (``flow/seg_top/feed_points.py`` writes them
+for sign-off). An earlier model put VSS half a feed pitch from VDD in both
+directions, which left VSS 111 points on the L's outline and read 2.41%
+against VDD's 1.73% (run ``seg_top-signoff-02``). The SRAMs' current gathers in the lower arm, so the top's M6 and M7
 carry straps of the kit's widest width (0.544 um) every 2.7 um, 40% of each
 layer. With a quarter of that the lower arm's cells sat 30 to 35 mV down
 (run ``seg_top-signoff-01``). The M7 straps thus take about twice the share

@@ -3,15 +3,16 @@ design = "design.json"
 
 # Where the partition build leaves its views, and the routed database
 # after its ECO round; -D variant=base judges the flow's own result, whose
-# parasitics the ECO round reads
+# parasitics the ECO round reads, and -D top_results a trial layout
 [vars]
 partition_views = "build/seg_port/abstract"
+top_results = "build/seg_top/results/asap7/seg_top"
 variant = "eco"
 
 [files]
-synth = "build/seg_top/results/asap7/seg_top/base/1_2_yosys.v"
-def = "build/seg_top/results/asap7/seg_top/$variant/6_final.def"
-gds = "build/seg_top/results/asap7/seg_top/$variant/6_final.gds"
+synth = "$top_results/base/1_2_yosys.v"
+def = "$top_results/$variant/6_final.def"
+gds = "$top_results/$variant/6_final.gds"
 
 # Modes
 [[mode]]
