@@ -66,7 +66,7 @@ $$($(1)_NETLIST): $$(wildcard $$($(1)_RTL)) $(PROJECT_ROOT)/constraints/$(1).sdc
 # flow does not follow its hook scripts, so a change to them starts it
 # again from here. The scripts that only read or draw a result, and the
 # ECO round, which runs on the routed database, are left out.
-$(1)_AFTER_FLOW := eco.tcl views.tcl image.tcl route_image.tcl clock_report.tcl
+$(1)_AFTER_FLOW := eco.tcl views.tcl image.tcl route_image.tcl clock_report.tcl tree_report.tcl feed_points.py
 
 $$($(1)_RESULTS)/1_synth.odb: $$($(1)_NETLIST) $(wildcard $(PROJECT_ROOT)/tools/$(1)_settings.tcl) \
   $$(filter-out $$(addprefix $(PROJECT_ROOT)/flow/$(1)/,$$($(1)_AFTER_FLOW)),$$(wildcard $(PROJECT_ROOT)/flow/$(1)/*))
