@@ -14,6 +14,9 @@ export PLATFORM        = asap7
 export CORNER = WC
 export CORNERS = slow fast
 export ASAP7_USE_VT = RVT LVT
+# Taps are the partition's LVT master, since the well check counts a tap
+# inside a partition only if the top places that master too.
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
 export SDC_FILE = $(PROJECT_DIR)/constraints/seg_top.sdc
 
 # The partition's views come from the partition build. Until they exist,
