@@ -2,25 +2,228 @@
 Colemanite-SEG integration notes
 ================================
 
-Colemanite-SEG is an L-shaped hard block of 486.432 x 680.940 um, with a
-notch of 246.834 x 402.570 um cut from its north-east corner, and eight
-port partitions in a column against its west edge. Its north-east corner is
-left free for the chip's synchronisation unit. The block needs from the
-chip a core clock, a line clock pair per port, the time of day, a fabric
-that keeps the link rules below, and an AHB-Lite bus. The rules of the data
-path and the registers are in the specification and the interface
-document.
+Colemanite-SEG is the eight-port ODU4 segmenter of a 5G transport OTN
+switch, delivered as one L-shaped hard block in ASAP7. Eight hardened port
+partitions (``u_port0`` to ``u_port7``, all of ``seg_port``) stand in a
+column against the west edge, each with its histogram SRAM beside it, and
+the 16 buffer SRAMs fill the lower arm. The block needs from the chip a
+1.0 GHz core clock, an RX and a TX line clock per port, the time of day
+from the synchronisation unit, a fabric that keeps the link rules below,
+and an AHB-Lite bus. The specification and
+the interface document give the data path and the registers. Each figure
+below names the run that measured it, and the skew report holds the clock
+and line-interface figures of the run that it names.
+
+
+Outline
+=======
+
+The outline is an L in a bounding box of 486.432 x 680.940 um, with a
+notch of 246.834 x 402.570 um cut from its north-east corner for the
+chip's synchronisation unit (run ``seg_top-eco-06``). Its vertices, in um
+from the south-west corner:
+
+=========  ===========  ==========
+Vertex     x            y
+=========  ===========  ==========
+1          0.000        0.000
+2          0.000        680.940
+3          239.598      680.940
+4          239.598      278.370
+5          486.432      278.370
+6          486.432      0.000
+=========  ===========  ==========
+
+The notch has two edges, its west face at x = 239.598 um (402.570 um
+long) and its south face at y = 278.370 um (246.834 um long). The block
+routes up to M7 and leaves M8 and above to the chip. Place the
+synchronisation unit in the notch next to the west face, where its pins
+are.
+
+
+Pins
+====
+
+Every signal pin is a rectangle reaching 0.084 um into the die from its
+edge, as wide as a wire of its layer. The pins on the notch's west face
+stand 0.1 um back from it, because the router takes the cut-away corner as
+an obstruction. The positions below are those of the routed layout of run
+``seg_top-eco-06``, and the LEF of the hand-off is the reference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 8 30 26
+
+   * - Interface
+     - Edge
+     - Layer
+     - Span (um)
+     - Pins
+   * - RX and TX line
+     - west
+     - M4
+     - y = 18.396 to 662.508
+     - 2,136 (267 a port)
+   * - fabric channels and link
+     - south
+     - M5
+     - x = 185.868 to 415.500
+     - 2,144 (268 a port)
+   * - synchronisation unit, ``core_clk``, ``core_rst_n``
+     - notch, west face
+     - M4
+     - y = 467.724 to 491.580
+     - 173
+   * - scan
+     - north
+     - M5
+     - x = 50.364 to 109.164
+     - 50
+   * - AHB-Lite
+     - north
+     - M5
+     - x = 171.852 to 235.308
+     - 114
+
+The notch's south face and the east edge carry no signal pins.
+
+West edge
+---------
+
+The line pins follow the framer's order, port 0 at the north and port 7 at
+the south. Each port's pins face its partition's own line pins at the same
+height and on the same layer, so the data and the forwarded clock of one
+port take wires of equal length inside the block. From north to south,
+each port's group holds:
+
+#. ``rxN_valid``, ``rxN_parity[1]``, ``rxN_data[127:64]``
+#. ``rxN_clk``
+#. ``rxN_data[63:0]``, ``rxN_parity[0]``, ``rxN_rst_n``
+#. ``txN_valid``, ``txN_parity[1]``, ``txN_data[127:64]``
+#. ``txN_clk_fwd``, ``txN_clk``
+#. ``txN_data[63:0]``, ``txN_parity[0]``, ``txN_rst_n``
+
+Data bits run from the highest index at the north to the lowest at the
+south, and neighbouring pins are 0.24 um apart in most places. A group
+spans 69.552 um and the groups repeat every 82.080 um, the pitch of the
+partitions:
+
+====  ===========  ============  ===================  ================  ===========
+Port  North end    ``rxN_clk``   ``txN_clk_fwd``      ``txN_clk``       South end
+====  ===========  ============  ===================  ================  ===========
+0     662.508      645.276       610.476              610.236           592.956
+1     580.428      563.196       528.396              528.156           510.876
+2     498.348      481.116       446.316              446.076           428.796
+3     416.268      399.036       364.236              363.996           346.716
+4     334.188      316.956       282.156              281.916           264.636
+5     252.108      234.876       200.076              199.836           182.556
+6     170.028      152.796       117.996              117.756           100.476
+7     87.948       70.716        35.916               35.676            18.396
+====  ===========  ============  ===================  ================  ===========
+
+The figures are the y coordinates of the pin centres in um.
+
+Other edges
+-----------
+
+On the south edge the ports run from port 7 at the west to port 0 at the
+east, two ports below each column of bank tiles, each in a group of
+28.6 um. From west to east a group holds ``fabN_ingress_data[131:0]``,
+``fabN_ingress_credit``, ``fabN_port_ready``, ``fabN_fabric_ready``,
+``fabN_egress_credit`` and ``fabN_egress_data[131:0]``, buses from the
+highest bit down.
+
+On the notch's west face, from north to south, lie ``sync_tod``,
+``core_rst_n``, ``core_clk``, ``sync_incr_load``, ``sync_incr_value``,
+``sync_tod_epoch``, ``sync_tod_load`` and ``sync_tod_value``, each bus
+from bit 0 at the north. They stand about mid-height of the face, level
+with the time-of-day counter.
+
+On the north edge ``scan_en``, ``scan_mode``, ``scan_in[23:0]`` and
+``scan_out[23:0]`` lie above the partitions' column, west to east. The
+AHB-Lite pins lie further east, next to the notch, in the order
+``ahb_haddr``, ``ahb_hwdata``, ``ahb_hrdata`` (each from bit 31 down),
+``ahb_hsel``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``,
+``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock``, ``ahb_hready``,
+``ahb_hreadyout`` and ``ahb_hresp``.
 
 
 Clocks
 ======
 
-``core_clk`` comes from the chip PLL at 1.0 GHz and also clocks the fabric
-channels, the synchronisation unit's interface and the AHB-Lite bus. Each
-port takes its forwarded RX clock from the framer with the RX bus, and the
-framer's TX clock on ``txN_clk``. The block forwards the inverted TX clock
-on ``txN_clk_fwd`` beside the TX bus. All of these are asynchronous to each
-other.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 28 38
+
+   * - Clock
+     - Period (ns)
+     - Source
+     - Drives
+   * - ``core_clk``
+     - 1.000
+     - chip PLL
+     - the core of the top and the partitions, and the fabric,
+       synchronisation unit and AHB-Lite interfaces
+   * - ``rxN_clk``
+     - 1.2214
+     - framer, beside its RX bus
+     - RX capture of port N
+   * - ``txN_clk``
+     - 1.2214
+     - framer
+     - TX output of port N
+   * - ``txN_clk_fwd`` (output)
+     - 1.2214
+     - ``txN_clk`` through one inverter
+     - the framer's capture of the TX bus
+
+The line clocks are asynchronous to ``core_clk`` and to each other. Only a
+forwarded clock and its ``txN_clk`` are related. The block has no divided
+clock.
+
+Insertion and skew
+------------------
+
+The skew report gives, for the run it names, the core clock's insertion
+and skew across the whole hierarchy at SS and FF, the arrival at each
+group of registers, and the insertion of every line clock, each with the
+specification's limit. In run ``seg_top-eco-06`` the core clock's latest
+registers, those of ``u_port7``, lie a few ps past the insertion limit at
+SS, which stands open (see *Estimates and open items*). Every other clock
+figure passes at both corners.
+
+The core interfaces are timed against the mean arrival of ``core_clk`` at
+the top's interface registers. Sign-off measured that mean at 553.5 ps
+(SS), 420.0 ps (TT) and 344.2 ps (FF) after the ``core_clk`` pin, with
+every interface register within 27.7 ps of it at SS (run
+``seg_top-signoff-02``). Balance the chip's clock tree so that the fabric,
+the synchronisation unit and the AHB-Lite master see their clock edge that
+much later than the block's ``core_clk`` pin, which is to say treat the pin
+as one clock sink with that insertion delay at each corner. Any
+difference comes out of the interface budgets below.
+
+Forwarded clocks
+----------------
+
+RX data are timed against ``rxN_clk`` at its own pin, so the RX clocks need
+no balancing against the core or against each other. The block captures
+each port in flops at the west edge through a data delay matched to its
+own RX clock tree. Route each port's RX bus and its clock with matched
+delays from the framer, because the chip's skew between them comes out of
+the data-valid window of *Interface budgets*.
+
+The TX output flops are clocked by the rising edge of ``txN_clk``, and the
+inverted clock leaves on ``txN_clk_fwd``. The data therefore change near
+the falling edge of ``txN_clk_fwd``, and the framer takes each word on the
+next rising edge, half a line period later. At the block's pins every data
+edge lies within 100 ps of that falling edge, and the skew report gives
+each port's earliest and latest edge at both corners. ``txN_clk_fwd``
+falls about 228 ps (SS) and 125 ps (FF) after ``txN_clk`` rises at the
+pins (run ``seg_top-eco-06``, hierarchy report), so the framer must not
+rely on a fixed phase between the clock it sends and the one it gets
+back. Route the TX bus and ``txN_clk_fwd`` with matched delays to the
+framer. The specification's *Timing exceptions* section gives the reason
+for the TX multicycle.
 
 TX clock rate
 -------------
@@ -65,6 +268,64 @@ The correction of PTP messages stays within its stated error only while the
 TX FIFO fill is steady, which needs a TX clock at least at the source rate.
 With a slower clock the FIFO's wait can change by up to 19.5 ns between
 messages.
+
+
+Interface budgets
+=================
+
+The constraints of the functional mode split each cycle between the chip
+and the block as below. A core interface counts from the mean core clock
+arrival of *Insertion and skew*. Its external delay is the chip's share,
+for the block's inputs and outputs alike, and the block keeps the rest of
+the cycle less the 30 ps of setup uncertainty. A minimum external delay
+of 0 means that the chip's outputs into the block must not change before
+the mean arrival, and that the block's outputs can change right after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 26 24
+
+   * - Interface
+     - Reference edge
+     - Chip's share
+     - Block's share
+   * - RX line
+     - rising ``rxN_clk`` at its pin
+     - data valid 0.26 ns either side of the edge (input delay 0.9614
+       ns maximum, 0.26 ns minimum)
+     - capture within that window
+   * - TX line
+     - falling ``txN_clk_fwd`` at its pin
+     - the wires to the framer, which takes each word at the next rising
+       edge
+     - every data edge within 0.1 ns of the reference (output delay
+       -0.1 ns maximum, 0.1 ns minimum)
+   * - fabric
+     - mean ``core_clk`` arrival
+     - 0.40 ns, minimum 0
+     - 0.57 ns
+   * - synchronisation unit
+     - mean ``core_clk`` arrival
+     - 0.35 ns, minimum 0
+     - 0.62 ns
+   * - AHB-Lite
+     - mean ``core_clk`` arrival
+     - 0.45 ns, minimum 0
+     - 0.52 ns
+   * - resets
+     - none
+     - asserted asynchronously
+     - 1.0 ns from the pin to its synchroniser, hold not timed
+
+The block meets every budget with positive slack at SS and FF in run
+``seg_top-signoff-02``, and the least setup margin is on ``ahb_hready``
+(+20.3 ps at SS). The flat timing of the same layout across the hierarchy
+(run ``seg_top-eco-06``), which also reaches the RX capture flops inside
+the partitions, passes setup and hold at SS and FF.
+
+The drivers and loads of the constraints are a ``BUFx4_ASAP7_75t_R`` on
+every input and 5 fF on every output. A stronger load or a weaker driver
+on the chip's side must be counted in its share.
 
 
 Time of day
@@ -150,13 +411,15 @@ ns suits a fabric whose smallest delay lies between 453 and 500 ns with the
 full 500 ns of variation.
 
 
-Reset sequencing
-================
+Resets
+======
 
 Every reset is active low, asserted asynchronously and released through a
-synchroniser in its own domain. Registers reset synchronously, so a domain's
-clock and ``core_clk`` must both run while its reset is low, for at least
-four cycles of the slower of the two. The crossing FIFOs' pointer
+two-flop synchroniser in its own domain. A domain leaves reset on the
+second rising edge of its clock after the pin rises, or on the third when
+the first flop goes metastable. Registers reset synchronously, so a
+domain's clock and ``core_clk`` must both run while its reset is low, for
+at least four cycles of the slower of the two. The crossing FIFOs' pointer
 synchronisers have no reset and need about three cycles of each clock to
 carry the reset pointers across, and the fourth is margin.
 
@@ -165,8 +428,8 @@ At power-up:
 1. Start ``core_clk`` and every line clock, and hold ``core_rst_n``, every
    ``rxN_rst_n`` and every ``txN_rst_n`` low.
 2. Release ``core_rst_n``. The AHB-Lite slave takes accesses once the
-   release has passed its synchroniser (two core cycles, three on silicon),
-   and the histograms clear themselves in the next 256 cycles.
+   release has passed its synchroniser, and the histograms clear themselves
+   in the next 256 cycles.
 3. Program the port registers, if their reset values do not suit.
 4. Load the time with its epoch from the synchronisation unit. Each port's
    ``fabN_port_ready`` rises once the load has reached it.
@@ -176,90 +439,169 @@ At power-up:
 Each domain can be reset alone during traffic. A port's RX or TX reset
 affects only its own direction. A core reset takes down every port's link
 and empties every buffer, and the block then needs a time load before it
-carries traffic again. What each reset does to cells, credits and counters
-is given in the specification's *Resets* section.
+carries traffic again. The fabric resets its side of a port by holding
+``fabN_fabric_ready`` low for the time that *Fabric link* gives. What each
+reset does to cells, credits and counters is given in the specification's
+*Resets* section.
 
-In the shift mode (``scan_mode`` 1), every synchronised reset is held
-inactive, so the reset pins have no effect.
-
-
-Pins
-====
+The first cycle after a reset is the core or line cycle after the edge on
+which the domain leaves reset. In it the block does the following, and the
+interface document's *Reset timing at the pins* section gives the exact
+cycles.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 52 30
+   :widths: 24 76
 
-   * - Edge
-     - Interfaces and order
-     - Layers
-   * - west
-     - RX and TX line buses, 267 pins a port. Port 0 is at the north and
-       port 7 at the south, each port's RX group above its TX group, and
-       each clock in the middle of its own bus.
-     - M4 and M6
-   * - south
-     - fabric channels and link signals, 268 pins a port, each port below
-       its own bank tile
-     - M5 and M7
-   * - notch faces
-     - synchronisation unit on both faces, ``core_clk`` and ``core_rst_n``
-       on the west face
-     - M4 to M7
-   * - north
-     - AHB-Lite and scan
-     - M5 and M7
+   * - Reset
+     - First cycle after it
+   * - ``core_rst_n``
+     - An AHB-Lite transfer is taken. A time load is taken and makes the
+       time valid. ``fabN_port_ready`` stays low until that load has
+       reached the partition, and fabric words and credits are ignored
+       until the link is up.
+   * - ``rxN_rst_n``
+     - A word with ``rxN_valid`` high is the first one taken. The word
+       sampled on the edge that ends the reset is ignored.
+   * - ``txN_rst_n``
+     - The TX FIFO's core side leaves reset on the second core edge after
+       the pin rises, and the egress pipeline admits words again from the
+       third core cycle after that. ``txN_valid`` rises once the first
+       word has crossed the FIFO.
+   * - ``fabN_fabric_ready`` rising
+     - With ``fabN_port_ready`` high the link comes up, and the 30 egress
+       credits follow on consecutive cycles.
 
-The block routes to M7 and leaves M8 and above to the chip. The pin
-positions of the delivered LEF are the reference, and the order along the
-south edge follows the bank tiles of the floorplan. The pin timing is given
-in the specification's *Timing budgets* section.
+In the shift mode (``scan_mode`` 1) every synchronised reset is held
+inactive, so the reset pins have no effect.
 
-Power enters on the top's M7 straps. The block takes 2.0% of the supply as
-static drop from its feed points and 1.0% inside each partition, so the
-chip's grid above M7 must deliver the supply to the feed points. The
-block's drop is judged with one feed point on an M7 strap every 43.2 um
-across the straps and along them, VSS half that pitch away from VDD both
-ways (``signoff/seg_top_feeds.toml``), so the chip must feed the straps at
-least that densely. The SRAMs draw 108 mW at SS, and the cells' power
-follows the workload run (268 mW for the whole block at SS in the last
-sign-off run).
+
+Power
+=====
+
+The block's grid ends on M7, its top layer. VDD and VSS straps of 0.544 um
+run north to south on M7 over the whole block, alternating 1.35 um apart,
+so each supply has a strap every 2.7 um. The chip's grid must reach them
+from M8.
+
+The static drop is judged with ideal supplies at feed points on the M7
+straps, one every 43.2 um across the straps and along them, which
+``flow/seg_top/feed_points.py`` writes into ``signoff/seg_top_feeds.toml``
+from the routed grid. Feed the straps at least that densely. In run
+``seg_top-signoff-02`` the 132 VDD points lay on that pitch and the 111
+VSS points half a pitch from them both ways. The drop of the chip's own
+grid up to the feed points comes on top of the figures below.
+
+The 3% allowed per rail at SS is shared between the levels, because their
+drops add: 1.0% inside a partition and 2.0% in the top.
+
+=================  ===============  ===============  =======  =========================
+Level              VDD              VSS              Limit    Run
+=================  ===============  ===============  =======  =========================
+partition          0.33%            0.25%            1.0%     ``seg_port-signoff-02``
+top                1.73% (10.9 mV)  2.41% (15.2 mV)  2.0%     ``seg_top-signoff-02``
+=================  ===============  ===============  =======  =========================
+
+The top's VSS drop misses its share. Its worst point is a clock buffer of
+the partitions' trunk beside ``u_port7`` (162.2, 73.4 um), in the
+lower-left corner, which the VSS feed points reach from farther away. The
+two levels together stay within the 3% on both rails.
+
+The block draws 269 mW at SS on the sustained workload of the testbench
+(run ``seg_top-signoff-02``). Of this, 108 mW are the SRAMs at the figures
+that the requirements give (6 mW for each ``fakeram_256x128`` and 1.5 mW
+for each ``fakeram7_256x32``), so the total is an estimate.
+
+
+Scan
+====
+
+The block has 24 scan chains, three for each port. Chain 3N + i enters
+on ``scan_in[3N + i]``, runs through chain i of ``u_portN`` (0 core, 1 RX,
+2 TX) and leaves on ``scan_out[3N + i]``. The top's own core flops follow
+the partition on the chains 3N. A chain never mixes clock domains and
+never ends on the first stage of a synchroniser. The scan shift simulation
+of run ``seg_top-eco-06`` (``make check-scan-shift-top``) traced these
+lengths and shifted 64 bits through every chain:
+
+====  =============  ===============  ===============
+Port  Core chain 3N  Top flops in it  Output inverted
+====  =============  ===============  ===============
+0     8,873          929              yes
+1     8,959          1,015            yes
+2     9,422          1,478            no
+3     8,903          959              yes
+4     8,903          959              yes
+5     8,902          958              no
+6     8,967          1,023            yes
+7     8,836          892              no
+====  =============  ===============  ===============
+
+Every RX chain (3N + 1) holds 1,856 flops and keeps the polarity of its
+bits, and every TX chain (3N + 2) holds 151 flops and returns its bits
+inverted. A full load therefore takes 9,422 shift cycles, those of the
+longest chain.
+
+In the shift mode every clock pin is driven at 10 ns (100 MHz), and
+``scan_en`` and ``scan_mode`` are both 1. The shift constraints give every
+input and output 2 ns of the 10-ns period outside the block, with a
+minimum of 0, against the mean arrival of its own clock (``core_clk`` for
+the chains 3N and the core interfaces, ``rxN_clk`` and ``txN_clk`` for the
+line chains and the line buses). Setup uncertainty is 30 ps and hold
+uncertainty 10 ps, and the resets keep the 1.0-ns bound of the functional
+mode. Each chain and its scan pins are timed against their own clock
+alone.
+
+In the functional mode ``scan_en`` and ``scan_mode`` must be 0. The
+functional constraints hold them there, and time no path from
+``scan_in`` or to ``scan_out``.
 
 
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout. ``make
-views-seg_port`` writes the partition's views to ``build/seg_port/abstract/``,
-``make eco-seg_top`` the top's GDS, DEF, netlist and SPEF to
-``build/seg_top/results/asap7/seg_top/eco/``, and ``make check-hierarchy``
-the skew report to ``build/checks/hierarchy/hier_report.txt``. The top's own
-LEF abstract and Liberty models are not built yet.
+``make views-seg_port`` and ``make views-seg_top`` each build one level's
+views from its final database, under ``build/seg_port/abstract/`` and
+``build/seg_top/abstract/``: the LEF abstract, Liberty at SS, TT and FF,
+the routed netlist, SPEF, DEF, GDS and the constraints of both modes.
+``make handoff`` collects, for both levels, the GDS (the top's holding its
+eight ``seg_port`` instances), LEF, Liberty at the three corners, netlist,
+SPEF of each corner and the SDC of both modes under ``build/handoff/``,
+and lists each file it wrote. ``make check-hierarchy`` writes the skew
+report as ``doc/skew_report.rst``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 72
 
-   * - View
-     - Contents
-   * - GDS
-     - the top with its eight ``seg_port`` instances and 24 SRAMs
-   * - LEF
-     - the top's abstract, and the partition's abstract used inside it
-   * - Liberty
-     - timing models of the top and the partition at SS and FF
-   * - Netlist
-     - routed Verilog of the top and the partition
-   * - SPEF
-     - extracted parasitics of each level at each corner
-   * - SDC
-     - constraints of the top and the partition, for the ``func`` and
-       ``shift`` modes
-   * - Skew report
-     - for each placed port, the RX data-minus-clock spread and the TX
-       skew at both corners, from extracted parasitics
+Estimates and open items
+========================
 
-The SRAMs have typical timing only, so every timing figure that passes
-through them carries a 10% derate and is an estimate. The README of the
-repository gives the figures that the last sign-off run reached and says
-which targets are still open.
+The block is not signed off. These items stand open:
+
+* The core clock's insertion at SS, at the registers of ``u_port7``, is
+  a few ps past the specification's limit (the skew report).
+* The top's static drop on VSS misses its share (see *Power*).
+* Sign-off's well check reports the partitions' n-wells without taps,
+  while it does not see the taps inside a hardened block. The partition's
+  own run passes the same check on the same GDS, so this is counted as a
+  fault of the check.
+
+These figures are estimates:
+
+* Every timing figure through an SRAM, including the top's Liberty views,
+  because the SRAMs have a typical Liberty only, read at every corner with
+  a 10% derate.
+* The power and the static drop, because they rest on the requirements'
+  SRAM power.
+
+These are not checked by the block:
+
+* Crosstalk. Sign-off does not time it, and the top's router settings leave
+  out the noise repair over the partitions.
+* The chip's side of every budget above, the clock balance of
+  *Insertion and skew*, and the matched routing of the line buses.
+* The rate of the TX clocks, the spacing of time loads and the fabric's
+  minimum low time on ``fabN_fabric_ready``, which the chip's own
+  verification must cover.
+* The flat timing across the hierarchy covers the functional mode at SS
+  and FF. The shift mode and the TT corner are timed by sign-off for each
+  level alone.
+* The capture cycles of a scan test. Only the shift has constraints.
