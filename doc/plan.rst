@@ -966,11 +966,11 @@ Die
 
 The eight partitions stand in one column against the west edge, all placed
 R0, port 0 at the north, so that every port's pins follow the framer's order
-and its line flops lie within a few microns of the die edge. Ports 5 to 7
-stand beside the lower arm and ports 0 to 4 beside the strip, so the lower
-arm is as tall as three partitions. That is more than the bank tiles and
-the fabric register row need (30 + 84 + 10 + 84 + 7 = 215 um). The notch
-keeps about 30% of the box, and the strip takes the width that is left.
+and its line flops lie within a few microns of the die edge. The
+requirements fix the rest of the outline's shape: a bounding box 1.4 times
+as tall as it is wide, with about 30% cut away at the north-east corner.
+The column's height therefore sets the whole box, and
+``flow/seg_top/outline.tcl`` computes it from the partition's LEF:
 
 .. list-table::
    :header-rows: 1
@@ -979,46 +979,51 @@ keeps about 30% of the box, and the strip takes the width that is left.
    * - Quantity
      - Derivation
      - Value (um)
+   * - partition pitch
+     - 71.82 + 10 channel, rounded up to 2.16 um (the tracks)
+     - 82.08
    * - column height
-     - 8 x 71.8 + 7 x 10
-     - 644
-   * - die height
-     - 644 + 2 x 17 margin
-     - 678
-   * - die width (box 1.4 : 1)
-     - 678 / 1.4
-     - 484
-   * - lower arm height
-     - 17 margin + 3 x 71.8 + 2 x 10 + 5 (half a channel)
-     - 257
-   * - notch height
-     - 678 - 257
-     - 421
-   * - notch width (30% of the box)
-     - 0.30 x 484 x 678 / 421
-     - 234
+     - 7 x 82.08 + 71.82
+     - 646.38
+   * - box height
+     - 646.38 + 2 x 17.28 margin, on the 0.54-um row pair
+     - 680.94
+   * - box width (1.4 : 1)
+     - 680.94 / 1.4, on the 0.054-um site
+     - 486.432
    * - vertical arm
-     - 484 - 234
-     - 250
-   * - strip
-     - 250 - 5 west margin - 152.9
-     - 92
-   * - notch share of the box
-     - 98,514 / 328,152
-     - 30.0%
+     - 6.912 west margin + 152.658 partition + 80 strip
+     - 239.598
+   * - notch width
+     - 486.432 - 239.598
+     - 246.834
+   * - notch height (30% of the box)
+     - 0.30 x 486.432 x 680.94 / 246.834
+     - 402.57
+   * - lower arm height
+     - 680.94 - 402.57, on the row
+     - 278.37
    * - L area
-     - 328,152 - 98,514
-     - 229,638 um2
+     - 331,232 - 99,368
+     - 231,863 um2
 
-The plan's die (406 x 568 um, with an 80-um strip and a 215-um lower arm)
-rested on its cell estimates and is replaced by this one. The 17-um margins
-at the north and south ends of the column hold the AHB-Lite slave's escapes
-and the corner of the fabric register row.
+The 17.28-um margins at the north and south ends of the column hold the
+AHB-Lite slave's escapes and the corner of the fabric register row. The
+lower arm is as tall as three partitions and a half, more than the bank
+tiles and the fabric register row need (about 240 um). The bounding box,
+331,232 um2, is the outline fixed at RTL freeze, and the specification's
+goal for it is 334,500 um2.
+
+The bank tiles end at x = 409.6 um. The east end of the lower arm, 76.9 x
+278.4 um, holds no logic: only decap, filler and tap cells under the power
+grid (run ``seg_top-eco-07``). It is there because the box must be 1.4
+times as tall as it is wide with the notch at 30%, and the logic needs
+none of it.
 
 Regions
 -------
 
-* The strip, 92 um wide, runs between the column and the notch's west face.
+* The strip, 80 um wide, runs between the column and the notch's west face.
   It holds the histogram SRAMs of ports 0 to 4 beside their partitions (pins
   facing west), the time-of-day counter at mid-height next to the ``sync_``
   and ``core_`` pins, the AHB-Lite slave at the north end, and the repeaters
@@ -1040,7 +1045,7 @@ Regions
 The top's own 18,523 cells (synthesized with two fabric register stages,
 plan 17,000) take about 3,040 um2 (27,807 um2 less the macros' 24,767 um2),
 far less than the strip's
-38,700 um2 beside the notch (92 x 421 um), so the top's regions are sized
+32,200 um2 beside the notch (80 x 402.6 um), so the top's regions are sized
 by routing, not by cell area.
 
 Channels

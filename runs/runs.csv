@@ -35,3 +35,6 @@ seg_top-route-06,seg_top,detailed route,0.019,0.000,0.007,2853,0,-,runs/seg_top/
 seg_top-eco-06,seg_top,ECO on the routed database,0.019,0.000,0.010,0,0,-,runs/seg_top/route_02.rst
 seg_top-cross-01,seg_top,sign-off structure and crossings alone,-,-,-,-,-,-,runs/seg_top/signoff_02.rst
 seg_top-signoff-02,seg_top,sign-off,0.019,0.000,0.010,0,0,7929,runs/seg_top/signoff_02.rst
+seg_top-route-07t,seg_top,detailed route (clock tree trial; hierarchy report and ir check alone),-,-,-,2167,-,-,runs/seg_top/clock_01.rst
+seg_top-route-07,seg_top,detailed route,0.016,0.000,0.004,2167,0,-,runs/seg_top/clock_01.rst
+seg_top-eco-07,seg_top,ECO on the routed database,0.016,0.000,0.009,0,0,-,runs/seg_top/clock_01.rst

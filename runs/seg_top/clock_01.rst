@@ -103,3 +103,29 @@ partitions' mean (488 ps), so a faster partitions' trunk would bring both
 down by up to 50 ps more. The hold miss at FF lies on the fabric's
 egress inputs of the routed database before its ECO round, which repairs
 hold on sign-off's extraction.
+
+Check on the routed top
+-----------------------
+
+Run ``seg_top-route-07`` is the flow with this tree from synthesis to
+routing, run ``seg_top-eco-07`` its ECO round on sign-off's extraction of
+it. Sign-off's ``slack``, ``clocks``, ``electrical`` and ``ir`` checks on
+``eco-07`` (``--only``) read:
+
+==========================================  =================  =================
+Figure                                      ``eco-06``         ``eco-07``
+==========================================  =================  =================
+setup slack, functional, SS                 +19.5 ps           +15.8 ps
+hold slack, worst mode and corner           +10.3 ps           +8.9 ps (shift, FF)
+core clock mean arrival, SS / FF            553.5 / 344.2 ps   503.5 / 331.9 ps
+port register skew against the mean, SS    27.7 ps            25.0 ps
+largest clock slew at a register, TT        25.9 ps            34.0 ps
+IR drop VDD / VSS                           1.73 / 2.41%       1.82 / 1.96%
+==========================================  =================  =================
+
+The IR figures of ``eco-07`` use the feed model with VSS beside every VDD
+point (132 each). The worst points are now leaf buffers of the core clock
+tree, ``clkbuf_leaf_97_core_clk`` for VDD and ``clkbuf_leaf_8_core_clk``
+for VSS, so the BUFx24 tree costs some of the drop's margin: VSS passes
+with 0.04% to spare. The hierarchy report on ``eco-07`` with sign-off's
+extraction gives flat setup +15.5 ps at SS.
