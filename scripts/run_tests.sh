@@ -59,7 +59,10 @@ step equiv_seg_port make --no-print-directory equiv-seg_port
 step top_floorplan_check_case expect_fail python3 scripts/check_top_floorplan.py \
     --def tests/cases/top_floorplan/bad_floorplan.def --config flow/seg_top/config.mk \
     --lef tests/cases/top_floorplan/macros.lef
-step floorplan_seg_port python3 scripts/check_floorplan.py --def build/seg_port/3_place.def --config flow/seg_port/config.mk
+# Placed, before the trees and repair, the partition holds at least its
+# scan netlist's 48.3% of the core, so the routed bound of 52% does not apply
+step floorplan_seg_port python3 scripts/check_floorplan.py --def build/seg_port/3_place.def --config flow/seg_port/config.mk \
+    --least-utilization 48
 step scan_shift_seg_port make --no-print-directory check-scan-shift SCAN_NETLIST=build/seg_port/3_place.def
 step slvt_seg_port python3 scripts/slvt_share.py build/seg_port/3_place.def
 
