@@ -31,9 +31,10 @@ First review
      - serious
      - The TX FIFO is fixed at 8 two-word entries. ``CROSS_DEPTH`` sizes
        the RX FIFO alone, whose loop is 6.7 ns (5.5 words).
-     - Workload run at ``CROSS_DEPTH`` 4 and 8, with cycles per cell at
-       the fabric and at the TX pins within 19.6 and the TX FIFO never
-       full.
+     - Bench run ``+test=workload`` at ``CROSS_DEPTH`` 6, with cycles per
+       cell at the fabric and at the TX pins within 19.6, and the RTL
+       assertion ``tx_fifo_room``. Depths 4 and 8 were only synthesized
+       (runs ``seg_port-synth-d4`` and ``seg_port-synth-d8``).
    * - R2
      - Back-to-back egress cells arrive while reads run at the TX pace.
        Writes collide with reads three times a cell, and a two-word write
@@ -41,8 +42,9 @@ First review
      - serious
      - There is no write queue. A write always wins its bank and the read
        waits, now by the two-word read window (S6).
-     - Directed run with back-to-back egress cells during release, buffer
-       contents checked against the reference model.
+     - Bench run ``+test=egress``, with back-to-back egress cells on port
+       0 while it releases, every TX word checked against the cell that
+       the fabric delivered, and the RTL assertion ``bank_conflict``.
    * - R3
      - Because 956 = 59 x 16 + 12, the correction-field word moves through
        four places in its cell. A per-cell stamp breaks the 6-cycle rule
@@ -53,8 +55,9 @@ First review
      - The correction-field word is stamped at E0 and corrected against its
        own ingress time, now split between ingress and egress (S4), with
        the constant latency of S5.
-     - Cases with the word at each of its four places, corrected field
-       against the model, stamp-to-FIFO latency by assertion.
+     - Bench run ``+test=ptp``, with the word at each of its four places
+       and every field change checked against the word's pin-to-pin time,
+       and the RTL assertion ``correction_latency``.
    * - R4
      - The source RX clock runs 20 ppm fast and the egress TX clock 20 ppm
        slow. 2,047 extra cells a second fill the 2.5 spare slots in 1.2
@@ -62,8 +65,9 @@ First review
      - serious
      - The TX clock rate rule is stated for chip integration, and the late
        limit (R7) bounds the loss.
-     - Run with TX slower than RX (late and discard counters move, no
-       credit is lost) and with TX faster (gaps in ``tx_valid``, no loss).
+     - Bench runs ``+test=tx_clock +variant=0`` and ``+variant=1``, with
+       a TX clock 3% slow (late and discard counters move, no credit is
+       lost) and one 3% fast (gaps in ``tx_valid``, no loss).
    * - R5
      - Port 3 holds 20 cells with 8 credits unused in the fabric. After a
        core reset it grants 30 more, so the fabric holds 38 credits for 30
@@ -72,8 +76,10 @@ First review
      - Link signals ``fabN_port_ready`` and ``fabN_fabric_ready``. While
        either is low, both ends hold their credits at reset values, no
        cell starts and an open cell is dropped. S3 completes the rule.
-     - Core reset and fabric reset, each in mid-traffic with an access in
-       the first cycle after it, credit counts checked by assertion.
+     - Bench runs ``+test=reset_core`` and ``+test=reset_fabric``, each
+       in mid-traffic with a transfer in the first cycle after the reset,
+       credit accounts kept by the bench's fabric, and the RTL assertion
+       ``credit_bound``.
    * - R6
      - A time step back of 1 ms holds every waiting cell for 1 ms. A step
        forward of 1 s puts 1 s into correction fields, the filter and the
@@ -83,8 +89,9 @@ First review
        ingress time of cells from the previous epoch. Loads are spaced by
        more than the largest residence. S2 settles where the epoch comes
        from.
-     - Loads forward and back while cells wait, release times and
-       corrections checked against the model.
+     - Bench run ``+test=tod``, with loads 5 us forward and 3 us back
+       while cells wait, release times and corrections checked by the
+       bench.
    * - R7
      - Port 5's TX clock stops for 2 us. The buffer fills, and afterwards
        every cell leaves about 586 ns late with no headroom left.
@@ -92,8 +99,10 @@ First review
      - A head cell later than ``LATE_LIMIT`` is discarded whole, counted,
        and its credit returned. The target delay returns only with a TX
        clock faster than the source (see the changes below).
-     - Run with a stopped TX clock that then runs faster than the source,
-       showing discards and the return to the target delay.
+     - Bench run ``+test=tx_clock +variant=1``, with port 0's TX clock
+       stopped for 800 ns and then 3% fast, its discards counted and its
+       last ten cells within ``LATE_LIMIT`` plus 10 ns of its best
+       latency.
    * - R8
      - About 3,150 signals turn the corner to the lower arm. The router
        derates M2 to M7 by 0.25 and sees 2,960 tracks, so the cut stands
@@ -101,8 +110,10 @@ First review
      - serious
      - The strip is widened to 80 um. The router then sees about 4,250
        tracks and the cut stands near 74%.
-     - First top placement and global route, with the congestion map of
-       the cut and zero overflow.
+     - Runs ``seg_top-place-01`` to ``seg_top-place-05``, with the
+       congestion map of the cut (11 tracks of global-route overflow left
+       in run 05), and the routed top with no router violation (run
+       ``seg_top-route-07``).
    * - R9
      - An outline sized from the pre-layout area (3,500 um2 at 56%, 6,250
        um2) ends at 60 to 69% once scan, the trees, repair and RX delay
@@ -110,7 +121,9 @@ First review
      - serious
      - The outline is sized from 1.16 times the scan netlist's area, about
        7,250 um2 (125 x 58 um), and the die regrown to 406 x 568 um.
-     - Utilisation check on the placed and routed partition against 56%.
+     - Partition floorplan check (``scripts/check_floorplan.py``, 52 to
+       56%) on the routed partition in ``make signoff``, and sign-off's
+       utilisation figure (run ``seg_port-signoff-02``).
    * - R10
      - A partition at its 80 ps limit (255 to 335 ps) with top arrivals of
        300 to 330 ps gives 110 ps of flat skew.
@@ -119,19 +132,21 @@ First review
        for the shift between corners. The top is balanced to the routed
        partition at each corner, and the SRAM clock pins hang on the
        register tree.
-     - Flat skew and insertion report at SS and FF on the routed
-       hierarchy.
+     - Hierarchy report (``make check-hierarchy``) with flat skew and
+       insertion at SS and FF on the routed hierarchy.
    * - R11
      - The strip runs only beside the notch, so the histogram SRAMs of
        ports 5 to 7 have no place beside their partitions.
      - minor
      - They stand in the lower arm beside their partitions, and the lower
        arm's width counts them.
-     - Floorplan check of macro places and orientation.
+     - Top floorplan check (``scripts/check_top_floorplan.py``) of macro
+       places and orientation, in ``make signoff``.
 
 R8 and R9 rest on the plan's cell estimates. The specification has since
-redone the outline by the same rule from the first synthesis, and the
-covering checks apply to its figures (see the changes below).
+redone the outline by the same rule from the synthesized netlist and fixed
+it at RTL freeze, and the covering checks apply to its figures (see the
+changes below).
 
 Second review
 =============
@@ -155,8 +170,10 @@ is now settled as the specification states.
      - serious
      - ``TX_RATE`` resets to the nominal rate plus 200 ppm (0xD1A1). The
        TX FIFO reservation sets the long-term rate.
-     - Workload run with a source 20 ppm fast and its TX clock locked to
-       it, with no cell discarded.
+     - Bench run ``+test=workload``, with source and TX clock at the
+       nominal rate and no cell late or discarded, and the reset value of
+       ``TX_RATE`` read in ``+test=hist``. No run has a source 20 ppm
+       fast.
    * - S2
      - After one block's core reset its epoch bit restarts and no longer
        matches the other blocks, so cells between them get the wrong step.
@@ -164,9 +181,9 @@ is now settled as the specification states.
      - The epoch bit is loaded with the time from the synchronisation unit
        (``sync_tod_epoch``). ``fabN_port_ready`` stays low until the first
        load after the reset, and that load's step is recorded as zero.
-     - Core reset in mid-traffic followed by a load, with
-       ``fabN_port_ready`` low until it, a zero step, and later releases
-       and corrections against the model.
+     - Bench run ``+test=reset_core``, with ``fabN_port_ready`` low until
+       the load after the reset, ``STEP_LOW`` 0 after it, and the later
+       releases and corrections checked by the bench.
    * - S3
      - The fabric resets while the buffer still holds cells, and on return
        it receives 30 new credits, more than there are free slots.
@@ -174,9 +191,10 @@ is now settled as the specification states.
      - When ``fabN_fabric_ready`` falls, ``fabN_port_ready`` goes low and
        stays low until the buffer holds no cell. Only then are the 30
        credits granted.
-     - Fabric reset in mid-traffic with a full buffer, with
-       ``fabN_port_ready`` low until ``FILL_LEVEL`` is 0 and the credits
-       held by the fabric never above the free slots.
+     - Bench run ``+test=reset_fabric`` on ports 0 and 6 in mid-traffic,
+       with ``fabN_port_ready`` low until the stored cells are out and the
+       egress credits held by the bench's fabric never above the 30
+       slots.
    * - S4
      - The header leaves when payload word 0 arrives, before the
        correction-field word, so it cannot carry that word's ingress
@@ -185,9 +203,9 @@ is now settled as the specification states.
      - At ingress the builder subtracts the word's ingress offset from the
        correction field and patches the CRC. Egress adds its stamp minus
        the header time. The header carries no offset.
-     - Cases at each of the four places of the word, including the one
-       whose CRC word falls in the next cell, with field and CRC checked
-       against the model.
+     - Bench run ``+test=ptp``, with the word at each of its four places,
+       including the one whose CRC word falls in the next cell, and field
+       and CRC checked at the fabric and at the TX pins.
    * - S5
      - Writing the TX FIFO in pairs as words arrive puts the corrected
        field first or second in its pair, so its latency varies.
@@ -195,8 +213,9 @@ is now settled as the specification states.
      - Pairs are formed by frame word index. The correction-field word has
        the odd index 9, so it is always second in its pair or alone, and
        enters the FIFO a constant 6 cycles after its stamp.
-     - Assertion of the 6-cycle latency on every corrected message, and
-       the pairing rule checked against the model.
+     - The RTL assertion ``correction_latency`` on every corrected word,
+       and the pairing rule in the model's unit tests
+       (``tests/test_model.py``).
    * - S6
      - Fabric words spaced one cycle apart land each time on the bank of
        the next read, which halves the buffer's read rate.
@@ -204,8 +223,9 @@ is now settled as the specification states.
      - The read scheduler issues the oldest unissued word of a two-word
        window whose bank the writer does not use, and a prefetch queue
        restores the order.
-     - Directed run with spaced fabric writes during release, with the TX
-       rate and cycles per cell held.
+     - Bench run ``+test=egress``, with fabric words every second cycle
+       on port 0 while it releases, no cell late or discarded and the
+       release latency within its 10-ns spread.
 
 Changes after the reviews
 =========================
@@ -222,11 +242,12 @@ specification states each of them. They have not had a review of their own.
    * - The partition places 27,197 cells with about 9,950 flops (runs
        ``seg_port-place-01`` and ``seg_port-place-02``), against 24,000
        and 5,900 planned.
-     - The outline grows to 152.9 x 71.8 um and the die to about 484 x 678
-       um, with a 92-um strip and a 257-um lower arm. The corner cut
-       falls to about 63% of the router's tracks, and the longest partition
-       to bank route grows to near 800 um. ``CROSS_DEPTH`` = 6 brings the
-       synthesized partition nearest 24,000 cells (24,275).
+     - The outline grows to 152.658 x 71.820 um, fixed at RTL freeze, and
+       the top's box to 486.432 x 680.940 um, with an 80-um strip and a
+       278.4-um lower arm. The corner cut falls to about 70% of the
+       router's tracks, and the longest partition to bank route grows to
+       near 800 um. ``CROSS_DEPTH`` = 6 brings the synthesized partition
+       nearest 24,000 cells (24,275, run ``seg_port-synth-d6``).
    * - The cell builder queues a header behind the last payload word of
        the previous cell, in two places.
      - A cell whose payload word 0 finds both places taken is dropped and
@@ -254,5 +275,6 @@ specification states each of them. They have not had a review of their own.
        gives each port's fabric pipeline a registered copy of the core
        reset. The read latency stays 3 cycles. ``fabN_fabric_ready`` must
        now stay low for at least 6 cycles each time it falls (4 with one
-       stage). Covered by the bench's workload, ``reset_fabric`` and
-       ``reset_core`` runs and by the next top placement.
+       stage). Covered by the bench's ``workload``, ``reset_fabric`` and
+       ``reset_core`` runs and by the routed top, which meets setup from
+       run ``seg_top-route-04`` on.

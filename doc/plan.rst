@@ -18,9 +18,9 @@ framer's TX clock, both 818.7 MHz and asynchronous to the core and to each
 other.
 
 Figures that rest on the plan's estimates and not yet on a run are marked
-as estimates. The sizes have been redone from the first synthesis of each
-level, and *Sizes and floorplan* says which figures come from a run and
-which are still estimates.
+as estimates. The sizes have been redone from the synthesized netlists and
+fixed at RTL freeze, and *Sizes and floorplan* says which figures come from
+a run and which are still estimates.
 
 
 Levels
@@ -40,26 +40,27 @@ and Liberty.
      - Contents
    * - ``seg_port``
      - ``u_port0`` to ``u_port7``
-     - 27,197 placed, each (plan 24,000)
+     - 24,394 synthesized, each (plan 24,000)
      - RX capture, RX crossing FIFO, frame aligner, cell builder, fabric
        channels and credits, buffer writer, release scheduler, egress
        pipeline, TX crossing FIFO, TX output, histogram update, port
        registers
    * - ``seg_top``
      - top
-     - 18,523 of its own, synthesized (plan 17,000)
+     - 18,482 of its own, synthesized (plan 17,000)
      - time-of-day counter, 16 buffer SRAMs and 8 histogram SRAMs behind
        wrappers, bank interfaces, fabric and register pipelines, AHB-Lite
        slave
 
-The partition's figure is from run ``seg_port-place-02``, after scan and
-placement but before the clock tree and repair. It synthesizes to between
-24,217 and 27,404 cells, depending on the synthesis goal, with about 9,950
-flops. The top's figure is from its synthesis with two fabric register
-stages, with the partitions as black boxes (8,215 registers, of which about
-2,180 belong to the second stage). The requirements estimate 8 x 24,000 +
-17,000 = 209,000 placed cells. These figures give about 8 x 27,200 + 18,523
-= 236,123, with 24 SRAM macros (estimate until the top is placed).
+The partition's figure is from its synthesis in run ``seg_port-cts-02``,
+on the RTL that has not changed since. Earlier syntheses gave 24,217 to
+27,404 cells, depending on the synthesis goal, with about 9,950 flops. The
+top's figure is from its synthesis with two fabric register stages, with
+the partitions as black boxes (8,215 registers, of which about 2,180 belong
+to the second stage), as run ``seg_top-signoff-01`` recorded it. The
+requirements estimate 8 x 24,000 + 17,000 = 209,000 placed cells. The
+routed hierarchy holds 315,895 logic cells besides the 24 SRAM macros (run
+``seg_top-eco-05``), much of the growth being hold buffers.
 
 The partition's sizing parameter is ``CROSS_DEPTH``, the number of RX
 crossing FIFO entries (default 6, accepted 4 to 8). It is set from the
@@ -877,12 +878,10 @@ chain ends on the first stage of a synchroniser.
 Sizes and floorplan
 ===================
 
-The partition's inputs below come from its first placements, runs
-``seg_port-place-01`` to ``seg_port-place-05`` (``CROSS_DEPTH`` = 6), and
-the top's from its latest synthesis, with the partitions as black boxes. The
-top has not been placed, so every figure of the die is an estimate, which
-the first top placement checks. Each table keeps its inputs apart from its
-derivation, so a later run replaces the inputs and the derivation stays.
+The partition's outline is derived below from its frozen netlist, and the
+top's die from the partition's outline. The flow builds both as they are
+derived here, and the routed top of run ``seg_top-eco-07`` stands on them.
+Each table keeps its inputs apart from its derivation.
 
 Partition outline
 -----------------
@@ -898,43 +897,46 @@ is fixed at RTL freeze as the numbers that rule gave for the frozen netlist.
      - Value
      - Basis
    * - cells, synthesized
-     - 24,878
-     - run ``seg_port-place-01`` (plan 24,000)
+     - 24,394
+     - run ``seg_port-cts-02`` (plan 24,000)
    * - flops
-     - 9,950
-     - run ``seg_port-place-01`` (plan 5,900)
-   * - synthesized cell area
-     - 4,458 um2
-     - run ``seg_port-place-01``
+     - 9,951
+     - the frozen netlist (plan 5,900)
    * - scan netlist area
-     - 5,182 um2
-     - every flop as its scan twin, run ``seg_port-place-01``
+     - 5,175.1 um2
+     - every flop as its scan twin
    * - growth to the routed design
      - x 1.16
      - midpoint of the 8 to 24% that scan, the trees, repair and RX
        delay matching add
    * - routed cell area
-     - 6,011 um2
-     - 1.16 x 5,182
+     - 6,003 um2
+     - 1.16 x 5,175.1
    * - core at 56% utilisation
-     - 10,734 um2
-     - 6,011 / 0.56
+     - 10,720 um2
+     - 6,003 / 0.56
    * - core
-     - 151.8 x 70.7 um
-     - run ``seg_port-place-01``, at the plan's aspect ratio of 2.155
-       (125 x 58 um), rounded up to whole rows and sites
+     - 151.578 x 70.740 um (10,722.6 um2)
+     - at the plan's aspect ratio of 2.155 (125 x 58 um), rounded up to
+       whole rows and sites
    * - partition outline
-     - 152.9 x 71.8 um
+     - 152.658 x 71.820 um (10,963.9 um2)
      - the core and a margin of 0.54 um on each side
-   * - utilisation after placement
-     - 50.3%
-     - run ``seg_port-place-05``, before the clock tree and repair
+   * - utilisation after routing
+     - 54.5%
+     - run ``seg_port-eco-02``
+
+The flow takes the core and the die as fixed numbers (``DIE_AREA`` and
+``CORE_AREA``), so that no synthesis setting moves the partition and with
+it the whole top. The specification's outline goal for the partition is
+11,070 um2.
 
 The plan's figures (3,500 um2 of cells, an outline of 125 x 58 um) are
-replaced by these. The first synthesis at the balanced goal gave 27,404
-cells and 4,757 um2, and would have made the outline about 3% larger in
-each direction. Runs ``seg_port-place-03`` to ``seg_port-place-05``
-synthesize at high effort (24,217 cells) and size the core by the same rule.
+replaced by these. The first placements applied the same rule to earlier
+netlists. In run ``seg_port-place-01`` a scan netlist of 5,182 um2 (24,878
+cells) gave 152.9 x 71.8 um, and the first synthesis at the balanced goal
+(27,404 cells, 4,757 um2) would have made the outline about 3% larger in
+each direction.
 
 The flops are well above the plan's 5,900 because the FIFOs, the egress
 pipeline and the prefetch queue are wide. The TX FIFO holds about 2,100
@@ -943,23 +945,12 @@ the egress pipeline 1,340 and the prefetch queue 1,040 (8 words of 128
 bits). The cell count still lands near the plan, because most of the other
 logic is narrow (see *Levels*).
 
-The clock tree, repair and the RX delay matching are still to come, so
-utilisation rises from 50.3% toward 56%. If growth reaches 24%, it rises to
-56% x 1.24 / 1.16 = 60%. The routed partition checks it.
-
-At RTL freeze the rule gave a core of 151.578 x 70.740 um (10,722.6 um2)
-and a die of 152.658 x 71.820 um (10,963.9 um2) for a scan netlist of
-5,175.1 um2. The flow now takes these as fixed numbers (``DIE_AREA`` and
-``CORE_AREA``), so that no synthesis setting moves the partition and with
-it the whole top. The specification's outline goal for the partition is
-11,070 um2.
-
 The floorplan check accepts a routed utilisation of 52 to 56%. The frozen
 scan netlist fills 48.3% of the core, and the least growth of 8% that
 scan, the trees and repair add takes it to 52.2%. A lower figure means
 cells were lost or the outline grew, and a partition about 7% larger than
-planned already fails. The routed partition of run ``seg_port-eco-02``
-has 54.5%.
+planned already fails. The test suite judges the placed partition against
+48% instead, because the trees and repair are not yet in it.
 
 Die
 ---
@@ -1042,11 +1033,10 @@ Regions
   fabric channel is placed along that route, halfway between the partition
   and the row.
 
-The top's own 18,523 cells (synthesized with two fabric register stages,
-plan 17,000) take about 3,040 um2 (27,807 um2 less the macros' 24,767 um2),
-far less than the strip's
-32,200 um2 beside the notch (80 x 402.6 um), so the top's regions are sized
-by routing, not by cell area.
+The top's own cells, 18,482 synthesized (plan 17,000), fill 7,929 um2
+once routed with their trees and repair (run ``seg_top-signoff-02``), far
+less than the strip's 32,200 um2 beside the notch (80 x 402.6 um), so the
+top's regions are sized by routing, not by cell area.
 
 Channels
 --------
@@ -1054,10 +1044,10 @@ Channels
 Channels between hardened blocks and macros are at most 12 um wide (the
 requirements, section 6).
 
-* Between partitions they are 10 um, which is 37 rows of 0.27 um. They hold
-  the repeaters of the top's M7 traffic over the column, which then runs at
-  most 82 um between repeaters, and the partitions' clock entry. 2 um stay
-  below the limit.
+* Between partitions they are 10.26 um, which is 38 rows of 0.27 um. They
+  hold the repeaters of the top's M7 traffic over the column, which then
+  runs at most 82 um between repeaters, and the partitions' clock entry.
+  1.74 um stay below the limit.
 * Inside a bank tile the strip is 12 um, the limit itself. It holds up to
   about 400 flops of the bank interface and, at five hold buffers for each of the
   276 SRAM inputs, about 1,400 buffers. That is about 200 um2, 20% of the
@@ -1066,9 +1056,9 @@ requirements, section 6).
 Corner cut
 ----------
 
-The traffic from ports 0 to 4 to the lower arm crosses the line at y = 257
-um, over the column and the strip. The global router derates M2 to M7 by
-0.25 on this platform, so it sees 0.75 of each layer's tracks.
+The traffic from ports 0 to 4 to the lower arm crosses the line at y =
+278.4 um, over the column and the strip. The global router derates M2 to
+M7 by 0.25 on this platform, so it sees 0.75 of each layer's tracks.
 
 .. list-table:: Signals through the cut
    :header-rows: 1
@@ -1112,27 +1102,28 @@ um, over the column and the strip. The global router derates M2 to M7 by
      - Raw
      - Seen (x 0.75)
      - Less straps (about 20%)
-   * - column, 152.9 um
+   * - column, 152.7 um
      - M7 (0.064)
-     - 2,389
-     - 1,792
-     - 1,433
-   * - strip, 92 um
+     - 2,385
+     - 1,789
+     - 1,431
+   * - strip, 80 um
      - M3 (0.036), M5 (0.048), M7 (0.064)
-     - 5,910
-     - 4,432
-     - 3,546
+     - 5,139
+     - 3,854
+     - 3,083
    * - total
      -
-     - 8,299
-     - 6,224
-     - 4,979
+     - 7,524
+     - 5,643
+     - 4,514
 
-The cut then stands at 3,155 / 4,979 = 63% of what the router sees. This is
-still the floorplan's main risk. A strip narrower than about 45 um would put
-it above 100%. The first top placement shows the congestion map of the cut,
-and the strip is widened or the die grown if global routing overflows
-there.
+The cut then stands at 3,155 / 4,514 = 70% of what the router sees. A strip
+narrower than about 45 um would put it above 100%. The first top
+placements drew the congestion map of the cut (runs ``seg_top-place-01`` to
+``seg_top-place-05``), and run 05 left 11 tracks of global-route overflow
+next to the notch corner. The routed top has no router violation (run
+``seg_top-route-07``).
 
 Pins
 ----
@@ -1149,7 +1140,7 @@ Pins
      - RX and TX line, port 0 north to port 7 south, each port's RX group
        above its TX group, each clock in the middle of its bus
      - 2,136
-     - 3.2 per um on 678 um, 9% of the M4 and M6 tracks
+     - 3.1 per um on 681 um, 9% of the M4 and M6 tracks
    * - south
      - fabric channels and link, each port below its bank tile
      - 2,144
@@ -1339,8 +1330,8 @@ these reasons:
 - The TX checker of the testbench takes every word at that rising edge
   (the falling edge of ``txN_clk``), checks there that ``txN_clk_fwd`` is
   high, and compares the word, its parity and ``txN_valid`` with the
-  expected stream. Every run of the testbench checks all eight ports in
-  this way.
+  expected stream. The workload run checks all eight ports in this way,
+  and every other run the ports that carry its traffic.
 
 Partition port budgets
 ----------------------
