@@ -38,3 +38,9 @@ seg_top-signoff-02,seg_top,sign-off,0.019,0.000,0.010,0,0,7929,runs/seg_top/sign
 seg_top-route-07t,seg_top,detailed route (clock tree trial; hierarchy report and ir check alone),-,-,-,2167,-,-,runs/seg_top/clock_01.rst
 seg_top-route-07,seg_top,detailed route,0.016,0.000,0.004,2167,0,-,runs/seg_top/clock_01.rst
 seg_top-eco-07,seg_top,ECO on the routed database,0.016,0.000,0.009,0,0,-,runs/seg_top/clock_01.rst
+seg_port-eco-03,seg_port,ECO on the routed database (clean checkout),0.048,0.000,0.010,0,0,5806,runs/seg_top/signoff_03.rst
+seg_port-signoff-03,seg_port,sign-off (clean checkout),0.047,0.000,0.006,0,0,5806,runs/seg_top/signoff_03.rst
+seg_top-route-08,seg_top,detailed route (clean checkout),0.016,0.000,0.004,2167,0,-,runs/seg_top/signoff_03.rst
+seg_top-eco-08,seg_top,ECO on the routed database (clean checkout),0.016,0.000,0.009,0,0,8191,runs/seg_top/signoff_03.rst
+seg_top-signoff-03,seg_top,sign-off (clean checkout; ir fails),0.016,0.000,0.009,0,0,8191,runs/seg_top/signoff_03.rst
+seg_top-eco-08t,seg_top,ECO trial (clock buffers at macro rows eased; slack and ir alone),-,-,-0.005,0,-,-,runs/seg_top/signoff_03.rst

@@ -1,31 +1,31 @@
 name,figure,value
 seg_port,bench_cycles_per_cell,19.5459
-seg_port,cell_area_um2,5843.12
+seg_port,cell_area_um2,5806.28
 seg_port,core_area_um2,10722.6
 seg_port,die_area_um2,10963.9
 seg_port,excepted_endpoints,1530
 seg_port,exceptions,26
-seg_port,hold_slack_ns,0.009978
+seg_port,hold_slack_ns,0.006314
 seg_port,max_delays_ns,1
 seg_port,multicycles,-1
 seg_port,period_ns,1
-seg_port,power_mw,8.10366
+seg_port,power_mw,7.85686
 seg_port,setup_slack_ns,0.047356
 seg_port,synth_cells,24394
 seg_port,timed_endpoints,40916
-seg_port,wire_length_um,167774
+seg_port,wire_length_um,167461
 seg_top,bench_cycles_per_cell,19.5459
-seg_top,cell_area_um2,7767.64
+seg_top,cell_area_um2,8191.44
 seg_top,core_area_um2,328714
 seg_top,die_area_um2,331231
 seg_top,excepted_endpoints,2248
 seg_top,exceptions,12
-seg_top,hold_slack_ns,0.011166
+seg_top,hold_slack_ns,0.008917
 seg_top,max_delays_ns,1
 seg_top,multicycles,-1
 seg_top,period_ns,1
-seg_top,power_mw,267.973
-seg_top,setup_slack_ns,0.016008
+seg_top,power_mw,268.842
+seg_top,setup_slack_ns,0.015752
 seg_top,synth_cells,18482
-seg_top,timed_endpoints,51184
-seg_top,wire_length_um,2.23956e+06
+seg_top,timed_endpoints,51496
+seg_top,wire_length_um,2.36463e+06
