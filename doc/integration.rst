@@ -20,7 +20,7 @@ Outline
 
 The outline is an L in a bounding box of 486.432 x 680.940 um, with a
 notch of 246.834 x 402.570 um cut from its north-east corner for the
-chip's synchronisation unit (run ``seg_top-eco-06``). Its vertices, in um
+chip's synchronisation unit (run ``seg_top-eco-08``). Its vertices, in um
 from the south-west corner:
 
 =========  ===========  ==========
@@ -48,7 +48,7 @@ Every signal pin is a rectangle reaching 0.084 um into the die from its
 edge, as wide as a wire of its layer. The pins on the notch's west face
 stand 0.1 um back from it, because the router takes the cut-away corner as
 an obstruction. The positions below are those of the routed layout of run
-``seg_top-eco-06``, and the LEF of the hand-off is the reference.
+``seg_top-eco-08``, and the LEF of the hand-off is the reference.
 
 .. list-table::
    :header-rows: 1
@@ -187,16 +187,16 @@ Insertion and skew
 The skew report gives, for the run it names, the core clock's insertion
 and skew across the whole hierarchy at SS and FF, the arrival at each
 group of registers, and the insertion of every line clock, each with the
-specification's limit. In run ``seg_top-eco-06`` the core clock's latest
-registers, those of ``u_port7``, lie a few ps past the insertion limit at
-SS, which stands open (see *Estimates and open items*). Every other clock
-figure passes at both corners.
+specification's limit. In run ``seg_top-signoff-03`` the core clock's
+latest register lies 547.5 ps (SS) and 370.2 ps (FF) after the
+``core_clk`` pin, against the limit of 595 ps, and every clock figure
+passes at both corners.
 
 The core interfaces are timed against the mean arrival of ``core_clk`` at
-the top's interface registers. Sign-off measured that mean at 553.5 ps
-(SS), 420.0 ps (TT) and 344.2 ps (FF) after the ``core_clk`` pin, with
-every interface register within 27.7 ps of it at SS (run
-``seg_top-signoff-02``). Balance the chip's clock tree so that the fabric,
+the top's interface registers. Sign-off measured that mean at 503.5 ps
+(SS), 394.9 ps (TT) and 331.9 ps (FF) after the ``core_clk`` pin, with
+every interface register within 30.0 ps of it at any corner (run
+``seg_top-signoff-03``). Balance the chip's clock tree so that the fabric,
 the synchronisation unit and the AHB-Lite master see their clock edge that
 much later than the block's ``core_clk`` pin, which is to say treat the pin
 as one clock sink with that insertion delay at each corner. Any
@@ -317,11 +317,13 @@ the mean arrival, and that the block's outputs can change right after it.
      - asserted asynchronously
      - 1.0 ns from the pin to its synchroniser, hold not timed
 
-The block meets every budget with positive slack at SS and FF in run
-``seg_top-signoff-02``, and the least setup margin is on ``ahb_hready``
-(+20.3 ps at SS). The flat timing of the same layout across the hierarchy
-(run ``seg_top-eco-06``), which also reaches the RX capture flops inside
-the partitions, passes setup and hold at SS and FF.
+The block meets every budget with positive slack at SS, TT and FF in run
+``seg_top-signoff-03``: setup +15.8 ps and hold +8.9 ps at the worst mode
+and corner. The flat timing of the same layout across the hierarchy, which
+also reaches the RX capture flops inside the partitions, gives setup
++15.5 ps at SS and hold +22.0 ps (SS) and +6.1 ps (FF). Its worst setup
+paths are the RX inputs, whose data the top delays by about 200 ps of hold
+padding for the shift mode.
 
 The drivers and loads of the constraints are a ``BUFx4_ASAP7_75t_R`` on
 every input and 5 fF on every output. A stronger load or a weaker driver
@@ -487,10 +489,10 @@ from M8.
 The static drop is judged with ideal supplies at feed points on the M7
 straps, one every 43.2 um across the straps and along them, which
 ``flow/seg_top/feed_points.py`` writes into ``signoff/seg_top_feeds.toml``
-from the routed grid. Feed the straps at least that densely. In run
-``seg_top-signoff-02`` the 132 VDD points lay on that pitch and the 111
-VSS points half a pitch from them both ways. The drop of the chip's own
-grid up to the feed points comes on top of the figures below.
+from the routed grid. Feed the straps at least that densely, both rails
+alike: the 132 VDD points lie on that pitch, and each of the 132 VSS
+points on the VSS strap beside a VDD point, 1.35 um away. The drop of the
+chip's own grid up to the feed points comes on top of the figures below.
 
 The 3% allowed per rail at SS is shared between the levels, because their
 drops add: 1.0% inside a partition and 2.0% in the top.
@@ -499,16 +501,17 @@ drops add: 1.0% inside a partition and 2.0% in the top.
 Level              VDD              VSS              Limit    Run
 =================  ===============  ===============  =======  =========================
 partition          0.33%            0.25%            1.0%     ``seg_port-signoff-02``
-top                1.73% (10.9 mV)  2.41% (15.2 mV)  2.0%     ``seg_top-signoff-02``
+top                1.82% (11.5 mV)  2.06% (13.0 mV)  2.0%     ``seg_top-signoff-03``
 =================  ===============  ===============  =======  =========================
 
-The top's VSS drop misses its share. Its worst point is a clock buffer of
-the partitions' trunk beside ``u_port7`` (162.2, 73.4 um), in the
-lower-left corner, which the VSS feed points reach from farther away. The
-two levels together stay within the 3% on both rails.
+The top's VSS drop misses its share by 0.06%. Its worst points are leaf
+buffers of the core clock tree at the first site of a row beside an SRAM,
+the worst ``clkbuf_leaf_8_core_clk`` (182.79, 157.68 um), east of the
+histogram SRAM of port 6. The two levels together stay within the 3% on
+both rails.
 
-The block draws 269 mW at SS on the sustained workload of the testbench
-(run ``seg_top-signoff-02``). Of this, 108 mW are the SRAMs at the figures
+The block draws 268.8 mW at SS on the sustained workload of the testbench
+(run ``seg_top-signoff-03``). Of this, 108 mW are the SRAMs at the figures
 that the requirements give (6 mW for each ``fakeram_256x128`` and 1.5 mW
 for each ``fakeram7_256x32``), so the total is an estimate.
 
@@ -521,7 +524,7 @@ on ``scan_in[3N + i]``, runs through chain i of ``u_portN`` (0 core, 1 RX,
 2 TX) and leaves on ``scan_out[3N + i]``. The top's own core flops follow
 the partition on the chains 3N. A chain never mixes clock domains and
 never ends on the first stage of a synchroniser. The scan shift simulation
-of run ``seg_top-eco-06`` (``make check-scan-shift-top``) traced these
+of run ``seg_top-signoff-03`` (``make check-scan-shift-top``) traced these
 lengths and shifted 64 bits through every chain:
 
 ====  =============  ===============  ===============
@@ -570,19 +573,23 @@ SPEF of each corner and the SDC of both modes under ``build/handoff/``,
 and lists each file it wrote. ``make check-hierarchy`` writes the skew
 report as ``doc/skew_report.rst``.
 
+The top's LEF keeps the bounding box as its size, because the kit's
+technology LEF has no overlap layer for an L outline. Its obstructions
+cover the L's body on every layer up to M7 and leave the notch open, and
+each pin on the notch's west face, set back 0.1 um from it, has a free M4
+strip out to the face. M8 and M9 are free over the whole block. The top's
+Liberty is written from the routed top with the partitions' Liberty of the
+same corner, each corner in a session of its own. ``make
+check-views-seg_top`` reads every view back against the netlist and the
+die. The SRAMs have a typical Liberty only, so the top's SS and FF views
+are estimates through them.
+
 
 Estimates and open items
 ========================
 
-The block is not signed off. These items stand open:
-
-* The core clock's insertion at SS, at the registers of ``u_port7``, is
-  a few ps past the specification's limit (the skew report).
-* The top's static drop on VSS misses its share (see *Power*).
-* Sign-off's well check reports the partitions' n-wells without taps,
-  while it does not see the taps inside a hardened block. The partition's
-  own run passes the same check on the same GDS, so this is counted as a
-  fault of the check.
+The block is not signed off. One item stands open: the top's static drop
+on VSS, 2.06% against its share of 2.0% (see *Power*).
 
 These figures are estimates:
 

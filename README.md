@@ -11,84 +11,85 @@ partitions (`seg_port`, `u_port0` to `u_port7`) and 24 SRAMs.
 
 ![Routed seg_top](doc/images/seg_top_routed.png)
 
-The routed top after its ECO round, run `seg_top-eco-06`: the partitions in
-their column on the west edge, the 16 buffer SRAMs in the lower arm and the
-histogram SRAMs east of them, with the signal wires drawn (mostly M7). The
-picture is `build/seg_top/seg_top_routed_small.png`, which `make
-image-route-seg_top` draws and reduces to 32 colours.
+The routed top after its ECO round, run `seg_top-eco-08`: the partitions in
+their column on the west edge, the histogram SRAMs beside them and the 16
+buffer SRAMs in two rows of bank tiles in the lower arm, with the signal
+wires drawn (mostly M7). The picture is `build/seg_top/seg_top_routed_small.png`,
+which `make image-route-seg_top` draws and reduces to 32 colours.
 
 ## Status
 
-Figures below come from commit `8ce0125` (layout: runs `seg_top-route-06`,
-`seg_top-eco-06` and `seg_top-signoff-02`, with the bench of commit
-`b0b03f0`) and commit `2a5aa94` (partition: runs `seg_port-eco-02` and
-`seg_port-signoff-02`); each names its run in `runs/runs.csv`. The RTL has not
-changed since commit `674c2ab`.
+The figures below come from one `make signoff` run on a clean checkout of
+commit `6459518`, with `build/` linked to an empty folder (7,778 s, runs
+`seg_port-signoff-03` and `seg_top-signoff-03`, record
+`runs/seg_top/signoff_03.rst`). Later commits change documents, run records
+and the open list only. The RTL has not changed since commit `674c2ab`.
 
-- **seg_port**: rebuilt from an empty build folder to GDS with its ECO round
-  and views, and signed off: the whole run gave **SIGNOFF PASS**
-  (`runs/seg_port/signoff_02.rst`).
-- **seg_top**: routed to GDS with no router violation, ECO'd, and through two
-  whole sign-off runs. It is **not signed off**. In the second run setup and
-  hold pass in both modes at every corner, and so do the clocks, electrical,
-  DRC, routing, grid, equivalence, bench, coverage, mutants and gate-level
-  checks. Four items stay open in `signoff/pending` with their figures: the
-  VSS drop (2.41% against 2.0%), the n-well check inside the partitions (a
-  fault of the check), the recorded cell area and wire length, which the
-  denser power grid moved by 2% and 5%, and the core clock's insertion at the
-  latest partition register (602.6 ps against 595 ps, from the hierarchy
-  report). The
-  structure and crossing entries that the second run judged against an
-  older configuration pass since (`runs/seg_top/signoff_02.rst`).
-- **Hierarchy**: flat timing across both levels, the core clock's skew across
-  the hierarchy, and every port's RX spread and TX skew at the top pins pass
-  at SS and FF (`make check-hierarchy`); the insertion limit is missed as
-  above.
-- **RTL freeze** is declared below.
+- **seg_port** is signed off: its whole run gave **SIGNOFF PASS**.
+- **seg_top** is **not signed off**. Its whole run gave SIGNOFF FAIL on a
+  single item, the static IR drop on VSS (2.058% against the top's 2.0%, at
+  a leaf buffer of the core clock tree beside an SRAM). The other 28 checks
+  passed, among them setup and hold in both modes at every corner, clocks,
+  DRC, routing, LVS (n-wells included), equivalence, bench, coverage,
+  mutants and gate-level simulation. The item stands in `signoff/pending`
+  with its three attempts.
+- **Own checks** all passed in the same run, each after its bad input: flat
+  timing, insertion and skew across the hierarchy, RX spread and TX skew
+  (`doc/skew_report.rst`), utilisation and channels, SLVT share, scan shift
+  and four-state reset.
+- **Hand-off views** of both levels (GDS, LEF, Liberty at SS, TT and FF,
+  netlist, SPEF per corner, SDC of both modes) are built by `make
+  views-seg_top` and `make handoff` and were read back in the same run.
+  The top's LEF and Liberty are new; `doc/integration.rst` describes them.
+- **Release 1.0** is not declared, because the top is not signed off.
 
 ## Targets against results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput, worst port (`bench_cycles_per_cell`) | 19.6 core cycles per cell | 19.546 | `seg_top-signoff-02` |
-| Partition setup / hold slack, both modes, SS/TT/FF | >= 0 | +47.4 / +6.3 ps | `seg_port-signoff-02` |
-| Top setup / hold slack, both modes, SS/TT/FF | >= 0 | +19.5 / +10.3 ps | `seg_top-signoff-02` |
-| Flat setup over the hierarchy, SS | >= 0 | +2.8 ps | `seg_top-eco-06`, own report |
-| Flat hold over the hierarchy, SS / FF | >= 0 | +22.0 / +6.1 ps | `seg_top-eco-06`, own report |
-| Core clock insertion, latest register in the hierarchy, SS | 595 ps | **602.6 ps** (open) | `seg_top-eco-06`, own report |
-| Core clock skew across the hierarchy, SS / FF | 100 ps | 78.3 / 70.3 ps | `seg_top-eco-06`, own report |
-| Core clock skew within a partition, SS | 80 ps | 19.6 ps | `seg_top-eco-06`, own report |
-| Line clock insertion, RX / TX, SS | 350 ps | 162.8 / 100.2 ps | `seg_top-eco-06`, own report |
-| RX data-minus-clock spread, worst port, SS / FF | 120 ps | 12.5 / 10.6 ps | `seg_top-eco-06`, own report, top pins |
-| TX edge minus forwarded clock fall, all ports, SS | +-100 ps | -24.0 to -14.6 ps | `seg_top-eco-06`, own report, top pins |
-| TX edge minus forwarded clock fall, all ports, FF | +-100 ps | -8.4 to -2.8 ps | `seg_top-eco-06`, own report, top pins |
-| Partition utilization | 56% | 54.5% | `seg_port-signoff-02` |
-| Top channels | 12 um | 10.3 um between partitions, at most 12 um elsewhere | `seg_top-eco-06`, `scripts/check_top_floorplan.py` |
-| SLVT share, whole hierarchy | 32% of cells | 4.25% of 317,140 cells | `seg_top-eco-06`, `scripts/slvt_share.py` |
-| Static IR drop, partition / top, SS | 1.0% / 2.0% | 0.33% / 1.73% VDD, **2.41% VSS** (open) | `seg_port-signoff-02` / `seg_top-signoff-02` |
-| Mutants caught, whole hierarchy, all / control | 85% / 70% | 93.3% / 80% | `seg_top-signoff-02` |
-| Lines / branches covered, top | 90% | 99.6% / 99.1% | `seg_top-signoff-02` |
-| Partition cells, synthesized | about 24,000 | 24,394 | `seg_port-signoff-02` |
-| Top cells of its own, synthesized | about 17,000 | 18,684 | `seg_top-route-06` |
-| Router violations, partition / top | 0 | 0 / 0 | `seg_port-signoff-02` / `seg_top-signoff-02` |
+| Throughput, worst port (`bench_cycles_per_cell`) | 19.6 core cycles per cell | 19.546 | `seg_top-signoff-03` |
+| Partition setup / hold slack, both modes, SS/TT/FF | >= 0 | +47.4 / +6.3 ps | `seg_port-signoff-03` |
+| Top setup / hold slack, both modes, SS/TT/FF | >= 0 | +15.8 / +8.9 ps | `seg_top-signoff-03` |
+| Flat setup over the hierarchy, SS | >= 0 | +15.5 ps | `seg_top-signoff-03`, own report |
+| Flat hold over the hierarchy, SS / FF | >= 0 | +22.0 / +6.1 ps | `seg_top-signoff-03`, own report |
+| Core clock insertion, latest register in the hierarchy, SS | 595 ps | 547.5 ps | `seg_top-signoff-03`, own report |
+| Core clock skew across the hierarchy, SS / FF | 100 ps | 79.5 / 68.0 ps | `seg_top-signoff-03`, own report |
+| Core clock skew within a partition, SS | 80 ps | 19.6 ps | `seg_top-signoff-03`, own report |
+| Line clock insertion, RX / TX, SS | 350 ps | 165.7 / 103.2 ps | `seg_top-signoff-03`, own report |
+| RX data-minus-clock spread, worst port, SS / FF | 120 ps | 20.0 / 8.8 ps | `seg_top-signoff-03`, own report, top pins |
+| TX edge minus forwarded clock fall, all ports, SS | +-100 ps | -24.7 to -17.5 ps | `seg_top-signoff-03`, own report, top pins |
+| TX edge minus forwarded clock fall, all ports, FF | +-100 ps | -8.8 to -4.2 ps | `seg_top-signoff-03`, own report, top pins |
+| Partition outline (goal) | 11,070 um2 | 10,963.9 um2 | `seg_port-signoff-03` |
+| Top bounding box (goal) | 334,500 um2 | 331,231 um2 | `seg_top-signoff-03` |
+| Partition utilisation | 52 to 56% | 54.5% | `seg_port-signoff-03` |
+| Top channels | 12 um | 10.26 um between partitions, at most 12 um elsewhere | `seg_top-signoff-03`, `scripts/check_top_floorplan.py` |
+| SLVT share, whole hierarchy | 32% of cells | 4.23% of 318,645 cells | `seg_top-signoff-03`, `scripts/slvt_share.py` |
+| Static IR drop, partition, SS | 1.0% | 0.33% | `seg_port-signoff-03` |
+| Static IR drop, top, SS, VDD / VSS | 2.0% | 1.82% / **2.06%** (open) | `seg_top-signoff-03` |
+| Mutants caught, whole hierarchy, all / control | 85% / 70% | 96.7% / 95% | `seg_top-signoff-03` |
+| Lines / branches covered, top | 90% | 99.6% / 99.1% | `seg_top-signoff-03` |
+| Partition cells, synthesized | about 24,000 | 24,394 | `seg_port-signoff-03` |
+| Top cells of its own, synthesized | about 17,000 | 18,482 | `seg_top-signoff-03` |
+| Router and DRC violations, partition / top | 0 | 0 / 0 | `seg_port-signoff-03` / `seg_top-signoff-03` |
 
 Figures for the SRAMs rest on their typical-only Liberty with a 10% derate and
-on the requirements' macro power, and are estimates.
+on the requirements' macro power, and are estimates. The top's extraction is
+one RC corner, so the hierarchy report's SS and FF figures differ in their
+cell Liberty alone.
 
 ## RTL freeze
 
 The RTL is frozen at commit `674c2ab`. The runs of this status took both
-levels to GDS on it, and none of them called for an RTL change. The scan
-netlist (the synthesized netlist with its flops swapped for scan flops, at
-the floorplan, runs `seg_port-eco-02` and `seg_top-route-05`) has:
+levels to GDS on it, and none of them called for an RTL change. The
+synthesized netlists have 24,394 cells (`seg_port`) and 18,482 cells of
+the top's own (`seg_top`). With every flop counted as its scan twin, the
+partition's cells take 5,175.1 um2 (floorplan log of run `seg_port-eco-03`),
+48.3% of its core.
 
-| Level | Cells | Cell area |
-|---|---|---|
-| `seg_port` | 24,433 | 5,184.5 um2 |
-| `seg_top`, own cells | 18,482 | 3,639.6 um2 |
-
-The top's outline (486.432 x 680.940 um, notch 246.8 x 402.6 um) follows from
-these through `flow/seg_top/outline.tcl`. A later RTL change needs a reason
+The partition's outline is fixed at the numbers that this netlist gave at
+freeze (152.658 x 71.820 um), and the top's box (486.432 x 680.940 um,
+notch 246.834 x 402.570 um) follows from the partition column's height
+through `flow/seg_top/outline.tcl`. `doc/plan.rst` derives both. A later RTL change needs a reason
 from a report, a review or a failing test.
 
 ## Using the repository
@@ -109,14 +110,27 @@ The whole sign-off, outside CI:
     make signoff
 
 It builds both levels from the committed files to GDS with their ECO rounds,
-runs `signoff run` whole on each, and then the project's own checks on the
-routed layouts, each after its failing case (`scripts/README.rst`).
+runs `signoff run` whole on each, builds and reads back the top's views,
+collects the hand-off views, and then runs the project's own checks on the
+routed layouts, each after its failing case (`scripts/README.rst`). It took
+7,778 s from an empty build folder. `SIGNOFF_FLAGS=--record` records the
+figures after a deliberate change, and `HIER_RUN` names the run in the skew
+report.
+
+Link `build/` to a folder outside the checkout before the first build, for
+example `mkdir -p /var/cache/colemanite/build && ln -s
+/var/cache/colemanite/build build`, and never commit it. The Makefile dates
+every unchanged committed file from its last commit
+(`scripts/restore_dates.py`), so a kept build folder is redone only where
+its inputs changed, and a new checkout does not start every stage again.
 
 Other targets (per level `L`, `seg_port` or `seg_top`): `synth-L`, `place-L`,
 `cts-L`, `route-L`, `finish-L`, `eco-L`, `views-L` (LEF, Liberty at three
 corners, netlist, SPEF, DEF, GDS and both modes' constraints under
-`build/L/abstract/`), `equiv-L`, `image-L`, `image-route-L`, and the checks
-`check-hierarchy`, `check-scan-shift`, `check-scan-shift-top` and
+`build/L/abstract/`), `handoff` (both levels' views under `build/handoff/`),
+`equiv-L`, `image-L`, `image-route-L`, `tree-report-seg_top`, and the checks
+`check-hierarchy` (which also writes `doc/skew_report.rst`),
+`check-views-L`, `check-scan-shift`, `check-scan-shift-top` and
 `check-reset-x`. `tools/README.rst` lists them with the tool that runs each.
 
 ## What the project needs
@@ -135,7 +149,7 @@ corners, netlist, SPEF, DEF, GDS and both modes' constraints under
 | `rtl/` | SystemVerilog: `common/` wrappers and crossings, `port/` the partition, `top/` the top |
 | `tb/` | self-checking top-level testbench, correct SRAM models in `tb/models/` |
 | `model/`, `tests/` | Python reference model of a port, its tests, and test cases |
-| `doc/` | specification (`plan.rst`), interface, design review, integration notes |
+| `doc/` | specification (`plan.rst`), interface, design review, integration notes, skew report (generated) |
 | `constraints/` | SDC for the functional and shift modes of both levels |
 | `flow/` | floorplan, pins, power grid, scan, clock tree, ECO and report scripts per level |
 | `signoff/` | sign-off configurations, the specification's locked limits, open items |
