@@ -1264,6 +1264,14 @@ Clock tree budget
      - under 350 ps
      - 350 ps
 
+The top's 300 ps was not reached. Its registers sit 430 to 550 ps from the
+pin at SS, because the tree's latency is set by its deepest branches
+behind the clock gates and every other branch is padded to them, and the
+partitions' trunk is balanced to that (``runs/seg_top/clock_01.rst``). The
+latest register of the hierarchy lies at 547.5 ps at SS in run
+``seg_top-signoff-03``, within the 595 ps limit, and the shorter partition
+budget keeps the total there.
+
 The top's 40 ps covers the partitions' clock pins, its own registers and
 the SRAM clock pins, which hang on the register tree. The top is balanced to
 the routed partition's latency at each corner. The partition's 50 ps also
