@@ -1264,8 +1264,8 @@ Clock tree budget
      - under 350 ps
      - 350 ps
 
-The top's 300 ps was not reached. Its registers sit 430 to 550 ps from the
-pin at SS, because the tree's latency is set by its deepest branches
+The top's 300 ps was not reached. Its registers sit 478 to 525 ps from the
+pin at SS (trial ``seg_top-route-07t``), because the tree's latency is set by its deepest branches
 behind the clock gates and every other branch is padded to them, and the
 partitions' trunk is balanced to that (``runs/seg_top/clock_01.rst``). The
 latest register of the hierarchy lies at 547.5 ps at SS in run
