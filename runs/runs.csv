@@ -43,4 +43,4 @@ seg_port-signoff-03,seg_port,sign-off (clean checkout),0.047,0.000,0.006,0,0,580
 seg_top-route-08,seg_top,detailed route (clean checkout),0.016,0.000,0.004,2167,0,-,runs/seg_top/signoff_03.rst
 seg_top-eco-08,seg_top,ECO on the routed database (clean checkout),0.016,0.000,0.009,0,0,8191,runs/seg_top/signoff_03.rst
 seg_top-signoff-03,seg_top,sign-off (clean checkout; ir fails),0.016,0.000,0.009,0,0,8191,runs/seg_top/signoff_03.rst
-seg_top-eco-08t,seg_top,ECO trial (clock buffers at macro rows eased; slack and ir alone),-,-,-0.005,0,-,-,runs/seg_top/signoff_03.rst
+seg_top-eco-08t,seg_top,ECO trial (clock buffers at macro rows eased; slack and ir alone; VSS drop 2.27%),0.012,-,-0.005,0,-,-,runs/seg_top/signoff_03.rst

@@ -88,5 +88,14 @@ A trial ECO round (``seg_top-eco-08t``, on the same base database) made
 every BUFx24 of the tree within 3 um of such a row end a BUFx16f and moved
 it 5 um into its row. That touched 249 buffers, added 1,974 cells in hold
 repair and left hold at FF 5.2 ps short on five SRAM write-data inputs
-(sign-off's ``slack`` alone). It was not kept. The item stays in
+(sign-off's ``slack`` alone). The drop got worse, not better::
+
+   fail drop/VSS: 2.2697 % (at most 2), 14.3 mV at clkbuf_leaf_7_core_clk (182.574, 42.12)
+
+The eased buffer at the row's first site was still the worst point, now
+beside ``u_hist7.u_ram``: moving a buffer into its row only hands the row
+end to the next cell, and the hold buffers added current nearby. It was
+not kept. The drop at row ends beside the SRAMs needs the grid itself to
+change there, for example M2 or M5 straps across the halo or a wider
+halo, which takes a new floorplan and a whole run. The item stays in
 ``signoff/pending``.
