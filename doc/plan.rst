@@ -1453,6 +1453,17 @@ layer. With a quarter of that the lower arm's cells sat 30 to 35 mV down
 of tracks that the corner-cut estimate above allowed, which the routed top
 absorbed.
 
+The M5 straps join the rows' M1 and M2 rails, 0.018 um wide, to M6. They
+are 0.216 um wide and stand every 2.7 um for each net, so that a row that
+ends at an SRAM's halo has a strap of either net within 2.7 um of its first
+site. With one every 5.4 um, the large clock buffers at such row ends read
+up to 13.0 mV on VSS, 2 to 4 mV more than the cells around them (run
+``seg_top-signoff-03``); with one every 2.7 um the flow's own result read
+11.2 mV (1.78%) on VSS and 9.4 mV (1.49%) on VDD (trial ``seg_top-ir-02``).
+Straps of 0.12 um at the same pitch read the same within 0.01% (trial
+``seg_top-ir-03``), but the placement that came with them left less setup
+slack.
+
 
 Throughput
 ==========

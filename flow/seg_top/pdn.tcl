@@ -13,10 +13,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # lower arm, between feed points 43.2 um apart, so M6 and M7 carry straps
 # of the widest width that the kit allows (0.544 um) every 2.7 um. At 10.8
 # um with narrower straps the arm's cells sat 30 to 35 mV down.
+# The rows' M1 and M2 rails are 0.018 um wide, about 28 ohm per um of the
+# pair, so a large clock buffer at the first site of a row beside an SRAM
+# lost 2 to 4 mV on its way to the nearest M5 strap of its net, which the
+# SRAM's halo could leave 5.4 um away. M5 straps of both nets every 2.7 um
+# keep any row end within 2.7 um of each.
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.216 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top -layer M5 -width 0.216 -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid top -layer M6 -width 0.544 -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid top -layers {M1 M2}
