@@ -5,7 +5,7 @@
 Colemanite-SEG skew report
 ==========================
 
-This report comes from run ``seg_top-signoff-03``, on commit ``6459518 +
+This report comes from run ``seg_top-signoff-04``, on commit ``95eec65 +
 uncommitted changes``. It was written by ``scripts/hier_report.py`` (``make
 check-hierarchy``), which times the routed ``seg_top`` flat with its eight
 ``seg_port`` instances at SS and FF.
@@ -48,14 +48,14 @@ Port  RX      RX      TX edge   TX edge  TX edge   TX edge  RX clock   RX clock 
       spread  spread  earliest  latest   earliest  latest   insertion  insertion  insertion  insertion
       SS      FF      SS        SS       FF        FF       SS         FF         SS         FF
 ====  ======  ======  ========  =======  ========  =======  =========  =========  =========  =========  =======
-0     20.0    8.8     -24.1     -17.8    -8.6      -4.3     165.6      99.8       103.1      62.3       pass
-1     16.9    8.6     -24.2     -17.7    -8.5      -4.3     165.6      99.7       103.1      62.3       pass
-2     13.0    8.6     -24.7     -17.8    -8.6      -4.3     165.5      99.7       103.1      62.3       pass
-3     18.5    8.4     -24.5     -17.8    -8.5      -4.3     165.5      99.7       103.1      62.3       pass
-4     16.7    8.6     -24.4     -17.8    -8.7      -4.3     165.7      99.8       103.2      62.4       pass
-5     20.0    8.4     -24.3     -17.7    -8.5      -4.4     165.6      99.8       103.1      62.3       pass
-6     17.1    7.7     -24.2     -17.5    -8.5      -4.2     165.5      99.7       103.0      62.2       pass
-7     18.6    8.5     -24.6     -18.1    -8.8      -4.5     165.5      99.7       103.0      62.2       pass
+0     12.9    9.5     -24.0     -17.1    -8.4      -4.0     165.6      99.8       103.1      62.3       pass
+1     10.7    9.2     -24.3     -17.2    -8.5      -4.1     165.6      99.8       103.0      62.2       pass
+2     9.5     8.9     -24.7     -17.2    -8.7      -4.1     165.6      99.7       103.1      62.3       pass
+3     11.3    9.2     -24.2     -17.0    -8.5      -3.9     165.6      99.7       103.1      62.3       pass
+4     11.0    8.1     -24.4     -17.4    -8.5      -4.2     165.7      99.8       103.2      62.4       pass
+5     12.9    8.1     -24.3     -17.0    -8.5      -3.9     165.6      99.7       103.1      62.3       pass
+6     12.4    7.7     -24.1     -16.7    -8.5      -3.8     165.5      99.7       103.1      62.3       pass
+7     12.8    7.8     -24.5     -17.2    -8.7      -4.1     165.5      99.7       103.0      62.2       pass
 ====  ======  ======  ========  =======  ========  =======  =========  =========  =========  =========  =======
 
 Core clock
@@ -69,8 +69,8 @@ register and SRAM clock pin of the top and of the partitions.
 Corner  Earliest  Insertion      Skew across    Skew within  Verdict
         sink      (latest sink)  the hierarchy  a partition
 ======  ========  =============  =============  ===========  =======
-SS      468.0     547.5          79.5           19.7         pass
-FF      302.2     370.2          68.0           16.0         pass
+SS      501.7     551.2          49.5           19.6         pass
+FF      326.2     372.9          46.7           16.0         pass
 ======  ========  =============  =============  ===========  =======
 
 The arrivals by group of sinks:
@@ -79,14 +79,14 @@ The arrivals by group of sinks:
 Sinks            Earliest  Latest  Earliest  Latest
                  SS        SS      FF        FF
 ===============  ========  ======  ========  ======
-top registers    486.7     529.2   313.8     362.5
-SRAM clock pins  497.2     547.5   334.2     370.2
-``u_port0``      475.0     494.6   307.8     323.8
-``u_port1``      474.4     494.0   307.1     323.1
-``u_port2``      476.6     496.2   309.2     325.2
-``u_port3``      478.7     498.3   311.1     327.1
-``u_port4``      470.3     489.9   304.3     320.3
-``u_port5``      468.0     487.6   302.2     318.2
-``u_port6``      490.2     509.8   322.2     338.2
-``u_port7``      492.7     512.4   324.5     340.5
+top registers    501.7     539.3   329.7     372.4
+SRAM clock pins  515.4     551.2   349.7     372.9
+``u_port0``      514.1     533.7   330.0     346.0
+``u_port1``      511.0     530.6   327.1     343.1
+``u_port2``      510.0     529.6   326.2     342.2
+``u_port3``      511.7     531.3   327.8     343.8
+``u_port4``      513.6     533.2   330.3     346.3
+``u_port5``      510.6     530.2   327.6     343.6
+``u_port6``      524.7     544.3   340.3     356.3
+``u_port7``      529.4     549.0   344.6     360.6
 ===============  ========  ======  ========  ======

@@ -46,3 +46,9 @@ seg_top-signoff-03,seg_top,sign-off (clean checkout; ir fails),0.016,0.000,0.009
 seg_top-eco-08t,seg_top,ECO trial (clock buffers at macro rows eased; slack and ir alone; VSS drop 2.27%),0.012,-,-0.005,0,-,-,runs/seg_top/signoff_03.rst
 seg_top-ir-02,seg_top,trial of M5 straps every 2.7 um (ECO round; slack and ir alone; VSS drop 1.794%),0.013,0.000,0.010,0,0,-,runs/seg_top/ir_02.rst
 seg_top-ir-03,seg_top,trial of M5 straps of 0.12 um every 2.7 um (flow's own report; ir alone without the partitions' power; VSS drop 1.790%),0.004,-,-0.008,0,0,-,runs/seg_top/ir_02.rst
+seg_port-eco-04,seg_port,ECO on the routed database (clean checkout),0.048,0.000,0.010,0,0,5806,runs/seg_top/signoff_04.rst
+seg_port-signoff-04,seg_port,sign-off (clean checkout),0.047,0.000,0.006,0,0,5806,runs/seg_top/signoff_04.rst
+seg_top-route-09,seg_top,detailed route (clean checkout),0.013,0.000,0.002,4206,0,-,runs/seg_top/signoff_04.rst
+seg_top-eco-09,seg_top,ECO on the routed database (clean checkout),0.013,0.000,0.010,0,0,8419,runs/seg_top/signoff_04.rst
+seg_top-signoff-04,seg_top,sign-off (clean checkout; electrical fails on 9 slews),0.013,0.000,0.010,0,0,8419,runs/seg_top/signoff_04.rst
+seg_top-eco-10t,seg_top,ECO trial (repair_design with 30% slew margin; electrical and slack alone; 51 pins over the slew limit),0.007,-,0.010,0,0,-,runs/seg_top/eco_10.rst
