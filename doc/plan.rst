@@ -1460,9 +1460,10 @@ site. With one every 5.4 um, the large clock buffers at such row ends read
 up to 13.0 mV on VSS, 2 to 4 mV more than the cells around them (run
 ``seg_top-signoff-03``); with one every 2.7 um the flow's own result read
 11.3 mV (1.79%) on VSS and 9.4 mV (1.49%) on VDD (trial ``seg_top-ir-02``,
-``runs/seg_top/ir_02.rst``). Straps of 0.12 um at the same pitch read the
-same within 0.01% (trial ``seg_top-ir-03``), but the placement that came
-with them left less setup slack.
+``runs/seg_top/ir_02.rst``), and the whole run ``seg_top-signoff-04`` the
+same. Straps of 0.12 um at the same pitch read the same within 0.01% (trial
+``seg_top-ir-03``), but the placement that came with them left less setup
+slack.
 
 
 Throughput
