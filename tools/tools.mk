@@ -95,17 +95,21 @@ route-$(1): cts-$(1)
 finish-$(1): route-$(1)
 	$$(ORFS_$(1)) finish
 
-# ECO round on the routed database, where the level has flow/L/eco.tcl.
-# It writes the flow variant eco, whose final report and GDS the flow
-# then makes as for the base run. Sign-off's parasitics of the base
+# ECO round on the routed database, where the level has flow/L/eco.tcl,
+# with a second round of laypnr's routed repair from tools/L_eco_routed.tcl
+# where the level has that file. It writes the flow variant eco, whose
+# final report and GDS the flow then makes as for the base run.
+# Sign-off's parasitics of the base
 # database are used where a run on it (-D variant=base, --out
 # build/signoff/L-base) is newer than that database.
 $(1)_ECO_RESULTS := $$($(1)_WORK)/results/asap7/$(1)/eco
 $(1)_FINAL := $$(if $$(wildcard $(PROJECT_ROOT)/flow/$(1)/eco.tcl),$$($(1)_ECO_RESULTS),$$($(1)_RESULTS))
 
-$$($(1)_ECO_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb $(PROJECT_ROOT)/flow/$(1)/eco.tcl
+$$($(1)_ECO_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb $(PROJECT_ROOT)/flow/$(1)/eco.tcl \
+  $(wildcard $(PROJECT_ROOT)/tools/$(1)_eco_routed.tcl)
 	rm -rf $$($(1)_ECO_RESULTS)
 	ECO_SOURCE=$$($(1)_RESULTS) ECO_SPEF_DIR=$(BUILD_ROOT)/signoff/$(1)-base/parasitics \
+	  $(if $(wildcard $(PROJECT_ROOT)/tools/$(1)_eco_routed.tcl),ECO_ROUTED_TCL=$(PROJECT_ROOT)/tools/$(1)_eco_routed.tcl) \
 	  $$(ORFS_$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	cp -p $$($(1)_ECO_RESULTS)/6_1_fill.sdc $$($(1)_ECO_RESULTS)/6_final.sdc
 	$$(ORFS_$(1)) FLOW_VARIANT=eco do-6_report do-gds
