@@ -107,14 +107,24 @@ puts "eco: $added cells added, $resized resized, $rerouted nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1
 
+# The nets that this round added or changed were repaired on estimated
+# wires. Where the level has a second round on the extracted wires of this
+# routing (ECO_ROUTED_TCL, set by the make include), it runs here.
+if {[info exists ::env(ECO_ROUTED_TCL)]} {
+  source $::env(ECO_ROUTED_TCL)
+}
+
 # Fill the rows and connect the supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Time the result on its own extraction
+# Time the result on its own extraction, which the timer takes from SPEF
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_eco.spef
+read_spef -corner slow $::env(RESULTS_DIR)/6_eco.spef
+read_spef -corner fast $::env(RESULTS_DIR)/6_eco.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
