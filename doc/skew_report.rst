@@ -5,7 +5,7 @@
 Colemanite-SEG skew report
 ==========================
 
-This report comes from run ``seg_top-signoff-04``, on commit ``95eec65 +
+This report comes from run ``seg_top-signoff-05``, on commit ``4136665 +
 uncommitted changes``. It was written by ``scripts/hier_report.py`` (``make
 check-hierarchy``), which times the routed ``seg_top`` flat with its eight
 ``seg_port`` instances at SS and FF.
@@ -69,7 +69,7 @@ register and SRAM clock pin of the top and of the partitions.
 Corner  Earliest  Insertion      Skew across    Skew within  Verdict
         sink      (latest sink)  the hierarchy  a partition
 ======  ========  =============  =============  ===========  =======
-SS      501.7     551.2          49.5           19.6         pass
+SS      501.7     551.1          49.4           19.6         pass
 FF      326.2     372.9          46.7           16.0         pass
 ======  ========  =============  =============  ===========  =======
 
@@ -80,7 +80,7 @@ Sinks            Earliest  Latest  Earliest  Latest
                  SS        SS      FF        FF
 ===============  ========  ======  ========  ======
 top registers    501.7     539.3   329.7     372.4
-SRAM clock pins  515.4     551.2   349.7     372.9
+SRAM clock pins  515.4     551.1   349.7     372.9
 ``u_port0``      514.1     533.7   330.0     346.0
 ``u_port1``      511.0     530.6   327.1     343.1
 ``u_port2``      510.0     529.6   326.2     342.2

@@ -53,3 +53,8 @@ seg_top-eco-09,seg_top,ECO on the routed database (clean checkout),0.013,0.000,0
 seg_top-signoff-04,seg_top,sign-off (clean checkout; electrical fails on 9 slews),0.013,0.000,0.010,0,0,8419,runs/seg_top/signoff_04.rst
 seg_top-eco-10t,seg_top,ECO trial (repair_design with 30% slew margin; electrical and slack alone; 51 pins over the slew limit),0.007,-,0.010,0,0,-,runs/seg_top/eco_10.rst
 seg_top-eco-11t,seg_top,ECO trial (second round of routed repair on the extracted wires; electrical and slack alone; 0 pins over the slew limit),0.013,-,0.010,0,0,-,runs/seg_top/eco_11.rst
+seg_port-eco-05,seg_port,ECO on the routed database (clean checkout),0.048,0.000,0.010,0,0,5806,runs/seg_top/signoff_05.rst
+seg_port-signoff-05,seg_port,sign-off (clean checkout),0.047,0.000,0.006,0,0,5806,runs/seg_top/signoff_05.rst
+seg_top-route-10,seg_top,detailed route (clean checkout),0.013,0.000,0.002,4206,0,-,runs/seg_top/signoff_05.rst
+seg_top-eco-11,seg_top,ECO on the routed database with the second round on extracted wires (clean checkout),0.013,0.000,0.010,0,0,8424,runs/seg_top/signoff_05.rst
+seg_top-signoff-05,seg_top,sign-off (clean checkout; SIGNOFF PASS),0.013,0.000,0.010,0,0,8424,runs/seg_top/signoff_05.rst
