@@ -11,7 +11,7 @@ partitions (`seg_port`, `u_port0` to `u_port7`) and 24 SRAMs.
 
 ![Routed seg_top](doc/images/seg_top_routed.png)
 
-The routed top after its ECO round, run `seg_top-eco-09`: the partitions in
+The routed top after its ECO round, run `seg_top-eco-11`: the partitions in
 their column on the west edge, the histogram SRAMs beside them and the 16
 buffer SRAMs in two rows of bank tiles in the lower arm, with the signal
 wires drawn (mostly M7). The picture is `build/seg_top/seg_top_routed_small.png`,
@@ -20,65 +20,98 @@ which `make image-route-seg_top` draws and reduces to 32 colours.
 ## Status
 
 The figures below come from one `make signoff` run on a clean checkout of
-commit `95eec65`, with `build/` linked to an empty folder (10,361 s, runs
-`seg_port-signoff-04` and `seg_top-signoff-04`, record
-`runs/seg_top/signoff_04.rst`). Later commits change documents, run
-records, the recorded figures and the open list only. The RTL has not changed since commit `674c2ab`.
+commit `4136665`, with `build/` linked to an empty folder (8,396 s, runs
+`seg_port-signoff-05` and `seg_top-signoff-05`, record
+`runs/seg_top/signoff_05.rst`). Later commits change documents, run
+records, the recorded figures and the layout picture only. The RTL has not
+changed since commit `674c2ab`.
 
 - **seg_port** is signed off: its whole run gave **SIGNOFF PASS**.
-- **seg_top** is **not signed off**. Its whole run gave SIGNOFF FAIL on a
-  single check, `electrical`: nine pins over the 320 ps slew limit at SS
-  (worst 579 ps), all on nets of buffers that the ECO round added, between
-  the column strip and the lower arm under the notch. The other 28 checks
-  passed, among them the static IR drop (VDD 1.49%, VSS 1.79% against the
-  top's 2.0%, since the M5 straps stand every 2.7 um), setup and hold in
-  both modes at every corner, clocks, DRC, routing, LVS, equivalence,
-  bench, coverage, mutants and gate-level simulation. The item stands in
-  `signoff/pending`.
+- **seg_top** is signed off: its whole run gave **SIGNOFF PASS** on all 29
+  checks that apply, among them the electrical limits (worst slew 288.7 ps
+  at SS against 320 ps, after the ECO's second round on the extracted
+  wires, `runs/seg_top/eco_11.rst`), the static IR drop (VDD 1.49%, VSS
+  1.79% against the top's 2.0%), setup and hold in both modes at every
+  corner, clocks, DRC, routing, LVS, equivalence, bench, coverage, mutants
+  and gate-level simulation. `signoff/pending` is empty.
 - **Own checks** all passed in the same run, each after its bad input: flat
   timing, insertion and skew across the hierarchy, RX spread and TX skew
   (`doc/skew_report.rst`), utilisation and channels, SLVT share, scan shift
   and four-state reset. Flat setup (+12.5 ps at SS) passes but is short of
-  the +15 ps aimed at.
+  the +15 ps aimed at; it is set by the RX input paths, whose top-level part
+  carries the hold padding that shift mode needs (`runs/seg_top/flat_01.rst`).
 - **Hand-off views** of both levels (GDS, LEF, Liberty at SS, TT and FF,
   netlist, SPEF per corner, SDC of both modes) are built by `make
   views-seg_top` and `make handoff` and were read back in the same run.
-- **Release 1.0** is not declared, because the top is not signed off.
+- **Release 1.0** is declared below.
 
 ## Targets against results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput, worst port (`bench_cycles_per_cell`) | 19.6 core cycles per cell | 19.546 | `seg_top-signoff-04` |
-| Partition setup / hold slack, both modes, SS/TT/FF | >= 0 | +47.4 / +6.3 ps | `seg_port-signoff-04` |
-| Top setup / hold slack, both modes, SS/TT/FF | >= 0 | +12.8 / +10.4 ps | `seg_top-signoff-04` |
-| Flat setup over the hierarchy, SS | >= 0 | +12.5 ps | `seg_top-signoff-04`, own report |
-| Flat hold over the hierarchy, SS / FF | >= 0 | +22.0 / +6.1 ps | `seg_top-signoff-04`, own report |
-| Core clock insertion, latest register in the hierarchy, SS | 595 ps | 551.2 ps | `seg_top-signoff-04`, own report |
-| Core clock skew across the hierarchy, SS / FF | 100 ps | 49.5 / 46.7 ps | `seg_top-signoff-04`, own report |
-| Core clock skew within a partition, SS | 80 ps | 19.6 ps | `seg_top-signoff-04`, own report |
-| Line clock insertion, RX / TX, SS | 350 ps | 165.7 / 103.2 ps | `seg_top-signoff-04`, own report |
-| RX data-minus-clock spread, worst port, SS / FF | 120 ps | 12.9 / 9.5 ps | `seg_top-signoff-04`, own report, top pins |
-| TX edge minus forwarded clock fall, all ports, SS | +-100 ps | -24.7 to -16.7 ps | `seg_top-signoff-04`, own report, top pins |
-| TX edge minus forwarded clock fall, all ports, FF | +-100 ps | -8.7 to -3.8 ps | `seg_top-signoff-04`, own report, top pins |
-| Partition outline (goal) | 11,070 um2 | 10,963.9 um2 | `seg_port-signoff-04` |
-| Top bounding box (goal) | 334,500 um2 | 331,231 um2 | `seg_top-signoff-04` |
-| Partition utilisation | 52 to 56% | 54.5% | `seg_port-signoff-04` |
-| Top channels | 12 um | 10.26 um between partitions, at most 12 um elsewhere | `seg_top-signoff-04`, `scripts/check_top_floorplan.py` |
-| SLVT share, whole hierarchy | 32% of cells | 4.16% of 323,668 cells | `seg_top-signoff-04`, `scripts/slvt_share.py` |
-| Static IR drop, partition, SS | 1.0% | 0.33% | `seg_port-signoff-04` |
-| Static IR drop, top, SS, VDD / VSS | 2.0% | 1.49% / 1.79% | `seg_top-signoff-04` |
-| Mutants caught, whole hierarchy, all / control | 85% / 70% | 96.7% / 95% | `seg_top-signoff-04` |
-| Lines / branches covered, top | 90% | 99.6% / 99.1% | `seg_top-signoff-04` |
-| Partition cells, synthesized | about 24,000 | 24,394 | `seg_port-signoff-04` |
-| Top cells of its own, synthesized | about 17,000 | 18,482 | `seg_top-signoff-04` |
-| Router and DRC violations, partition / top | 0 | 0 / 0 | `seg_port-signoff-04` / `seg_top-signoff-04` |
-| Pins over the slew limit, top, SS | 0 | **9** (open) | `seg_top-signoff-04` |
+| Throughput, worst port (`bench_cycles_per_cell`) | 19.6 core cycles per cell | 19.546 | `seg_top-signoff-05` |
+| Partition setup / hold slack, both modes, SS/TT/FF | >= 0 | +47.4 / +6.3 ps | `seg_port-signoff-05` |
+| Top setup / hold slack, both modes, SS/TT/FF | >= 0 | +12.8 / +10.4 ps | `seg_top-signoff-05` |
+| Flat setup over the hierarchy, SS | >= 0 | +12.5 ps | `seg_top-signoff-05`, own report |
+| Flat hold over the hierarchy, SS / FF | >= 0 | +22.0 / +6.1 ps | `seg_top-signoff-05`, own report |
+| Core clock insertion, latest register in the hierarchy, SS | 595 ps | 551.1 ps | `seg_top-signoff-05`, own report |
+| Core clock skew across the hierarchy, SS / FF | 100 ps | 49.4 / 46.7 ps | `seg_top-signoff-05`, own report |
+| Core clock skew within a partition, SS | 80 ps | 19.6 ps | `seg_top-signoff-05`, own report |
+| Line clock insertion, RX / TX, SS | 350 ps | 165.7 / 103.2 ps | `seg_top-signoff-05`, own report |
+| RX data-minus-clock spread, worst port, SS / FF | 120 ps | 12.9 / 9.5 ps | `seg_top-signoff-05`, own report, top pins |
+| TX edge minus forwarded clock fall, all ports, SS | +-100 ps | -24.7 to -16.7 ps | `seg_top-signoff-05`, own report, top pins |
+| TX edge minus forwarded clock fall, all ports, FF | +-100 ps | -8.7 to -3.8 ps | `seg_top-signoff-05`, own report, top pins |
+| Partition outline (goal) | 11,070 um2 | 10,963.9 um2 | `seg_port-signoff-05` |
+| Top bounding box (goal) | 334,500 um2 | 331,231 um2 | `seg_top-signoff-05` |
+| Partition utilisation | 52 to 56% | 54.1% | `seg_top-signoff-05`, `scripts/check_floorplan.py` |
+| Top channels | 12 um | 10.26 um between partitions, at most 12 um elsewhere | `seg_top-signoff-05`, `scripts/check_top_floorplan.py` |
+| SLVT share, whole hierarchy | 32% of cells | 4.16% of 323,725 cells | `seg_top-signoff-05`, `scripts/slvt_share.py` |
+| Static IR drop, partition, SS | 1.0% | 0.33% | `seg_port-signoff-05` |
+| Static IR drop, top, SS, VDD / VSS | 2.0% | 1.49% / 1.79% | `seg_top-signoff-05` |
+| Mutants caught, whole hierarchy, all / control | 85% / 70% | 96.7% / 95% | `seg_top-signoff-05` |
+| Lines / branches covered, top | 90% | 99.6% / 99.1% | `seg_top-signoff-05` |
+| Partition cells, synthesized | about 24,000 | 24,394 | `seg_port-signoff-05` |
+| Top cells of its own, synthesized | about 17,000 | 18,482 | `seg_top-signoff-05` |
+| Router and DRC violations, partition / top | 0 | 0 / 0 | `seg_port-signoff-05` / `seg_top-signoff-05` |
+| Pins over the slew limit, top, SS / TT / FF | 0 | 0 / 0 / 0 (worst 288.7 ps at SS) | `seg_top-signoff-05` |
 
 Figures for the SRAMs rest on their typical-only Liberty with a 10% derate and
 on the requirements' macro power, and are estimates. The top's extraction is
 one RC corner, so the hierarchy report's SS and FF figures differ in their
 cell Liberty alone.
+
+## Release 1.0
+
+Release 1.0 is the commit that adds this section. Its design, constraints,
+flow and sign-off configuration are those of commit `4136665`, from which
+the whole run `seg_top-signoff-05` (`make signoff` on a clean checkout,
+`build/` an empty link, 8,396 s, record `runs/seg_top/signoff_05.rst`)
+gave these verdicts:
+
+| Level | Verdict | Checks |
+|---|---|---|
+| `seg_port` | SIGNOFF PASS | 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record |
+| `seg_top` | SIGNOFF PASS | 29 passed; not applicable: frozen, antenna, rebuilt, faults, record |
+
+`signoff/pending` holds no row. The project's own checks passed in the same
+run (last line `25 passed, 0 failed`).
+
+Open, outside sign-off:
+
+- Flat setup over the hierarchy is +12.5 ps at SS, short of the +15 ps
+  aimed at (`runs/seg_top/flat_01.rst`).
+- The SRAMs have typical-only Liberty (10% derate at SS), and their power is
+  the requirements' figure, so paths through them, the power and the IR
+  drop are estimates.
+- The top's extraction is one RC corner.
+
+Hand-off views, built by `make views-seg_top` and collected by `make
+handoff` under `build/handoff/` (22 files, none committed): for each level
+the GDS (the top's holds the eight `u_port` instances of `seg_port`), the
+LEF abstract, Liberty at SS, TT and FF, the final netlist, sign-off's SPEF
+at SS, TT and FF, and the SDC of the functional and scan shift modes. The
+skew report is `doc/skew_report.rst` and the chip team's guide is
+`doc/integration.rst`.
 
 ## RTL freeze
 
@@ -116,7 +149,7 @@ It builds both levels from the committed files to GDS with their ECO rounds,
 runs `signoff run` whole on each, builds and reads back the top's views,
 collects the hand-off views, and then runs the project's own checks on the
 routed layouts, each after its failing case (`scripts/README.rst`). It took
-10,361 s from an empty build folder (run `seg_top-signoff-04`). `SIGNOFF_FLAGS=--record` records the
+8,396 s from an empty build folder (run `seg_top-signoff-05`). `SIGNOFF_FLAGS=--record` records the
 figures after a deliberate change, and `HIER_RUN` names the run in the skew
 report.
 
