@@ -29,12 +29,14 @@ $(1)_NETLIST := $$($(1)_WORK)/synth/$(1).v
 # A level's own laypnr settings, kept in its database from the floorplan
 # on, are in tools/L_settings.tcl where it has one.
 ORFS_$(1) = $(if $(wildcard $(PROJECT_ROOT)/tools/$(1)_settings.tcl),LAYOUT_SETTINGS_TCL=$(PROJECT_ROOT)/tools/$(1)_settings.tcl) \
+  $(if $(wildcard $(PROJECT_ROOT)/tools/$(1)_estimates.tcl),GRT_ESTIMATE_TCL=$(PROJECT_ROOT)/tools/$(1)_estimates.tcl) \
+  $(if $(wildcard $(PROJECT_ROOT)/tools/$(1)_clock_layers.tcl),CLOCK_LAYERS_TCL=$(PROJECT_ROOT)/tools/$(1)_clock_layers.tcl) \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$$($(1)_WORK) \
   OPENROAD_EXE=$(PNR_EXE) \
   NUM_CORES=$(NUM_CORES) \
-  'DONT_USE_CELLS=$(BARRED_CELLS)' \
+  'DONT_USE_CELLS=$(or $($(1)_LAYOUT_BARRED_CELLS),$(BARRED_CELLS))' \
   -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) finish-$(1) \
@@ -69,6 +71,7 @@ $$($(1)_NETLIST): $$(wildcard $$($(1)_RTL)) $(PROJECT_ROOT)/constraints/$(1).sdc
 $(1)_AFTER_FLOW := eco.tcl views.tcl image.tcl route_image.tcl clock_report.tcl tree_report.tcl feed_points.py
 
 $$($(1)_RESULTS)/1_synth.odb: $$($(1)_NETLIST) $(wildcard $(PROJECT_ROOT)/tools/$(1)_settings.tcl) \
+  $(wildcard $(PROJECT_ROOT)/tools/$(1)_estimates.tcl $(PROJECT_ROOT)/tools/$(1)_clock_layers.tcl) \
   $$(filter-out $$(addprefix $(PROJECT_ROOT)/flow/$(1)/,$$($(1)_AFTER_FLOW)),$$(wildcard $(PROJECT_ROOT)/flow/$(1)/*))
 	mkdir -p $$($(1)_RESULTS)
 	cp -p $$< $$($(1)_RESULTS)/1_2_yosys.v
