@@ -27,6 +27,13 @@ seg_top_VIEW_LIBS = $(call orfs_value,seg_top,SEG_PORT_VIEWS)/seg_port_$$corner.
 # clock gates in the RTL are ICGx1 alone.
 BARRED_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 
+# The top's layout may also use the kit's hold buffers (HB1xp67 to
+# HB4xp67), whose delay per area is about 1.7 times that of BUFx2, so its
+# hold padding takes fewer cells and less area. Every other xp cell stays
+# barred there, and synthesis keeps the list above.
+seg_top_LAYOUT_BARRED_CELLS := *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
+  N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+
 # Testbench
 BENCH_TOP ?= seg_tb
 BENCH_FILES ?= $(wildcard rtl/common/*.sv rtl/port/*.sv rtl/top/*.sv tb/models/*.sv tb/*.sv)

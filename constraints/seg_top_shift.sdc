@@ -46,9 +46,19 @@ proc shift_budget {clock inputs outputs} {
   }
 }
 
-# Line ports of each port
+# RX line inputs, against the forwarded clock at its pin
+# The chip must hold each RX bus for 260 ps after the rising edge of its
+# RX clock in shift mode as in functional mode, so the functional hold
+# window stands here too. Counted from the clock's mean arrival instead,
+# the inputs took about 100 ps of hold padding each in the top.
 foreach n $ports {
-  shift_budget rx${n}_clk [get_ports "rx${n}_data* rx${n}_valid rx${n}_parity*"] {}
+  set rx_inputs [get_ports "rx${n}_data* rx${n}_valid rx${n}_parity*"]
+  set_input_delay -clock rx${n}_clk -max 2000 $rx_inputs
+  set_input_delay -clock rx${n}_clk -min 260 $rx_inputs
+}
+
+# TX line outputs
+foreach n $ports {
   shift_budget tx${n}_clk {} [get_ports "tx${n}_data* tx${n}_valid tx${n}_parity*"]
 }
 

@@ -292,7 +292,8 @@ the mean arrival, and that the block's outputs can change right after it.
    * - RX line
      - rising ``rxN_clk`` at its pin
      - data valid 0.26 ns either side of the edge (input delay 0.9614
-       ns maximum, 0.26 ns minimum)
+       ns maximum, 0.26 ns minimum), and held 0.26 ns after it in the
+       shift mode as well
      - capture within that window
    * - TX line
      - falling ``txN_clk_fwd`` at its pin
@@ -549,11 +550,21 @@ In the shift mode every clock pin is driven at 10 ns (100 MHz), and
 ``scan_en`` and ``scan_mode`` are both 1. The shift constraints give every
 input and output 2 ns of the 10-ns period outside the block, with a
 minimum of 0, against the mean arrival of its own clock (``core_clk`` for
-the chains 3N and the core interfaces, ``rxN_clk`` and ``txN_clk`` for the
-line chains and the line buses). Setup uncertainty is 30 ps and hold
-uncertainty 10 ps, and the resets keep the 1.0-ns bound of the functional
-mode. Each chain and its scan pins are timed against their own clock
-alone.
+the chains 3N and the core interfaces, ``rxN_clk`` for the RX chains and
+``txN_clk`` for the TX chains and the TX buses). Setup uncertainty is
+30 ps and hold uncertainty 10 ps, and the resets keep the 1.0-ns bound of
+the functional mode. Each chain and its scan pins are timed against their
+own clock alone.
+
+The RX buses are the exception. In the shift mode too, the chip must hold
+each ``rxN_data``, ``rxN_valid`` and ``rxN_parity`` for at least 0.26 ns
+after each rising edge of ``rxN_clk`` at the block's pins, as in the
+functional mode, and present them at most 2 ns after that edge. The framer
+meets this where it launches its bus and forwards its clock from one test
+clock. Where the chip drives the RX pins from its own test logic instead,
+it must forward ``rxN_clk`` beside them in the same way. The block's RX
+capture flops take their scan input in this mode, so the RX data are
+not captured, but their hold checks stay in force.
 
 In the functional mode ``scan_en`` and ``scan_mode`` must be 0. The
 functional constraints hold them there, and time no path from

@@ -71,11 +71,16 @@ def shown(path):
 
 
 def checkout_commit():
-    """Short commit of the checkout, marked when tracked files differ from it."""
+    """Short commit of the checkout, marked when tracked inputs differ from it.
+
+    The sign-off's record and this report are written by the same run, so
+    their changes do not mark the commit.
+    """
     try:
         head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT, capture_output=True,
                               text=True, check=True).stdout.strip()
-        changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], cwd=ROOT,
+        changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", ".",
+                                  ":!runs/signoff.csv", ":!doc/skew_report.rst"], cwd=ROOT,
                                  capture_output=True, text=True, check=True).stdout.strip()
     except (OSError, subprocess.CalledProcessError) as error:
         raise Unreadable(f"cannot read the checkout's commit: {error}")

@@ -96,6 +96,14 @@ step floorplan_seg_top python3 scripts/check_top_floorplan.py \
     --lef "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef/fakeram_256x128.lef" \
     --lef "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef/fakeram7_256x32.lef"
 
+# Hold buffers of the routed levels by the pin that each chain ends on
+hold_chains() {
+    python3 scripts/hold_chains.py "$1" | tee "build/checks/hold_chains_$2.txt"
+}
+mkdir -p build/checks
+step hold_chains_seg_top hold_chains build/seg_top/results/asap7/seg_top/eco/6_final.v seg_top
+step hold_chains_seg_port hold_chains build/seg_port/results/asap7/seg_port/eco/6_final.v seg_port
+
 echo
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"

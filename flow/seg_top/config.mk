@@ -84,6 +84,9 @@ export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # Routing
+# Global routes are estimated from the extraction rules before their
+# repair (grt_setup.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_setup.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

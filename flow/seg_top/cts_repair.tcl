@@ -55,8 +55,17 @@ foreach inst [$block getInsts] {
 }
 set target [lindex [tree_arrivals slow] 0]
 set ::sram_buffers {}
-set index 0
+set ::bank_clock_pins {}
+set ::histogram_clock_pins {}
 foreach pin $::sram_clock_pins {
+  if {[string match u_hist* [[$pin getInst] getName]]} {
+    lappend ::histogram_clock_pins $pin
+  } else {
+    lappend ::bank_clock_pins $pin
+  }
+}
+set index 0
+foreach pin $::bank_clock_pins {
   lassign [$pin getAvgXY] ok x y
   set x [microns $x]
   set y [microns $y]
@@ -93,7 +102,7 @@ proc sram_arrival {pin} {
   return [get_property [get_pins [[$pin getInst] getName]/clk] arrival_max_rise]
 }
 estimate_parasitics -placement
-foreach pin $::sram_clock_pins buffer $::sram_buffers {
+foreach pin $::bank_clock_pins buffer $::sram_buffers {
   set late [expr {[sram_arrival $pin] - $target}]
   if {$late <= 12.0} {
     continue
@@ -132,7 +141,7 @@ foreach pin $::sram_clock_pins buffer $::sram_buffers {
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   set padded 0
-  foreach pin $::sram_clock_pins buffer $::sram_buffers {
+  foreach pin $::bank_clock_pins buffer $::sram_buffers {
     if {[sram_arrival $pin] < $target - 12.0} {
       lassign [$buffer getLocation] x y
       insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [$buffer getName]/A] \
@@ -144,11 +153,6 @@ for {set round 0} {$round < 8} {incr round} {
   if {$padded == 0} {
     break
   }
-}
-foreach pin $::sram_clock_pins {
-  set inst [$pin getInst]
-  puts [format "cts_repair: %s clocked at %.1f ps, the registers' mean %.1f ps" [$inst getName] \
-    [get_property [get_pins [$inst getName]/clk] arrival_max_rise] $target]
 }
 
 # Feed a late clock gate from an earlier net
@@ -289,6 +293,54 @@ while {abs($offset) > $step / 2.0 && [llength $::padding_buffers] < 12} {
   set root_name [$late getName]
   puts [format "cts_repair: padded %s, %.1f ps apart" $root_name $offset]
 }
+
+# Hang each histogram SRAM on its partition's leaf of the trunk
+# Only the partition writes its histogram SRAM. Fed from the net that
+# reaches the partition's clock pin, the SRAM shares that much of the
+# partition's clock path, which the derates otherwise take twice on hold.
+# It is then padded to 40 ps ahead of the registers' mean at SS, which the
+# setup slack of its inputs affords and which keeps the skew across the
+# hierarchy inside its 100 ps.
+set target [lindex [tree_arrivals slow] 0]
+set histogram_target [expr {$target - 40.0}]
+set histogram_buffers {}
+foreach pin $::histogram_clock_pins {
+  set sram [$pin getInst]
+  regexp {u_hist(\d)} [$sram getName] -> port
+  set leaf [[[$block findInst u_port$port] findITerm core_clk] getNet]
+  lassign [$pin getAvgXY] ok x y
+  set buffer [odb::dbInst_create $block $tree_buffer "clkbuf_histogram_$port"]
+  set net [odb::dbNet_create $block "clknet_histogram_$port"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [expr {$x - [ord::microns_to_dbu 2.0]}] $y
+  $buffer setPlacementStatus PLACED
+  lappend histogram_buffers $buffer
+}
+for {set round 0} {$round < 12} {incr round} {
+  estimate_parasitics -placement
+  set padded 0
+  foreach pin $::histogram_clock_pins buffer $histogram_buffers {
+    if {[sram_arrival $pin] < $histogram_target - 12.0} {
+      lassign [$buffer getLocation] x y
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [$buffer getName]/A] \
+        -buffer_name clkbuf_histogram_padding -net_name clknet_histogram_padding \
+        -location [list [microns $x] [microns $y]]
+      incr padded
+    }
+  }
+  if {$padded == 0} {
+    break
+  }
+}
+estimate_parasitics -placement
+foreach pin [concat $::bank_clock_pins $::histogram_clock_pins] {
+  set inst [$pin getInst]
+  puts [format "cts_repair: %s clocked at %.1f ps, the registers' mean %.1f ps" [$inst getName] \
+    [sram_arrival $pin] $target]
+}
 lassign [tree_arrivals fast] top partitions
 puts [format "cts_repair: fast corner, top registers at %.1f ps, partition registers at %.1f ps" $top $partitions]
 detailed_placement
@@ -319,7 +371,8 @@ foreach net [$block getNets] {
     lappend upper_nets [get_nets [string map {[ \[ ] \]} [$net getName]]]
   }
 }
-set_net_routing -layers M5-M7 $upper_nets
+set ::upper_clock_nets $upper_nets
+source $::env(CLOCK_LAYERS_TCL)
 puts "cts_repair: [llength $upper_nets] clock nets of the trees' upper levels routed on M5 to M7"
 
 # Read the constraints again with the tree built, so that the core-clock
