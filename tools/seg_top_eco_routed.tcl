@@ -9,4 +9,4 @@
 # round only where it gains. The slew and load margins keep 10% in hand for
 # the difference between its extraction and sign-off's.
 repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -hold_margin $::env(HOLD_SLACK_MARGIN) -design_args {-slew_margin 10 -cap_margin 10}
+  -hold_margin $::env(ECO_HOLD_MARGIN) -design_args {-slew_margin 10 -cap_margin 10}
