@@ -113,6 +113,7 @@ $$($(1)_ECO_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb $(PROJECT_ROOT)/f
 	rm -rf $$($(1)_ECO_RESULTS)
 	ECO_SOURCE=$$($(1)_RESULTS) ECO_SPEF_DIR=$(BUILD_ROOT)/signoff/$(1)-base/parasitics \
 	  $(if $(wildcard $(PROJECT_ROOT)/tools/$(1)_eco_routed.tcl),ECO_ROUTED_TCL=$(PROJECT_ROOT)/tools/$(1)_eco_routed.tcl) \
+	  ECO_HOLD_ARGS=-hold_missed_only \
 	  $$(ORFS_$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	cp -p $$($(1)_ECO_RESULTS)/6_1_fill.sdc $$($(1)_ECO_RESULTS)/6_final.sdc
 	$$(ORFS_$(1)) FLOW_VARIANT=eco do-6_report do-gds
