@@ -82,9 +82,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
 # The ECO times the routed wires on sign-off's own extraction, where the
-# estimates' error no longer applies, so it pads hold to 5 ps. At 10 ps its
-# hold repair added 1,816 buffers in trial t1 at ends of +8 to +10 ps and
-# took the AHB-Lite input path from +21 to +5 ps of setup.
+# estimates' error no longer applies, so it pads hold to 5 ps, and only at
+# ends that miss that (ECO_HOLD_ARGS). At 10 ps its hold repair added 1,816
+# buffers in trial t1 at ends of +8 to +10 ps and took the AHB-Lite input
+# path from +21 to +5 ps of setup, and at 5 ps still 929 at ends that met.
 export ECO_HOLD_MARGIN = 5
 export TNS_END_PERCENT = 100
 
