@@ -65,6 +65,40 @@ repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_ARGS)
 
+# Buffer each input port that drives logic directly
+# An inverter at the port serves as well.
+# Setup repair can take a port's buffer out (ahb_hready and three fabric
+# inputs in trial seg_top-hold-02t), and every switching port needs one.
+# The new buffers are kept from later repairs.
+set port_buffers {}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+    continue
+  }
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {![regexp {^(BUF|HB|INV)} [[[$pin getInst] getMaster] getName]]} {
+      lappend loads [get_pins [string map {[ \[ ] \]} "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]]
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set box [$port getBBox]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads \
+    -buffer_name port_buffer -net_name port_buffer_net \
+    -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+  puts "eco: [$port getName] buffered"
+}
+foreach inst [$block getInsts] {
+  if {[string match port_buffer* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend port_buffers $inst
+  }
+}
+puts "eco: [llength $port_buffers] port buffers added"
+
 # Legalize the new and resized cells alone
 set locked {}
 foreach inst [$block getInsts] {
