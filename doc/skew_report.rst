@@ -5,10 +5,10 @@
 Colemanite-SEG skew report
 ==========================
 
-This report comes from run ``seg_top-signoff-05``, on commit ``4136665 +
-uncommitted changes``. It was written by ``scripts/hier_report.py`` (``make
-check-hierarchy``), which times the routed ``seg_top`` flat with its eight
-``seg_port`` instances at SS and FF.
+This report comes from run ``seg_top-signoff-06``, on commit ``1b67f22``. It
+was written by ``scripts/hier_report.py`` (``make check-hierarchy``), which
+times the routed ``seg_top`` flat with its eight ``seg_port`` instances at SS
+and FF.
 
 An arrival is taken midway between its early and late arrival under the
 constraints' 5% derate, and every figure is in ps. The RX spread is the
@@ -48,14 +48,14 @@ Port  RX      RX      TX edge   TX edge  TX edge   TX edge  RX clock   RX clock 
       spread  spread  earliest  latest   earliest  latest   insertion  insertion  insertion  insertion
       SS      FF      SS        SS       FF        FF       SS         FF         SS         FF
 ====  ======  ======  ========  =======  ========  =======  =========  =========  =========  =========  =======
-0     12.9    9.5     -24.0     -17.1    -8.4      -4.0     165.6      99.8       103.1      62.3       pass
-1     10.7    9.2     -24.3     -17.2    -8.5      -4.1     165.6      99.8       103.0      62.2       pass
-2     9.5     8.9     -24.7     -17.2    -8.7      -4.1     165.6      99.7       103.1      62.3       pass
-3     11.3    9.2     -24.2     -17.0    -8.5      -3.9     165.6      99.7       103.1      62.3       pass
-4     11.0    8.1     -24.4     -17.4    -8.5      -4.2     165.7      99.8       103.2      62.4       pass
-5     12.9    8.1     -24.3     -17.0    -8.5      -3.9     165.6      99.7       103.1      62.3       pass
-6     12.4    7.7     -24.1     -16.7    -8.5      -3.8     165.5      99.7       103.1      62.3       pass
-7     12.8    7.8     -24.5     -17.2    -8.7      -4.1     165.5      99.7       103.0      62.2       pass
+0     7.4     3.6     -8.5      5.3      -2.8      0.9      165.6      99.7       103.1      62.3       pass
+1     8.8     6.2     -8.7      5.4      -3.0      1.0      165.5      99.7       103.1      62.3       pass
+2     9.2     7.2     -9.1      5.4      -3.2      0.9      165.5      99.7       103.1      62.3       pass
+3     8.0     5.6     -41.0     6.0      -16.8     1.3      165.6      99.8       103.1      62.3       pass
+4     8.3     4.2     -41.5     5.0      -17.1     0.7      165.6      99.8       103.2      62.4       pass
+5     6.6     3.9     -41.3     5.9      -17.0     1.2      165.6      99.7       103.1      62.3       pass
+6     7.5     3.7     -8.2      5.4      -2.7      0.8      165.5      99.7       103.1      62.3       pass
+7     7.3     3.7     -9.1      5.1      -3.2      0.7      165.5      99.7       103.1      62.3       pass
 ====  ======  ======  ========  =======  ========  =======  =========  =========  =========  =========  =======
 
 Core clock
@@ -69,8 +69,8 @@ register and SRAM clock pin of the top and of the partitions.
 Corner  Earliest  Insertion      Skew across    Skew within  Verdict
         sink      (latest sink)  the hierarchy  a partition
 ======  ========  =============  =============  ===========  =======
-SS      501.7     551.1          49.4           19.6         pass
-FF      326.2     372.9          46.7           16.0         pass
+SS      455.4     544.2          88.8           19.6         pass
+FF      296.8     362.4          65.6           16.0         pass
 ======  ========  =============  =============  ===========  =======
 
 The arrivals by group of sinks:
@@ -79,14 +79,14 @@ The arrivals by group of sinks:
 Sinks            Earliest  Latest  Earliest  Latest
                  SS        SS      FF        FF
 ===============  ========  ======  ========  ======
-top registers    501.7     539.3   329.7     372.4
-SRAM clock pins  515.4     551.1   349.7     372.9
-``u_port0``      514.1     533.7   330.0     346.0
-``u_port1``      511.0     530.6   327.1     343.1
-``u_port2``      510.0     529.6   326.2     342.2
-``u_port3``      511.7     531.3   327.8     343.8
-``u_port4``      513.6     533.2   330.3     346.3
-``u_port5``      510.6     530.2   327.6     343.6
-``u_port6``      524.7     544.3   340.3     356.3
-``u_port7``      529.4     549.0   344.6     360.6
+top registers    495.8     534.8   327.2     362.4
+SRAM clock pins  455.4     542.2   296.8     361.1
+``u_port0``      513.7     533.3   334.5     350.5
+``u_port1``      500.9     520.5   323.8     339.8
+``u_port2``      497.9     517.5   320.6     336.6
+``u_port3``      495.9     515.5   319.4     335.4
+``u_port4``      510.8     530.4   332.6     348.6
+``u_port5``      504.1     523.7   327.1     343.1
+``u_port6``      524.6     544.2   345.0     361.0
+``u_port7``      524.3     543.9   345.4     361.4
 ===============  ========  ======  ========  ======

@@ -58,3 +58,14 @@ seg_port-signoff-05,seg_port,sign-off (clean checkout),0.047,0.000,0.006,0,0,580
 seg_top-route-10,seg_top,detailed route (clean checkout),0.013,0.000,0.002,4206,0,-,runs/seg_top/signoff_05.rst
 seg_top-eco-11,seg_top,ECO on the routed database with the second round on extracted wires (clean checkout),0.013,0.000,0.010,0,0,8424,runs/seg_top/signoff_05.rst
 seg_top-signoff-05,seg_top,sign-off (clean checkout; SIGNOFF PASS),0.013,0.000,0.010,0,0,8424,runs/seg_top/signoff_05.rst
+seg_top-hold-01t,seg_top,trial to the tree of release 1.0's flow (hold demand read before the tree stage's repair; 13364 hold buffers there),0.025,0.000,0.010,-,-,-,runs/seg_top/hold_01.rst
+seg_top-hold-02t,seg_top,trial of the RX shift window + histogram SRAM clocks + hold cells + rule-based global-route estimates to detailed route (8837 hold buffers; sign-off slack alone on the base),0.021,0.000,0.008,0,0,-,runs/seg_top/hold_01.rst
+seg_top-hold-03t,seg_top,trial seg_top-hold-02t with no hold margin at global route (5377 hold buffers at that stage; stopped after global route),-,-,-,-,-,-,runs/seg_top/hold_01.rst
+seg_top-hold-04t,seg_top,ECO trial on seg_top-hold-02t with a 5 ps hold margin (929 hold buffers; flow's extraction),0.009,0.000,0.009,0,-,-,runs/seg_top/hold_01.rst
+seg_top-hold-05t,seg_top,ECO trial on seg_top-hold-02t padding only ends that miss 5 ps; electrical failed on 4 unbuffered input ports (sign-off slack and electrical alone),0.021,0.000,0.008,0,0,-,runs/seg_top/hold_01.rst
+seg_top-hold-06t,seg_top,ECO trial seg_top-hold-05t with the input ports buffered again (8837 hold buffers; 52480 instances; sign-off slack and electrical alone),0.021,0.000,0.009,0,0,-,runs/seg_top/hold_01.rst
+seg_port-eco-06,seg_port,ECO on the routed database (clean checkout),0.048,0.000,0.010,0,0,5806,runs/seg_top/signoff_06.rst
+seg_port-signoff-06,seg_port,sign-off (clean checkout; SIGNOFF PASS),0.047,0.000,0.006,0,0,5806,runs/seg_top/signoff_06.rst
+seg_top-route-11,seg_top,detailed route (clean checkout),0.009,0.000,0.009,0,0,-,runs/seg_top/signoff_06.rst
+seg_top-eco-12,seg_top,ECO on the routed database (clean checkout; four input ports buffered; no hold buffer added),0.010,0.000,0.009,0,0,6626,runs/seg_top/signoff_06.rst
+seg_top-signoff-06,seg_top,sign-off (clean checkout; SIGNOFF FAIL on the shift-mode RX input budget alone; listed pending),0.021,0.000,0.009,0,0,6626,runs/seg_top/signoff_06.rst
