@@ -187,16 +187,16 @@ Insertion and skew
 The skew report gives, for the run it names, the core clock's insertion
 and skew across the whole hierarchy at SS and FF, the arrival at each
 group of registers, and the insertion of every line clock, each with the
-specification's limit. In run ``seg_top-signoff-05`` the core clock's
-latest register lies 551.1 ps (SS) and 372.9 ps (FF) after the
+specification's limit. In run ``seg_top-signoff-06`` the core clock's
+latest register lies 544.2 ps (SS) and 362.4 ps (FF) after the
 ``core_clk`` pin, against the limit of 595 ps, and every clock figure
 passes at both corners.
 
 The core interfaces are timed against the mean arrival of ``core_clk`` at
-the top's interface registers. Sign-off measured that mean at 518.7 ps
-(SS), 408.4 ps (TT) and 344.5 ps (FF) after the ``core_clk`` pin, with
-every interface register within 27.5 ps of it at any corner (run
-``seg_top-signoff-05``). Balance the chip's clock tree so that the fabric,
+the top's interface registers. Sign-off measured that mean at 517.8 ps
+(SS), 407.5 ps (TT) and 343.2 ps (FF) after the ``core_clk`` pin, with
+every interface register within 22.0 ps of it at any corner (run
+``seg_top-signoff-06``). Balance the chip's clock tree so that the fabric,
 the synchronisation unit and the AHB-Lite master see their clock edge that
 much later than the block's ``core_clk`` pin, which is to say treat the pin
 as one clock sink with that insertion delay at each corner. Any
@@ -319,12 +319,10 @@ the mean arrival, and that the block's outputs can change right after it.
      - 1.0 ns from the pin to its synchroniser, hold not timed
 
 The block meets every budget with positive slack at SS, TT and FF in run
-``seg_top-signoff-05``: setup +12.8 ps and hold +10.4 ps at the worst mode
+``seg_top-signoff-06``: setup +21.2 ps and hold +9.2 ps at the worst mode
 and corner. The flat timing of the same layout across the hierarchy, which
 also reaches the RX capture flops inside the partitions, gives setup
-+12.5 ps at SS and hold +22.0 ps (SS) and +6.1 ps (FF). Its worst setup
-paths are the RX inputs, whose data the top delays by about 200 ps of hold
-padding for the shift mode.
++21.0 ps at SS and hold +22.0 ps (SS) and +6.1 ps (FF).
 
 The drivers and loads of the constraints are a ``BUFx4_ASAP7_75t_R`` on
 every input and 5 fF on every output. A stronger load or a weaker driver
@@ -501,18 +499,18 @@ drops add: 1.0% inside a partition and 2.0% in the top.
 =================  ===============  ===============  =======  =========================
 Level              VDD              VSS              Limit    Run
 =================  ===============  ===============  =======  =========================
-partition          0.33%            0.24%            1.0%     ``seg_port-signoff-05``
-top                1.49% (9.4 mV)   1.79% (11.3 mV)  2.0%     ``seg_top-signoff-05``
+partition          0.33%            0.24%            1.0%     ``seg_port-signoff-06``
+top                1.49% (9.4 mV)   1.84% (11.6 mV)  2.0%     ``seg_top-signoff-06``
 =================  ===============  ===============  =======  =========================
 
 Both rails of the top stay within its share. The worst VSS point is the
-leaf buffer ``clkbuf_leaf_15_core_clk`` (274.21, 95.58 um) in the channel
-between the buffer SRAMs of bank 4, the worst VDD point the SRAM
+leaf buffer ``clkbuf_leaf_32_core_clk`` (241.38, 57.24 um) among the
+buffer SRAMs of the lower arm, the worst VDD point the SRAM
 ``u_bank4_1.u_ram``. The two levels together stay within the 3% on both
 rails.
 
-The block draws 269.3 mW at SS on the sustained workload of the testbench
-(run ``seg_top-signoff-05``). Of this, 108 mW are the SRAMs at the figures
+The block draws 267.8 mW at SS on the sustained workload of the testbench
+(run ``seg_top-signoff-06``). Of this, 108 mW are the SRAMs at the figures
 that the requirements give (6 mW for each ``fakeram_256x128`` and 1.5 mW
 for each ``fakeram7_256x32``), so the total is an estimate.
 
@@ -525,7 +523,7 @@ on ``scan_in[3N + i]``, runs through chain i of ``u_portN`` (0 core, 1 RX,
 2 TX) and leaves on ``scan_out[3N + i]``. The top's own core flops follow
 the partition on the chains 3N. A chain never mixes clock domains and
 never ends on the first stage of a synchroniser. The scan shift simulation
-of run ``seg_top-signoff-05`` (``make check-scan-shift-top``) traced these
+of run ``seg_top-signoff-06`` (``make check-scan-shift-top``) traced these
 lengths and shifted 64 bits through every chain:
 
 ====  =============  ===============  ===============
@@ -599,10 +597,13 @@ are estimates through them.
 Estimates and open items
 ========================
 
-Both levels are signed off (runs ``seg_port-signoff-05`` and
-``seg_top-signoff-05``), and no item of sign-off stands open. Flat setup
-over the hierarchy passes with +12.5 ps at SS, short of the +15 ps that
-the design aimed at, on the RX input paths.
+The partition is signed off (run ``seg_port-signoff-06``). The top passes
+every check of sign-off but one in run ``seg_top-signoff-06``: the shift
+mode's RX input budget, which sign-off holds to a minimum of 0 against the
+mean arrival while the shift constraints state the 0.26-ns window that
+this guide requires of the chip. That item stands open until the
+specification's limits give the shift mode that window. Flat setup over
+the hierarchy passes with +21.0 ps at SS.
 
 These figures are estimates:
 

@@ -923,8 +923,8 @@ is fixed at RTL freeze as the numbers that rule gave for the frozen netlist.
      - 152.658 x 71.820 um (10,963.9 um2)
      - the core and a margin of 0.54 um on each side
    * - utilisation after routing
-     - 54.5%
-     - run ``seg_port-eco-02``
+     - 54.1%
+     - the floorplan check of run ``seg_port-signoff-05``
 
 The flow takes the core and the die as fixed numbers (``DIE_AREA`` and
 ``CORE_AREA``), so that no synthesis setting moves the partition and with
@@ -1273,7 +1273,13 @@ latest register of the hierarchy lies at 547.5 ps at SS in run
 budget keeps the total there.
 
 The top's 40 ps covers the partitions' clock pins, its own registers and
-the SRAM clock pins, which hang on the register tree. The top is balanced to
+the buffer SRAMs' clock pins, which hang on the register tree. Each
+histogram SRAM, which only its partition writes and reads, hangs instead on
+the leaf of the partitions' trunk that reaches its partition's clock pin,
+and is padded to 40 ps ahead of the registers' mean at SS. Its inputs then
+share that part of the clock path with the partition's registers, and the
+early clock serves their hold, which their setup slack affords. The flat
+skew of 100 ps counts these pins too. The top is balanced to
 the routed partition's latency at each corner. The partition's 50 ps also
 keeps its port registers close to the mean arrival that the port budgets
 count from. RX capture takes the data through a delay matched to the local
