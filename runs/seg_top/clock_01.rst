@@ -74,7 +74,7 @@ behind the gates. Clusters across 150 um reached 40 ps of skew, so the
 100 um clusters of BUFx24 were kept (``flow/seg_top/config.mk``). The
 partitions' trunk is built of BUFx24 too, and every clock net that drives
 only tree cells or partition clock pins is routed on M5 to M7
-(``set_net_routing`` in ``flow/seg_top/cts_repair.tcl``).
+(the router's layer setting, which ``flow/seg_top/cts_repair.tcl`` now takes from ``tools/``).
 
 The tool's own ``repair_clock_tree`` was tried in the ECO round on the
 routed trial database, to even out the partitions' branches after
