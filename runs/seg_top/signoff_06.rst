@@ -57,7 +57,9 @@ and it cost the top 4,793 hold buffers. The requirements (section 4) give
 RX data valid 260 ps either side of each rising edge of the forwarded
 clock without naming a mode, and the shift constraints of this run state
 that window, which the integration notes require of the chip. The item is
-listed in ``signoff/pending``: a shift-mode entry for the RX ports with
+listed in ``signoff/pending``, with a second row for the early run of the
+test suite, which judges the same budget on the synthesized netlist (its
+first CI run on commit ``4775ea2`` failed there). A shift-mode entry for the RX ports with
 ``input_ns = [0.26, 2.0]`` and ``against = "pin"`` in the limits would
 state the requirement. Every other check passed::
 

@@ -35,7 +35,8 @@ changed since commit `674c2ab`.
   the locked limits do not give that mode, so sign-off applies its default
   minimum of 0 against the mean arrival. The item stands in
   `signoff/pending`, where sign-off will report SIGNOFF OPEN until the
-  limits state the window (`runs/seg_top/signoff_06.rst`). Every other
+  limits state the window (`runs/seg_top/signoff_06.rst`). A second row
+  covers the same item in the early run of the test suite. Every other
   check passed, among them setup (+21.2 ps) and hold (+9.2 ps) in both
   modes at every corner, the electrical limits (worst slew 288.0 ps at SS
   against 320 ps), the IR drop (VDD 1.49%, VSS 1.84% against 2.0%), DRC,
