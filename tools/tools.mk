@@ -31,6 +31,7 @@ $(1)_NETLIST := $$($(1)_WORK)/synth/$(1).v
 ORFS_$(1) = $(if $(wildcard $(PROJECT_ROOT)/tools/$(1)_settings.tcl),LAYOUT_SETTINGS_TCL=$(PROJECT_ROOT)/tools/$(1)_settings.tcl) \
   $(if $(wildcard $(PROJECT_ROOT)/tools/$(1)_estimates.tcl),GRT_ESTIMATE_TCL=$(PROJECT_ROOT)/tools/$(1)_estimates.tcl) \
   $(if $(wildcard $(PROJECT_ROOT)/tools/$(1)_clock_layers.tcl),CLOCK_LAYERS_TCL=$(PROJECT_ROOT)/tools/$(1)_clock_layers.tcl) \
+  $(if $(wildcard $(PROJECT_ROOT)/tools/$(1)_grt_repair.tcl),GRT_REPAIR_TCL=$(PROJECT_ROOT)/tools/$(1)_grt_repair.tcl) \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$$($(1)_WORK) \
@@ -71,7 +72,7 @@ $$($(1)_NETLIST): $$(wildcard $$($(1)_RTL)) $(PROJECT_ROOT)/constraints/$(1).sdc
 $(1)_AFTER_FLOW := eco.tcl views.tcl image.tcl route_image.tcl clock_report.tcl tree_report.tcl feed_points.py
 
 $$($(1)_RESULTS)/1_synth.odb: $$($(1)_NETLIST) $(wildcard $(PROJECT_ROOT)/tools/$(1)_settings.tcl) \
-  $(wildcard $(PROJECT_ROOT)/tools/$(1)_estimates.tcl $(PROJECT_ROOT)/tools/$(1)_clock_layers.tcl) \
+  $(wildcard $(PROJECT_ROOT)/tools/$(1)_estimates.tcl $(PROJECT_ROOT)/tools/$(1)_clock_layers.tcl $(PROJECT_ROOT)/tools/$(1)_grt_repair.tcl) \
   $$(filter-out $$(addprefix $(PROJECT_ROOT)/flow/$(1)/,$$($(1)_AFTER_FLOW)),$$(wildcard $(PROJECT_ROOT)/flow/$(1)/*))
 	mkdir -p $$($(1)_RESULTS)
 	cp -p $$< $$($(1)_RESULTS)/1_2_yosys.v
