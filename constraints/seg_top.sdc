@@ -44,12 +44,27 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # RX line inputs, against the forwarded clock at its pin
-# The chip keeps this hold window in shift mode too, so the flow's
-# functional timing pads the RX inputs for both modes.
 foreach n $ports {
   set rx_inputs [get_ports "rx${n}_data* rx${n}_valid rx${n}_parity*"]
   set_input_delay -clock rx${n}_clk -max 961.4 $rx_inputs
   set_input_delay -clock rx${n}_clk -min 260 $rx_inputs
+}
+
+# In shift mode the same inputs may change from the RX clock's edge at its
+# pin on, with no hold time outside, while the partition's capture flops
+# need the data one RX tree delay after that pin. The flow sees the
+# functional mode alone, so it is given that earlier edge to pad the top's
+# RX input paths for both modes. The edge stands 5 ps after the clock so
+# that the flow's 10-ps hold margin asks 5 ps of these paths, because the
+# functional setup leaves them no more and the ECO round on sign-off's
+# parasitics pads any that still miss. Sign-off reads the shift mode's own
+# constraints instead.
+source /opt/signoff/sdc.tcl
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  foreach n $ports {
+    set rx_inputs [get_ports "rx${n}_data* rx${n}_valid rx${n}_parity*"]
+    set_input_delay {*}[at_mean_arrival rx${n}_clk] -min 5 -add_delay $rx_inputs
+  }
 }
 
 # TX line outputs, against the falling edge of the forwarded clock
@@ -65,7 +80,6 @@ foreach n $ports {
 }
 
 # Core interfaces, against the mean core clock arrival
-source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 set fabric_inputs [get_ports "fab*_ingress_credit fab*_egress_data* fab*_fabric_ready"]

@@ -64,9 +64,11 @@ def main():
         for pin, net in pins.items():
             if pin.split("[")[0] not in OUTPUTS and net:
                 loads[net].append((name, pin))
-    hold = {name for name in instances if re.match(r"hold\d+$", name)}
+    # Count the RX inputs' fixed delay lines as hold padding too
+    hold = {name for name in instances if re.match(r"(hold|rx_hold_delay)\d+$", name)}
     if not hold:
         sys.exit("hold_chains: no hold buffers (hold*) in the netlist")
+    lines = sum(1 for name in hold if name.startswith("rx_hold_delay"))
     buffers = collections.Counter()
     ends = collections.defaultdict(set)
     masters = collections.Counter()
@@ -99,6 +101,7 @@ def main():
     for kind, count in buffers.most_common():
         print(f"{kind:40s} {count:8d} {len(ends[kind]):10d}")
     print(f"{'all':40s} {sum(buffers.values()):8d}")
+    print(f"  of which in the RX delay lines (rx_hold_delay*): {lines}")
     for master, count in masters.most_common():
         print(f"  {master} {count}")
 

@@ -80,6 +80,10 @@ export CTS_ARGS = -repair_clock_nets -clone_clock_gates -max_skew 30 \
   -sink_clustering_size 64 -sink_clustering_max_diameter 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
+# The repairs after the tree and after global routing aim 20 ps past zero
+# setup, since routing and sign-off's extraction moved the worst core path
+# of trial seg_top-hold-11t from there to +5 ps.
+export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 10
 # The ECO times the routed wires on sign-off's own extraction, where the
 # estimates' error no longer applies, so it pads hold to 5 ps, and only at

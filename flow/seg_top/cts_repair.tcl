@@ -375,6 +375,31 @@ set ::upper_clock_nets $upper_nets
 source $::env(CLOCK_LAYERS_TCL)
 puts "cts_repair: [llength $upper_nets] clock nets of the trees' upper levels routed on M5 to M7"
 
+# Delay the RX inputs for the shift mode's hold
+# In the shift mode the RX inputs may change at their clock's edge at the
+# pin, and each partition's RX inputs hold up to 50 ps after its rx_clk pin
+# at FF, so the top's part of each path needs about 80 ps there, while the
+# functional mode leaves it about 245 ps at SS. Padded by the repair with
+# the kit's hold cells, whose delay under load grows about three times
+# from FF to SS, these paths kept 2 to 5 ps of setup (trials
+# seg_top-hold-07t and -10t). Each RX input pin of the partitions gets a
+# fixed line of seven RVT BUFx2 instead, whose delay grows about two and a
+# half times, and the repairs leave it as it is.
+set rx_delay_cell BUFx2_ASAP7_75t_R
+set rx_delay_stages 7
+set rx_delay_buffers {}
+foreach pin [get_pins -of_objects [get_cells u_port*] -filter "direction == input"] {
+  if {![regexp {^rx_(data|valid|parity)} [get_property $pin lib_pin_name]]} {
+    continue
+  }
+  for {set stage 0} {$stage < $rx_delay_stages} {incr stage} {
+    lappend rx_delay_buffers [insert_buffer -buffer_cell $rx_delay_cell -load_pins $pin \
+      -buffer_name rx_hold_delay -net_name rx_hold_delay]
+  }
+}
+set_dont_touch $rx_delay_buffers
+puts "cts_repair: [llength $rx_delay_buffers] RX delay buffers ($rx_delay_stages a pin)"
+
 # Read the constraints again with the tree built, so that the core-clock
 # port budgets count from the mean arrival at the registers
 set ::clock_tree_built 1
