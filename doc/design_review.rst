@@ -33,8 +33,10 @@ First review
        the RX FIFO alone, whose loop is 6.7 ns (5.5 words).
      - Bench run ``+test=workload`` at ``CROSS_DEPTH`` 6, with cycles per
        cell at the fabric and at the TX pins within 19.6, and the RTL
-       assertion ``tx_fifo_room``. Depths 4 and 8 were only synthesized
-       (runs ``seg_port-synth-d4`` and ``seg_port-synth-d8``).
+       assertion ``tx_fifo_room``. No bench run was made at 4 or 8
+       entries. Depth 8 was only synthesized (run ``seg_port-synth-d8``),
+       and depth 4 synthesized and placed (runs ``seg_port-synth-d4`` and
+       ``seg_port-place-06``).
    * - R2
      - Back-to-back egress cells arrive while reads run at the TX pace.
        Writes collide with reads three times a cell, and a two-word write
@@ -100,9 +102,8 @@ First review
        and its credit returned. The target delay returns only with a TX
        clock faster than the source (see the changes below).
      - Bench run ``+test=tx_clock +variant=1``, with port 0's TX clock
-       stopped for 800 ns and then 3% fast, its discards counted and its
-       last ten cells within ``LATE_LIMIT`` plus 10 ns of its best
-       latency.
+       3% fast and stopped for 800 ns, its discards counted and its last
+       ten cells within ``LATE_LIMIT`` plus 10 ns of its best latency.
    * - R8
      - About 3,150 signals turn the corner to the lower arm. The router
        derates M2 to M7 by 0.25 and sees 2,960 tracks, so the cut stands
@@ -131,9 +132,11 @@ First review
      - The partition is built to 50 ps and the top to 40 ps, with 10 ps
        for the shift between corners. The top is balanced to the routed
        partition at each corner, and the SRAM clock pins hang on the
-       register tree.
+       register tree. The histogram SRAMs have since moved to the
+       partitions' trunk (see the changes below).
      - Hierarchy report (``make check-hierarchy``) with flat skew and
-       insertion at SS and FF on the routed hierarchy.
+       insertion at SS and FF on the routed hierarchy, run in ``make
+       signoff`` (run ``seg_top-signoff-06``).
    * - R11
      - The strip runs only beside the notch, so the histogram SRAMs of
        ports 5 to 7 have no place beside their partitions.
@@ -172,8 +175,12 @@ is now settled as the specification states.
        TX FIFO reservation sets the long-term rate.
      - Bench run ``+test=workload``, with source and TX clock at the
        nominal rate and no cell late or discarded, and the reset value of
-       ``TX_RATE`` read in ``+test=hist``. No run has a source 20 ppm
-       fast.
+       ``TX_RATE`` read in ``+test=hist``. No bench run has a source 20 ppm
+       fast. The model's unit test
+       ``test_e0_rate_passes_a_fast_source_on_a_slow_core``
+       (``tests/test_model.py``) shows that the reset rate admits a source
+       20 ppm fast against a core clock 100 ppm slow, and that the nominal
+       rate does not.
    * - S2
      - After one block's core reset its epoch bit restarts and no longer
        matches the other blocks, so cells between them get the wrong step.
@@ -230,15 +237,16 @@ is now settled as the specification states.
 Changes after the reviews
 =========================
 
-The RTL and the first synthesis brought the changes below. The
+The RTL, the first synthesis and the layout brought the changes below. The
 specification states each of them. They have not had a review of their own.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 26 44 30
 
    * - Change
      - Effect
+     - Covered by
    * - The partition places 27,197 cells with about 9,950 flops (runs
        ``seg_port-place-01`` and ``seg_port-place-02``), against 24,000
        and 5,900 planned.
@@ -248,33 +256,64 @@ specification states each of them. They have not had a review of their own.
        router's tracks, and the longest partition to bank route grows to
        near 800 um. ``CROSS_DEPTH`` = 6 brings the synthesized partition
        nearest 24,000 cells (24,275, run ``seg_port-synth-d6``).
+     - Runs ``seg_top-place-04`` and ``seg_top-place-05`` on the larger
+       partition, and the partition and top floorplan checks
+       (``scripts/check_floorplan.py``, ``scripts/check_top_floorplan.py``)
+       in ``make signoff`` (run ``seg_top-signoff-06``).
    * - The cell builder queues a header behind the last payload word of
        the previous cell, in two places.
      - A cell whose payload word 0 finds both places taken is dropped and
        counted. Only a backlog in the RX FIFO can cause it.
+     - No run is aimed at this drop. Every bench run that allows no drop
+       fails on a cell dropped while credits were available.
    * - The release compare is pipelined over three stages.
      - A cell is released 3 cycles after its release time, and decisions
        pause for five cycles at each epoch change.
+     - Bench run ``+test=tod``, whose time loads change the epoch while
+       cells wait, with every release at or after its target delay and
+       within the bench's 10-ns spread. No run checks the 3 cycles or the
+       pause exactly.
    * - The late limit discards late cells but cannot drain the backlog
        behind them.
      - With a TX clock at the source rate, up to ``LATE_LIMIT`` of
        lateness stays after a stall. The TX clock rule in the integration
        notes asks for a faster or steered clock.
+     - Bench runs ``+test=reset_tx`` (port 0) and ``+test=tx_clock
+       +variant=0`` (port 2), which stall a TX clock at the source rate
+       and accept the last ten cells up to ``LATE_LIMIT`` above the best
+       latency.
    * - The TX FIFO wait is steady only while the TX clock keeps up with
        the source.
      - The correction error bound of about 5.4 ns holds only then.
-   * - The first top placement (run ``seg_top-place-05``) missed setup on
-       two structural paths, a serious fault because repair alone cannot
-       close them. Port 0's fabric route, about 850 um with one register
-       stage, missed the pins by 94 ps, and the bank read select, one
-       register fanned out to 128 multiplexers, missed by 99 ps. A second
-       fabric stage would also take the core reset about 650 um from its
+     - Every bench run, which holds the spread of each port's correction
+       error to 5.6 ns (the bound plus 0.2 ns for line capture and
+       launch). The port with the 3% slow TX clock in the ``tx_clock``
+       runs is left out, and the ``tod`` run, whose time runs 1/64 fast,
+       allows 3 ns more.
+   * - The top's first placements (runs ``seg_top-place-01`` to
+       ``seg_top-place-05``) missed setup on two structural paths, a
+       serious fault because repair alone cannot close them. In run 05
+       port 0's fabric route, about 850 um with one register stage,
+       missed the pins by 94 ps, and the bank read select, one register
+       fanned out to 128 multiplexers, missed by 99 ps. A second fabric
+       stage would also take the core reset about 650 um from its
        synchroniser, beyond one cycle of wire.
      - The top registers every fabric channel and link signal twice in
        each direction, copies the read select once for every 32 bits and
        gives each port's fabric pipeline a registered copy of the core
        reset. The read latency stays 3 cycles. ``fabN_fabric_ready`` must
        now stay low for at least 6 cycles each time it falls (4 with one
-       stage). Covered by the bench's ``workload``, ``reset_fabric`` and
-       ``reset_core`` runs and by the routed top, which meets setup from
+       stage).
+     - Bench runs ``+test=workload``, ``+test=reset_fabric`` and
+       ``+test=reset_core``, and the routed top, which meets setup from
        run ``seg_top-route-04`` on.
+   * - To reduce the top's hold padding, each histogram SRAM hangs on the
+       leaf of the partitions' trunk that reaches its partition's clock
+       pin, and no longer on the register tree (R10).
+     - The SRAM is clocked 40 ps ahead of the registers' mean at SS. Its
+       inputs share that part of the clock path with the partition's
+       registers, and the early clock serves their hold at the cost of
+       setup slack. The skew across the hierarchy counts these pins and
+       rises, inside its 100 ps.
+     - Sign-off's timing of the top and the hierarchy report's flat
+       timing and skew (run ``seg_top-signoff-06``).

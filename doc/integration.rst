@@ -292,8 +292,8 @@ the mean arrival, and that the block's outputs can change right after it.
    * - RX line
      - rising ``rxN_clk`` at its pin
      - data valid 0.26 ns either side of the edge (input delay 0.9614
-       ns maximum, 0.26 ns minimum), and held 0.26 ns after it in the
-       shift mode as well
+       ns maximum, 0.26 ns minimum), and in the shift mode no change
+       before the edge
      - capture within that window
    * - TX line
      - falling ``txN_clk_fwd`` at its pin
@@ -554,15 +554,14 @@ the chains 3N and the core interfaces, ``rxN_clk`` for the RX chains and
 the functional mode. Each chain and its scan pins are timed against their
 own clock alone.
 
-The RX buses are the exception. In the shift mode too, the chip must hold
-each ``rxN_data``, ``rxN_valid`` and ``rxN_parity`` for at least 0.26 ns
-after each rising edge of ``rxN_clk`` at the block's pins, as in the
-functional mode, and present them at most 2 ns after that edge. The framer
-meets this where it launches its bus and forwards its clock from one test
-clock. Where the chip drives the RX pins from its own test logic instead,
-it must forward ``rxN_clk`` beside them in the same way. The block's RX
-capture flops take their scan input in this mode, so the RX data are
-not captured, but their hold checks stay in force.
+The RX buses follow the same rule. In the shift mode the chip need only
+keep each ``rxN_data``, ``rxN_valid`` and ``rxN_parity`` from changing
+before the rising edge of ``rxN_clk`` at the block's pins, and present it
+at most 2 ns after that edge. No forwarded-clock window is asked of the
+chip in this mode, so a tester or the chip's own test logic can drive the
+RX pins. The block's RX capture flops take their scan input in this mode
+and do not capture the RX data, but their hold checks stay in force, and
+the top pads its RX input paths for them.
 
 In the functional mode ``scan_en`` and ``scan_mode`` must be 0. The
 functional constraints hold them there, and time no path from

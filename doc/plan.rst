@@ -56,9 +56,10 @@ The partition's figure is from its synthesis in run ``seg_port-cts-02``,
 on the RTL that has not changed since. Earlier syntheses gave 24,217 to
 27,404 cells, depending on the synthesis goal, with about 9,950 flops. The
 top's figure is from its synthesis with two fabric register stages, with
-the partitions as black boxes (8,215 registers, of which about 2,180 belong
-to the second stage), as run ``seg_top-signoff-01`` recorded it. The
-requirements estimate 8 x 24,000 + 17,000 = 209,000 placed cells. The
+the partitions as black boxes (8,215 registers, of which 2,144 belong to
+the second stage, 268 for each port), as run ``seg_top-signoff-01``
+recorded it. The requirements estimate 8 x 24,000 + 17,000 = 209,000
+placed cells. The
 routed hierarchy holds 315,895 logic cells besides the 24 SRAM macros (run
 ``seg_top-eco-05``), much of the growth being hold buffers.
 
@@ -880,7 +881,7 @@ Sizes and floorplan
 
 The partition's outline is derived below from its frozen netlist, and the
 top's die from the partition's outline. The flow builds both as they are
-derived here, and the routed top of run ``seg_top-eco-07`` stands on them.
+derived here, and the routed top of run ``seg_top-eco-12`` stands on them.
 Each table keeps its inputs apart from its derivation.
 
 Partition outline
@@ -947,7 +948,7 @@ logic is narrow (see *Levels*).
 
 The floorplan check accepts a routed utilisation of 52 to 56%. The frozen
 scan netlist fills 48.3% of the core, and the least growth of 8% that
-scan, the trees and repair add takes it to 52.2%. A lower figure means
+scan, the trees and repair add takes it to 52.1%. A lower figure means
 cells were lost or the outline grew, and a partition about 7% larger than
 planned already fails. The test suite judges the placed partition against
 48% instead, because the trees and repair are not yet in it.
@@ -995,14 +996,14 @@ The column's height therefore sets the whole box, and
      - 680.94 - 402.57, on the row
      - 278.37
    * - L area
-     - 331,232 - 99,368
+     - 331,231 - 99,368
      - 231,863 um2
 
 The 17.28-um margins at the north and south ends of the column hold the
 AHB-Lite slave's escapes and the corner of the fabric register row. The
 lower arm is as tall as three partitions and a half, more than the bank
 tiles and the fabric register row need (about 240 um). The bounding box,
-331,232 um2, is the outline fixed at RTL freeze, and the specification's
+331,231 um2, is the outline fixed at RTL freeze, and the specification's
 goal for it is 334,500 um2.
 
 The bank tiles end at x = 409.6 um. The east end of the lower arm, 76.9 x
@@ -1024,7 +1025,7 @@ Regions
   7 beside their partitions, then the eight bank tiles in two rows of four.
   A tile is two buffer SRAMs whose pin edges face each other across a 12-um
   strip of bank-interface logic, 2 x 16.72 + 12 = 45.44 um by 84 um. A row
-  is 4 x 45.44 + 3 x 10 = 212 um, against the 326 um east of the column.
+  is 4 x 45.44 + 3 x 12 = 217.8 um, against the 326 um east of the column.
   The tiles are ordered so that each port's route from its partition is
   short and crosses no other port's.
 * The fabric I/O registers sit in a row along the south edge, and each
@@ -1123,7 +1124,7 @@ narrower than about 45 um would put it above 100%. The first top
 placements drew the congestion map of the cut (runs ``seg_top-place-01`` to
 ``seg_top-place-05``), and run 05 left 11 tracks of global-route overflow
 next to the notch corner. The routed top has no router violation (run
-``seg_top-route-07``).
+``seg_top-route-11``).
 
 Pins
 ----
@@ -1144,20 +1145,22 @@ Pins
    * - south
      - fabric channels and link, each port below its bank tile
      - 2,144
-     - 6.6 per um on 326 um, 18% of the M5 and M7 tracks
-   * - notch faces
-     - synchronisation unit (both faces), ``core_clk`` and ``core_rst_n``
-       (west face)
+     - 9.3 per um on 230 um (28.7 um for each port), 26% of the M5 and M7
+       tracks
+   * - notch, west face
+     - synchronisation unit, ``core_clk`` and ``core_rst_n``, at the strip's
+       mid-height
      - 173
-     -
+     - 7.2 per um on 24 um, 20% of the M4 and M6 tracks
    * - north
      - AHB-Lite and scan
      - 164
      -
 
-The partition has its 267 line pins on its west edge and the other 767 on
-its east edge, toward the strip and the banks: 10.7 pins per um on 71.8
-um, 29% of the M4 and M6 tracks. Partitions route to M6 and the top to M7, so
+The partition has its 267 line pins on its west edge, its 268 fabric pins
+on the east half of its south edge, and the other 499 on its east edge,
+toward the strip and the banks: 6.9 pins per um on 71.8 um, 19% of the M4
+and M6 tracks. Partitions route to M6 and the top to M7, so
 over the column the top has M7 alone, running north to south.
 
 
@@ -1268,8 +1271,8 @@ The top's 300 ps was not reached. Its registers sit 478 to 525 ps from the
 pin at SS (trial ``seg_top-route-07t``), because the tree's latency is set by its deepest branches
 behind the clock gates and every other branch is padded to them, and the
 partitions' trunk is balanced to that (``runs/seg_top/clock_01.rst``). The
-latest register of the hierarchy lies at 547.5 ps at SS in run
-``seg_top-signoff-03``, within the 595 ps limit, and the shorter partition
+latest register of the hierarchy lies at 544.2 ps at SS in run
+``seg_top-signoff-06``, within the 595 ps limit, and the shorter partition
 budget keeps the total there.
 
 The top's 40 ps covers the partitions' clock pins, its own registers and

@@ -1,7 +1,8 @@
 RX crossing depth from the first synthesis
 ==========================================
 
-The partition was synthesized three times from the same RTL, with the RX
+Runs ``seg_port-synth-d4``, ``seg_port-synth-d6`` and ``seg_port-synth-d8``
+synthesized the partition from the RTL of commit ``cceb822``, with the RX
 crossing FIFO at 4, 6 and 8 entries (``CROSS_DEPTH``) and nothing else
 changed: the project's synthesis script at high effort, the slow corner in
 all three thresholds, registers kept, 2 threads. The counts are the

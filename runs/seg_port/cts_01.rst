@@ -4,8 +4,9 @@ Clock trees of the partition
 Runs ``seg_port-cts-01`` and ``seg_port-cts-02`` built the three clock
 trees of the partition and repaired it after them. Run 01 started from the
 placement of ``seg_port-place-06``, run 02 from a clean build of the RTL
-with the RX crossing FIFO at 6 entries. Timing was read at both corners on
-placement wires, with the constraints read again once the tree stood.
+with the RX crossing FIFO at 6 entries. Commit ``426c53b`` holds the tree
+settings and the repair script of run 02. Timing was read at both corners
+on placement wires, with the constraints read again once the tree stood.
 
 Tree settings
 -------------

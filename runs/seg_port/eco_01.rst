@@ -2,10 +2,10 @@ ECO round on the routed partition
 =================================
 
 Run ``seg_port-eco-01`` is the scripted ECO round (``make eco-seg_port``,
-``flow/seg_port/eco.tcl``) on the routed database of ``seg_port-route-03``.
-It writes the flow variant ``eco``, whose final report and GDS the flow
-then makes as for the base run, and which sign-off and the views for the
-top take.
+``flow/seg_port/eco.tcl`` of commit ``e291af0``) on the routed database of
+``seg_port-route-03``. It writes the flow variant ``eco``, whose final
+report and GDS the flow then makes as for the base run, and which sign-off
+and the views for the top take.
 
 Cause
 -----

@@ -34,8 +34,8 @@ Fix
 ---
 
 The floorplan script now bars the cells itself before the flow's repair
-runs (run 02). The carry chains are a choice of synthesis under its own
-wire estimate, not a fault of the RTL.
+runs (run 02, commit ``8f16495``). The carry chains are a choice of
+synthesis under its own wire estimate, not a fault of the RTL.
 
 ========================  =========  =========
 Figure                    run 01     run 02
@@ -45,7 +45,7 @@ worst setup, all          -85.0 ps   -105.4 ps
 total negative slack      -4,616 ps  -4,088 ps
 worst hold                +0.03 ps   +0.30 ps
 cells after placement     27,314     27,197
-barred ``xp67`` cells    1,055      0
+barred ``xp67`` cells     1,055      0
 ========================  =========  =========
 
 The worst path of run 02 lay in the TX window and is the subject of the

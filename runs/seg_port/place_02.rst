@@ -25,8 +25,10 @@ band, so the chain zig-zagged across the whole block.
 Fix
 ---
 
-Run 05 sorts by band first and by x within each band, which leaves 13
-long hops, each behind its own buffer.
+Run 05 sorts by band first and by x within each band, which leaves 13 long
+hops, each behind its own buffer. Commit ``8f16495`` holds this order and
+the hop buffers, and commit ``a164a22`` the high-effort synthesis of runs
+03 to 05.
 
 ============================  =========  =========  =========
 Figure                        run 03     run 04     run 05
@@ -54,13 +56,13 @@ worst path of -27.4 ps from ``scan_mode`` into the TX domain, which
 functional sign-off holds at 0. Neither is a fault of the RTL.
 
 Run 06 repeated run 05 from a clean build after the RX crossing FIFO went
-to 4 entries (``CROSS_DEPTH`` = 4). Synthesis gave 23,468 cells, 9,419 of
-them registers, in 4,246 um2, and the outline became 147.9 x 69.1 um. The
-placed partition holds 25,695 cells in 5,133 um2 (50.2%, SLVT 6.7%). The
-core clock keeps 22.1 ps of setup slack, the TX window misses by 30.9 ps
-as before, and hold keeps 0.16 ps. The floorplan check, early sign-off,
-the crossing check on the placed netlist and the equivalence of that
-netlist with the RTL (scan held off) all passed on it.
+to 4 entries (``CROSS_DEPTH`` = 4, commit ``f9933c1``). Synthesis gave
+23,468 cells, 9,419 of them registers, in 4,246 um2, and the outline became
+147.9 x 69.1 um. The placed partition holds 25,695 cells in 5,133 um2
+(50.2%, SLVT 6.7%). The core clock keeps 22.1 ps of setup slack, the TX
+window misses by 30.9 ps as before, and hold keeps 0.16 ps. The floorplan
+check, early sign-off, the crossing check on the placed netlist and the
+equivalence of that netlist with the RTL (scan held off) all passed on it.
 
 The layout of run 05 is shown in ``place_05.png`` (cells over their
 placement density, RX and TX pins on the west edge, fabric pins on the

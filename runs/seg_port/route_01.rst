@@ -46,7 +46,8 @@ In the flow alone (sign-off reads the constraints with ``SIGNOFF_MODE``
 set), the RX inputs get a second early arrival at the mean of the RX tree,
 so that the repair after the tree pads every capture path for both modes.
 Each bit is padded to the same hold target, so the data minus clock at the
-capture flops still spreads by only 4 ps.
+capture flops still spreads by only 4 ps. Commit ``426c53b`` holds the
+constraints of run 03.
 
 =================================  ==========  ==========  ==========
 Figure (sign-off, worst corner)    run 01      run 02      run 03

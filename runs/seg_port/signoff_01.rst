@@ -2,8 +2,8 @@ First whole sign-off of the partition
 =====================================
 
 Run ``seg_port-signoff-01`` is one whole sign-off run on the database of
-``seg_port-eco-01``, from the synthesized netlist of ``seg_port-cts-02``
-onwards::
+``seg_port-eco-01`` (ECO round of commit ``e291af0``), from the synthesized
+netlist of ``seg_port-cts-02`` onwards::
 
    signoff run signoff/seg_port.toml --out build/signoff/seg_port
 

@@ -1,10 +1,10 @@
 Core clock tree of the top
 ==========================
 
-The hierarchy report on ``seg_top-eco-06`` put the core clock's latest
-register at 602.6 ps at SS, inside u_port7, against the specification's
-595 ps. The top's own registers sat at 524 to 578 ps, where the plan has
-about 300 ps, and the partitions' trunk was padded up to them.
+The hierarchy report on ``seg_top-eco-06`` (commit ``8ce0125``) put the
+core clock's latest register at 602.6 ps at SS, inside u_port7, against the
+specification's 595 ps. The top's own registers sat at 524 to 578 ps, where
+the plan has about 300 ps, and the partitions' trunk was padded up to them.
 
 Reading the tree
 ----------------
@@ -55,26 +55,27 @@ estimates.
 ==========================================================  =================  =========  ========
 Tree                                                        Latency            Skew       Depth
 ==========================================================  =================  =========  ========
-BUFx12, builder's clusters (``seg_top-route-06``'s)          531.2 to 558.5 ps  27.4 ps    11 to 14
-trunk of five BUFx24 to three region taps, then BUFx12       559.2 to 582.4 ps  23.2 ps    14 to 16
-BUFx12, clusters of 64 within 100 um                         458.3 to 498.4 ps  40.2 ps    9 to 11
-BUFx12, clusters of 40 within 70 um                          520.9 to 552.0 ps  31.1 ps    11 to 13
-BUFx16f with a BUFx24 root, clusters of 64 within 100 um     460.8 to 485.3 ps  24.5 ps    11 to 15
-BUFx24, clusters of 64 within 100 um                         428.1 to 463.9 ps  35.9 ps    9 to 12
-BUFx24, clusters of 64 within 150 um                         384.9 to 425.0 ps  40.1 ps    7 to 11
+BUFx12, builder's clusters (``seg_top-route-06``'s)         531.2 to 558.5 ps  27.4 ps    11 to 14
+trunk of five BUFx24 to three region taps, then BUFx12      559.2 to 582.4 ps  23.2 ps    14 to 16
+BUFx12, clusters of 64 within 100 um                        458.3 to 498.4 ps  40.2 ps    9 to 11
+BUFx12, clusters of 40 within 70 um                         520.9 to 552.0 ps  31.1 ps    11 to 13
+BUFx16f with a BUFx24 root, clusters of 64 within 100 um    460.8 to 485.3 ps  24.5 ps    11 to 15
+BUFx24, clusters of 64 within 100 um                        428.1 to 463.9 ps  35.9 ps    9 to 12
+BUFx24, clusters of 64 within 150 um                        384.9 to 425.0 ps  40.1 ps    7 to 11
 ==========================================================  =================  =========  ========
 
-A hand-built trunk from the notch pin to three taps, one over each
-region of the top's logic (upper strip, lower strip, lower arm), made the
-tree later, not earlier. Only 1,069 of the 8,215 sinks hang on the port
-net, the others lie behind clock gates, and the builder again padded
-every tap to the deepest gated branch below it. Fewer, larger leaf
-clusters and stronger cells shorten every level instead, including those
-behind the gates. Clusters across 150 um reached 40 ps of skew, so the
-100 um clusters of BUFx24 were kept (``flow/seg_top/config.mk``). The
+A hand-built trunk from the notch pin to three taps, one over each region
+of the top's logic (upper strip, lower strip, lower arm), made the tree
+later, not earlier. Only 1,069 of the 8,215 sinks hang on the port net, the
+others lie behind clock gates, and the builder again padded every tap to
+the deepest gated branch below it. Fewer, larger leaf clusters and stronger
+cells shorten every level instead, including those behind the gates.
+Clusters across 150 um reached 40 ps of skew, so the 100 um clusters of
+BUFx24 were kept (``flow/seg_top/config.mk``, commit ``16ebb89``). The
 partitions' trunk is built of BUFx24 too, and every clock net that drives
-only tree cells or partition clock pins is routed on M5 to M7
-(the router's layer setting, which ``flow/seg_top/cts_repair.tcl`` now takes from ``tools/``).
+only tree cells or partition clock pins is routed on M5 to M7 (the router's
+layer setting, which ``flow/seg_top/cts_repair.tcl`` now takes from
+``tools/``).
 
 The tool's own ``repair_clock_tree`` was tried in the ECO round on the
 routed trial database, to even out the partitions' branches after
@@ -112,16 +113,16 @@ routing, run ``seg_top-eco-07`` its ECO round on sign-off's extraction of
 it. Sign-off's ``slack``, ``clocks``, ``electrical`` and ``ir`` checks on
 ``eco-07`` (``--only``) read:
 
-==========================================  =================  =================
+==========================================  =================  ===================
 Figure                                      ``eco-06``         ``eco-07``
-==========================================  =================  =================
+==========================================  =================  ===================
 setup slack, functional, SS                 +19.5 ps           +15.8 ps
 hold slack, worst mode and corner           +10.3 ps           +8.9 ps (shift, FF)
 core clock mean arrival, SS / FF            553.5 / 344.2 ps   503.5 / 331.9 ps
-port register skew against the mean, SS    27.7 ps            25.0 ps
+port register skew against the mean, SS     27.7 ps            25.0 ps
 largest clock slew at a register, TT        25.9 ps            34.0 ps
 IR drop VDD / VSS                           1.73 / 2.41%       1.82 / 1.96%
-==========================================  =================  =================
+==========================================  =================  ===================
 
 The IR figures of ``eco-07`` use the feed model with VSS beside every VDD
 point (132 each). The worst points are now leaf buffers of the core clock

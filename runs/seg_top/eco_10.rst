@@ -17,10 +17,11 @@ Trial
 A copy of ``flow/seg_top/eco.tcl``, not committed, ran ``repair_design
 -slew_margin 30 -cap_margin 20`` in place of the plain ``repair_design``,
 and once more after the hold repair. It ran on the flow's result of
-``seg_top-signoff-04`` with sign-off's parasitics of that result, in a
-folder of its own. The first repair mended 321 nets (41 in the committed
-script) and the second 5 more; the round added 1,460 cells, resized 575
-and routed 2,795 nets again, with 0 router violations at the end.
+``seg_top-signoff-04`` (commit ``95eec65``) with sign-off's parasitics of
+that result, in a folder of its own. The first repair mended 321 nets (41
+in the committed script) and the second 5 more; the round added 1,460
+cells, resized 575 and routed 2,795 nets again, with 0 router violations at
+the end.
 
 Sign-off's ``electrical`` and ``slack`` checks alone, with the partition
 views of the same run::

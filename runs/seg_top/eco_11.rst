@@ -22,26 +22,28 @@ place and made it 51 pins (trial ``seg_top-eco-10t``,
 Fix
 ---
 
-After the round's detailed route, a second round extracts the routed
-result and repairs on it: the router's routed repair, called from the
-make include's file for the top (``tools/README.rst``, ECO round), with
-10% of the slew and load limits in hand for the difference between its
-extraction and sign-off's. It routes and extracts again and keeps a round
-only where it gains. The round's closing report now writes the extraction
-as SPEF and reads it back at both corners, so that it times its own
-result.
+After the round's detailed route, a second round extracts the routed result
+and repairs on it: the router's routed repair, called from the make
+include's file for the top (``tools/README.rst``, ECO round), with 10% of
+the slew and load limits in hand for the difference between its extraction
+and sign-off's. It routes and extracts again and keeps a round only where
+it gains. The round's closing report now writes the extraction as SPEF and
+reads it back at both corners, so that it times its own result. Commit
+``cbf0fe2`` holds the second round's script, and commit ``4136665`` its
+call from the round and the closing report.
 
 Trial
 -----
 
 The second round ran after a copy of ``flow/seg_top/eco.tcl`` (not
-committed, the same as the committed one but for the closing report),
-on the flow's result of ``seg_top-signoff-04`` with sign-off's parasitics
-of that result, in a folder of its own. The first round was unchanged
-(43 slews found, 41 buffers; 1,126 hold buffers; 2,237 nets routed again).
-The second round found 29 pins at or over the limits less the margin on
-its extraction, resized 58 cells, added 56 buffers and one hold buffer,
-routed those nets with 0 violations, and kept its first round::
+committed, the same as the committed one but for the closing report), on
+the flow's result of ``seg_top-signoff-04`` (commit ``95eec65``) with
+sign-off's parasitics of that result, in a folder of its own. The first
+round was unchanged (43 slews found, 41 buffers; 1,126 hold buffers; 2,237
+nets routed again). The second round found 29 pins at or over the limits
+less the margin on its extraction, resized 58 cells, added 56 buffers and
+one hold buffer, routed those nets with 0 violations, and kept its first
+round::
 
    Routed: setup slack 9.717, total 0.000, hold slack 10.777, pins at or over limits 29.
    Round 1 kept: setup slack 9.708, total 0.000, hold slack 10.777, pins at or over limits 0.

@@ -1,9 +1,9 @@
 Flat setup over the hierarchy
 =============================
 
-The hierarchy report on ``seg_top-eco-06`` read a flat setup slack of
-+2.8 ps at SS, where each level alone had +19.5 ps or more. The worst flat
-paths were not boundary paths::
+The hierarchy report on ``seg_top-eco-06`` (commit ``8ce0125``) read a flat
+setup slack of +2.8 ps at SS, where each level alone had +19.5 ps or more.
+The worst flat paths were not boundary paths::
 
    HIER worst setup 2.8 ahb_hready u_ahb_slave.index[2]$_DFFE_PP_/D
    HIER worst setup 11.7 ahb_hready u_ahb_slave.index[3]$_DFFE_PP_/D
@@ -15,7 +15,8 @@ report read the flow's single ``6_final.spef`` for both corners, while
 sign-off extracts its own. Timed on sign-off's extraction of ``eco-06``,
 the same report gives +9.9 ps. The hierarchy report now reads sign-off's
 extraction of each corner wherever it is newer than the routed netlist, and
-says in the skew report which parasitics each corner used.
+says in the skew report which parasitics each corner used (commits
+``cc05bfa`` and ``49512f8``).
 
 The boundary paths that come next are the RX line inputs. On
 ``seg_top-eco-07``, with sign-off's SS extraction, the flat report gives

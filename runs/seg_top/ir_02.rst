@@ -31,12 +31,12 @@ Trials
 ------
 
 Both trials rebuilt the top from the floorplan of ``seg_top-signoff-03``
-in folders of their own, with the partition views of that run, and ran
-sign-off's checks alone on the results. Sign-off's ``ir`` check run alone
-counted the partitions at 0 mW (``power/instances.tsv`` lists ``u_port0``
-to ``u_port7`` with no power, 206 mW in all against 269 mW), so one run
-repeated it with a copy of the configuration, not committed, that gives
-each partition its own run's 8.083 mW (``macro_mw``).
+(commit ``6459518``) in folders of their own, with the partition views of
+that run, and ran sign-off's checks alone on the results. Sign-off's ``ir``
+check run alone counted the partitions at 0 mW (``power/instances.tsv``
+lists ``u_port0`` to ``u_port7`` with no power, 206 mW in all against 269
+mW), so one run repeated it with a copy of the configuration, not
+committed, that gives each partition its own run's 8.083 mW (``macro_mw``).
 
 ``seg_top-ir-02``: M5 straps of 0.216 um every 2.7 um. Routed with 0
 violations, 2.422e6 um of wire. Sign-off's ``slack`` alone: setup +12.8 ps
@@ -62,16 +62,16 @@ the same as with the wider straps, since what counts is the number of via
 stacks from M2 to M5, not the straps' width. Its placement left less setup
 slack, so the wider straps were kept.
 
-================================  ===================  ===================  ===================
+================================  ======================  ===================  ======================
 Figure                            ``seg_top-signoff-03``  ``seg_top-ir-02``    ``seg_top-ir-03``
-================================  ===================  ===================  ===================
-M5 straps                         0.216 um, 5.4 um     0.216 um, 2.7 um     0.12 um, 2.7 um
-VSS drop                          2.058%               1.794%               1.790% (no partitions)
-VDD drop                          1.82%                1.491%               1.494% (no partitions)
-sign-off setup / hold             +15.8 / +8.9 ps      +12.8 / +10.4 ps     not run
-wire length                       2.365e6 um           2.422e6 um           2.357e6 um
-router violations                 0                    0                    0
-================================  ===================  ===================  ===================
+================================  ======================  ===================  ======================
+M5 straps                         0.216 um, 5.4 um        0.216 um, 2.7 um     0.12 um, 2.7 um
+VSS drop                          2.058%                  1.794%               1.790% (no partitions)
+VDD drop                          1.82%                   1.491%               1.494% (no partitions)
+sign-off setup / hold             +15.8 / +8.9 ps         +12.8 / +10.4 ps     not run
+wire length                       2.365e6 um              2.422e6 um           2.357e6 um
+router violations                 0                       0                    0
+================================  ======================  ===================  ======================
 
-The whole run on the committed change is ``seg_top-signoff-04``
-(``runs/seg_top/signoff_04.rst``).
+The whole run on the committed change (commit ``95eec65``) is
+``seg_top-signoff-04`` (``runs/seg_top/signoff_04.rst``).

@@ -50,10 +50,11 @@ Fix
 The outline script (``flow/seg_top/outline.tcl``) now gives the lower arm
 at least the south band of fabric registers, two rows of tiles with their
 12 um channel, and 36 um above them for the turn (240 um in all). Where the
-30% notch leaves less, the notch shrinks. For the 125 x 58 um partition
-that grows the L by 3,800 um2 and leaves the notch 28.4% of the box
-(run 03). The overflow fell to 6 tracks, next to an SRAM's pin edge and at
-the notch corner, each with free tracks beneath the router's 0.25 derate.
+30% notch leaves less, the notch shrinks. Commit ``cc19ea8`` holds this
+rule. For the 125 x 58 um partition that grows the L by 3,800 um2 and
+leaves the notch 28.4% of the box (run 03). The overflow fell to 6 tracks,
+next to an SRAM's pin edge and at the notch corner, each with free tracks
+beneath the router's 0.25 derate.
 
 At the partition's present size the column sets the box at 486.4 x 680.9 um,
 and the 30% notch already leaves a lower arm of 278.4 um, so the rule does
@@ -113,15 +114,15 @@ ideal here, as in the partition's first placement.
 Clock tree trial
 ----------------
 
-One trial took run 05's placement through the clock tree stage
-(``make cts-seg_top``) to try the hooks that take the 24 SRAM clock pins off
-the core clock before the tree is built and hang each on the ungated leaf of
-its nearest register afterwards. All 24 found a leaf within 35 um. The tree
-is not yet tuned: the core clock reached its sinks between 359.6 and
-686.7 ps at SS, 327 ps of skew against the 40 ps that the plan gives the top,
-and after repair setup stood at -57.4 ps and hold at +12.8 ps, through the
-stand-in's arcs. Balancing the tree against the partition's own latency is
-the next step.
+One trial took run 05's placement through the clock tree stage (``make
+cts-seg_top``) to try the hooks of commit ``720dcce``, which take the 24
+SRAM clock pins off the core clock before the tree is built and hang each
+on the ungated leaf of its nearest register afterwards. All 24 found a leaf
+within 35 um. The tree is not yet tuned: the core clock reached its sinks
+between 359.6 and 686.7 ps at SS, 327 ps of skew against the 40 ps that the
+plan gives the top, and after repair setup stood at -57.4 ps and hold at
++12.8 ps, through the stand-in's arcs. Balancing the tree against the
+partition's own latency is the next step.
 
 Not run
 -------

@@ -84,6 +84,8 @@ these cures left out inserted 151 buffers in place of 45,031.
 Fixes for run 04
 ~~~~~~~~~~~~~~~~
 
+Commits ``1bc5a8a`` and ``aec331d`` hold these fixes.
+
 - The top's router settings (``tools/seg_top_settings.tcl``) leave the
   noise cures out. The database keeps them from the floorplan on.
 - ``flow/seg_top/cts_repair.tcl`` feeds a clock gate from an earlier net of
@@ -130,9 +132,9 @@ one, a scan input into a partition in shift mode::
 
 The top's functional constraints cut every path from the scan inputs, so
 the flow never padded them. The flow now keeps their hold checks and cuts
-only their setup, and run 05 was built with that change. Its base database
-passed all 42 timing items at sign-off (setup +16.0 ps, hold +5.4 ps), and
-routed with no violation.
+only their setup, and run 05 was built with that change (commit
+``7e72e55``). Its base database passed all 42 timing items at sign-off
+(setup +16.0 ps, hold +5.4 ps), and routed with no violation.
 
 The ECO round (``seg_top-eco-05``) read sign-off's parasitics of that base
 database, added 4,656 cells (hold buffers, at the flow's 10 ps margin) and

@@ -15,14 +15,14 @@ the feed points on the new straps, and ran sign-off's ``ir`` check alone::
    fail drop/VDD: 2.3103 % (at most 2), 14.6 mV at u_bank4_1.u_ram (286.328, 65.664)
    fail drop/VSS: 3.21 % (at most 2), 20.2 mV at u_bank7_1.u_ram (228.888, 65.664)
 
-The lower arm's cells then sat about 13 mV down. Run
-``seg_top-route-06`` took M6 and M7 to a strap every 2.7 um
-(``flow/seg_top/pdn.tcl``), 40% of each layer for the two supplies. Global
-routing left 2,853 tracks of overflow, 1,278 of them on M6, and detailed
-routing closed with no violation. The flow's final report read setup
-+18.6 ps, sign-off's timing of the base database setup +19.5 ps and hold
-+6.6 ps, and the ECO round (``seg_top-eco-06``) setup +19.5 ps and hold
-+10.3 ps on its own extraction.
+The lower arm's cells then sat about 13 mV down. Run ``seg_top-route-06``
+took M6 and M7 to a strap every 2.7 um (``flow/seg_top/pdn.tcl`` of commit
+``8ce0125``), 40% of each layer for the two supplies. Global routing left
+2,853 tracks of overflow, 1,278 of them on M6, and detailed routing closed
+with no violation. The flow's final report read setup +18.6 ps, sign-off's
+timing of the base database setup +19.5 ps and hold +6.6 ps, and the ECO
+round (``seg_top-eco-06``) setup +19.5 ps and hold +10.3 ps on its own
+extraction.
 
 The hierarchy report on the ECO database passes 80 of its 81 figures. The
 core clock's latest register is now 602.6 ps at SS against 595 ps:

@@ -8,19 +8,19 @@ sign-offs with ``--record``, and then the project's own checks. It took
 7,778 s (2 h 10 min) of wall time on 15 cores, with CI's test suite
 running beside it for part of that time.
 
-=====================  ================================  ==========
-Step                   Result                            Time
-=====================  ================================  ==========
-``build_seg_port``     passed (run ``seg_port-eco-03``)   224 s
-``signoff_seg_port``   **SIGNOFF PASS**                   1,717 s
-``route_seg_top``      passed (run ``seg_top-route-08``)  about 8 min
-``parasitics_seg_top`` passed                             about 8 min
-``build_seg_top``      passed (run ``seg_top-eco-08``)    142 s
-``signoff_seg_top``    **SIGNOFF FAIL**, ``ir`` alone     4,357 s
-views, read-back       passed (LEF, Liberty SS/TT/FF)     103 s
-``handoff``            passed, 22 files                   11 s
-own checks             all passed with their bad cases    about 3 min
-=====================  ================================  ==========
+======================  =================================  ===========
+Step                    Result                             Time
+======================  =================================  ===========
+``build_seg_port``      passed (run ``seg_port-eco-03``)   224 s
+``signoff_seg_port``    **SIGNOFF PASS**                   1,717 s
+``route_seg_top``       passed (run ``seg_top-route-08``)  about 8 min
+``parasitics_seg_top``  passed                             about 8 min
+``build_seg_top``       passed (run ``seg_top-eco-08``)    142 s
+``signoff_seg_top``     **SIGNOFF FAIL**, ``ir`` alone     4,357 s
+views, read-back        passed (LEF, Liberty SS/TT/FF)     103 s
+``handoff``             passed, 22 files                   11 s
+own checks              all passed with their bad cases    about 3 min
+======================  =================================  ===========
 
 The last line was ``24 passed, 1 failed``. The ``--record`` run wrote the
 figures of both levels to ``runs/signoff.csv``, which is why the skew
@@ -44,20 +44,20 @@ Run ``seg_top-signoff-03`` passed 28 checks and failed one item::
            fail drop/VSS: 2.0581 % (at most 2), 13 mV at clkbuf_leaf_8_core_clk (182.79, 157.68)
    PASS  drc          3 of 3 items passed, 4346 s
 
-==========================================  ====================  ====================
+==========================================  ======================  ======================
 Figure                                      ``seg_top-signoff-02``  ``seg_top-signoff-03``
-==========================================  ====================  ====================
-setup slack, worst mode and corner          +19.5 ps              +15.8 ps
-hold slack, worst mode and corner           +10.3 ps              +8.9 ps
-core clock mean arrival, SS / FF            553.5 / 344.2 ps      503.5 / 331.9 ps
-IR drop VDD / VSS                           1.73 / 2.41%          1.82 / **2.06%**
-n-wells without a tap                       1,048                 0
-mutants caught, all / control               93.3% / 80%           96.7% / 95%
-lines / branches covered                    99.6% / 99.1%         99.6% / 99.1%
-cell area                                   7,928.9 um2           8,191.4 um2
-wire length                                 2.352e6 um            2.365e6 um
-power at SS, workload                       269 mW                268.8 mW
-==========================================  ====================  ====================
+==========================================  ======================  ======================
+setup slack, worst mode and corner          +19.5 ps                +15.8 ps
+hold slack, worst mode and corner           +10.3 ps                +8.9 ps
+core clock mean arrival, SS / FF            553.5 / 344.2 ps        503.5 / 331.9 ps
+IR drop VDD / VSS                           1.73 / 2.41%            1.82 / **2.06%**
+n-wells without a tap                       1,048                   0
+mutants caught, all / control               93.3% / 80%             96.7% / 95%
+lines / branches covered                    99.6% / 99.1%           99.6% / 99.1%
+cell area                                   7,928.9 um2             8,191.4 um2
+wire length                                 2.352e6 um              2.365e6 um
+power at SS, workload                       269 mW                  268.8 mW
+==========================================  ======================  ======================
 
 The n-wells pass since the top places the partition's tap master
 (``runs/seg_top/wells_01.rst``). The bench's new checks caught one more

@@ -10,19 +10,19 @@ CI's test suite and sign-off's ``ir`` and ``slack`` checks on trial
 folders ran beside it, which is why the partition's sign-off took 2,321 s
 against 1,717 s in ``seg_top-signoff-03``.
 
-=====================  ================================  ==========
-Step                   Result                            Time
-=====================  ================================  ==========
-``build_seg_port``     passed (run ``seg_port-eco-04``)   236 s
-``signoff_seg_port``   **SIGNOFF PASS**                   2,321 s
-``route_seg_top``      passed (run ``seg_top-route-09``)  1,066 s
-``parasitics_seg_top`` passed                             680 s
-``build_seg_top``      passed (run ``seg_top-eco-09``)    271 s
-``signoff_seg_top``    **SIGNOFF FAIL**, ``electrical``   5,117 s
-views, read-back       passed (LEF, Liberty SS/TT/FF)     137 s
-``handoff``            passed                             15 s
-own checks             all passed with their bad cases    about 9 min
-=====================  ================================  ==========
+======================  =================================  ===========
+Step                    Result                             Time
+======================  =================================  ===========
+``build_seg_port``      passed (run ``seg_port-eco-04``)   236 s
+``signoff_seg_port``    **SIGNOFF PASS**                   2,321 s
+``route_seg_top``       passed (run ``seg_top-route-09``)  1,066 s
+``parasitics_seg_top``  passed                             680 s
+``build_seg_top``       passed (run ``seg_top-eco-09``)    271 s
+``signoff_seg_top``     **SIGNOFF FAIL**, ``electrical``   5,117 s
+views, read-back        passed (LEF, Liberty SS/TT/FF)     137 s
+``handoff``             passed                             15 s
+own checks              all passed with their bad cases    about 9 min
+======================  =================================  ===========
 
 The last line was ``24 passed, 1 failed``. The ``--record`` runs wrote the
 figures of both levels to ``runs/signoff.csv``, which is why the skew

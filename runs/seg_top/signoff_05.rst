@@ -8,19 +8,19 @@ sign-offs with ``--record``, and then the project's own checks. It took
 8,396 s (2 h 20 min) of wall time on 15 cores; CI's test suite ran beside
 it for the first 30 minutes.
 
-=====================  ================================  ==========
-Step                   Result                            Time
-=====================  ================================  ==========
-``build_seg_port``     passed (run ``seg_port-eco-05``)   278 s
-``signoff_seg_port``   **SIGNOFF PASS**                   1,989 s
-``route_seg_top``      passed (run ``seg_top-route-10``)  882 s
-``parasitics_seg_top`` passed                             478 s
-``build_seg_top``      passed (run ``seg_top-eco-11``)    297 s
-``signoff_seg_top``    **SIGNOFF PASS**                   3,999 s
-views, read-back       passed (LEF, Liberty SS/TT/FF)     107 s
-``handoff``            passed, 22 files                   12 s
-own checks             all passed with their bad cases    about 6 min
-=====================  ================================  ==========
+======================  =================================  ===========
+Step                    Result                             Time
+======================  =================================  ===========
+``build_seg_port``      passed (run ``seg_port-eco-05``)   278 s
+``signoff_seg_port``    **SIGNOFF PASS**                   1,989 s
+``route_seg_top``       passed (run ``seg_top-route-10``)  882 s
+``parasitics_seg_top``  passed                             478 s
+``build_seg_top``       passed (run ``seg_top-eco-11``)    297 s
+``signoff_seg_top``     **SIGNOFF PASS**                   3,999 s
+views, read-back        passed (LEF, Liberty SS/TT/FF)     107 s
+``handoff``             passed, 22 files                   12 s
+own checks              all passed with their bad cases    about 6 min
+======================  =================================  ===========
 
 The last line was ``25 passed, 0 failed``. The ``--record`` runs wrote the
 figures of both levels to ``runs/signoff.csv``, which is why the skew

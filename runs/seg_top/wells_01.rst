@@ -4,7 +4,7 @@ Taps inside the partitions
 Runs ``seg_top-signoff-01`` and ``seg_top-signoff-02`` reported 1,048
 n-wells without a tap, 131 in each partition, and the open list held the
 item as a fault of the check. A reading of the merged GDS of
-``seg_top-eco-06`` showed otherwise.
+``seg_top-eco-06`` (commit ``8ce0125``) showed otherwise.
 
 The partition's first threshold voltage is LVT, so its 1,316 taps and end
 caps are ``TAPCELL_ASAP7_75t_L``: six columns of 132 at local x 25.488 to
@@ -28,9 +28,9 @@ whole width (x = 83.241 um is the origin 6.912 um plus half of 152.658
 um), and each such well touches 10 or 13 of the partition's taps.
 
 The top now places the partition's tap master (``TAP_CELL_NAME`` in
-``flow/seg_top/config.mk``), which has the same size and supply pins. A
-copy of the ``eco-06`` database with its taps swapped to
-``TAPCELL_ASAP7_75t_L``, merged with the flow's own script, passed sign-off's
-``lvs`` check alone in 1,046 s: all seven items, 0 of 6,721 n-wells
-without a tap, 0 shorts and 0 of 73,940 nets open. DRC was not run on that
-copy. The ``tool:`` row was removed from ``signoff/pending``.
+``flow/seg_top/config.mk``, commit ``8cb6c9f``), which has the same size
+and supply pins. A copy of the ``eco-06`` database with its taps swapped to
+``TAPCELL_ASAP7_75t_L``, merged with the flow's own script, passed
+sign-off's ``lvs`` check alone in 1,046 s: all seven items, 0 of 6,721
+n-wells without a tap, 0 shorts and 0 of 73,940 nets open. DRC was not run
+on that copy. The ``tool:`` row was removed from ``signoff/pending``.
