@@ -69,3 +69,9 @@ seg_port-signoff-06,seg_port,sign-off (clean checkout; SIGNOFF PASS),0.047,0.000
 seg_top-route-11,seg_top,detailed route (clean checkout),0.009,0.000,0.009,0,0,-,runs/seg_top/signoff_06.rst
 seg_top-eco-12,seg_top,ECO on the routed database (clean checkout; four input ports buffered; no hold buffer added),0.010,0.000,0.009,0,0,6626,runs/seg_top/signoff_06.rst
 seg_top-signoff-06,seg_top,sign-off (clean checkout; SIGNOFF FAIL on the shift-mode RX input budget alone; listed pending),0.021,0.000,0.009,0,0,6626,runs/seg_top/signoff_06.rst
+seg_top-hold-07t,seg_top,trial with the shift-mode RX budget at the default and global-route hold repair at missed ends only; ECO (6467 hold buffers; sign-off slack and electrical alone),0.005,0.000,0.004,0,-,-,runs/seg_top/hold_02.rst
+seg_top-hold-08t,seg_top,trial seg_top-hold-07t with six BUFx2 on each RX input pin; ECO (11449 hold buffers; sign-off slack and electrical alone),0.011,0.000,0.006,0,-,-,runs/seg_top/hold_02.rst
+seg_top-hold-09t,seg_top,trial with one HB4xp67 and three BUFx2 on each RX input pin (7755 hold buffers; sign-off slack alone on the base),0.003,0.000,-0.003,0,-,-,runs/seg_top/hold_02.rst
+seg_top-hold-10t,seg_top,trial seg_top-hold-07t with the flow's RX shift edge 5 ps late (6112 hold buffers; sign-off slack alone on the base),0.002,0.000,0.000,0,-,-,runs/seg_top/hold_02.rst
+seg_top-hold-11t,seg_top,trial with seven BUFx2 on each RX input pin and the RX edge 5 ps late; ECO (10945 hold buffers; sign-off slack and electrical alone),0.006,0.000,0.005,0,-,-,runs/seg_top/hold_02.rst
+seg_top-hold-12t,seg_top,trial seg_top-hold-11t with the repairs aiming at +20 ps setup; ECO (11100 hold buffers; sign-off slack and electrical alone),0.024,0.000,0.005,0,-,-,runs/seg_top/hold_02.rst

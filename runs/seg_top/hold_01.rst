@@ -1,8 +1,8 @@
 Hold padding in the top
 =======================
 
-The routed top of release 1.0 (``seg_top-signoff-05``, commit ``fe56fe6``)
-held 28,594 hold buffers (``hold*``) among 71,893 instances, against 18,482
+The routed top of release 1.0 (``seg_top-signoff-05``, commit ``4136665``)
+held 28,594 hold buffers (``hold*``) among 71,894 instances, against 18,482
 cells of its own logic. ``scripts/hold_chains.py`` follows each chain of
 hold buffers to the pin that it ends on. On that netlist it gives:
 
@@ -90,6 +90,8 @@ Fixes
   edge in the shift mode as in the functional mode (integration notes,
   Constraints). The shift constraints now time the RX inputs against the
   clock at the pin with that minimum, and the flow's second edge is gone.
+  Sign-off's ``sdc`` check failed on it in run ``seg_top-signoff-06``, and
+  the fix was withdrawn (``runs/seg_top/hold_02.rst``).
 * Each histogram SRAM is clocked from the trunk's leaf that reaches its
   partition's clock pin, and padded to 40 ps ahead of the registers' mean
   at SS. The SRAM's inputs had +76.5 ps of setup at SS while they carried

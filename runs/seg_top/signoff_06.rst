@@ -5,7 +5,7 @@ Whole sign-off from a clean checkout, with the top's hold padding reduced
 a fresh clone of commit ``1b67f22``, with ``build/`` linked to an empty
 folder. It rebuilt both levels from the committed files, ran both whole
 sign-offs with ``--record``, and then the project's own checks. It took
-9,410 (2 h 37 min) s of wall time on 15 cores.
+9,410 s (2 h 37 min) of wall time on 15 cores.
 
 ========================  ======================================  ============
 Step                      Result                                  Time
