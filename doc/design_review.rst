@@ -317,3 +317,16 @@ specification states each of them. They have not had a review of their own.
        rises, inside its 100 ps.
      - Sign-off's timing of the top and the hierarchy report's flat
        timing and skew (run ``seg_top-signoff-06``).
+   * - In the shift mode the RX inputs may change from their clock's edge
+       at the pin (the specification's default budget), and each
+       partition's RX inputs hold up to 50 ps after its ``rx_clk`` pin at
+       FF. The top pads each RX input pin of the partitions with a fixed
+       line of seven BUFx2 after the tree, and the repairs leave it.
+     - The line delays the functional RX path by about 200 ps at SS, out
+       of about 243 ps that its input budget leaves the top, and every bit
+       of a port gets the same line, so the data-minus-clock spread at the
+       capture flops does not grow. The hold cells that the repairs would
+       use spread more between corners and left 2 to 5 ps of setup
+       (``runs/seg_top/hold_02.rst``).
+     - Sign-off's timing of the top in both modes, and the hierarchy
+       report's RX spread at SS and FF (run ``seg_top-signoff-07``).

@@ -6,11 +6,11 @@ Colemanite-SEG is the eight-port ODU4 segmenter of a 5G transport OTN
 switch, delivered as one L-shaped hard block in ASAP7. Eight hardened port
 partitions (``u_port0`` to ``u_port7``, all of ``seg_port``) stand in a
 column against the west edge, each with its histogram SRAM beside it, and
-the 16 buffer SRAMs fill the lower arm. The block needs from the chip a
-1.0 GHz core clock, an RX and a TX line clock per port, the time of day
-from the synchronisation unit, a fabric that keeps the link rules below,
-and an AHB-Lite bus. The specification and
-the interface document give the data path and the registers. Each figure
+the 16 buffer SRAMs stand in two rows of bank tiles in the lower arm. The
+block needs from the chip a 1.0 GHz core clock, an RX and a TX line clock
+per port, the time of day from the synchronisation unit, a fabric that
+keeps the link rules below, and an AHB-Lite bus. The specification and the
+interface document give the data path and the registers. Each figure
 below names the run that measured it, and the skew report holds the clock
 and line-interface figures of the run that it names.
 
@@ -104,9 +104,9 @@ each port's group holds:
 #. ``txN_data[63:0]``, ``txN_parity[0]``, ``txN_rst_n``
 
 Data bits run from the highest index at the north to the lowest at the
-south, and neighbouring pins are 0.24 um apart in most places. A group
-spans 69.552 um and the groups repeat every 82.080 um, the pitch of the
-partitions:
+south, and neighbouring pins are 0.24 or 0.288 um apart, as the M4 tracks
+fall (0.26 um on average). A group spans 69.552 um and the groups repeat
+every 82.080 um, the pitch of the partitions:
 
 ====  ===========  ============  ===================  ================  ===========
 Port  North end    ``rxN_clk``   ``txN_clk_fwd``      ``txN_clk``       South end
@@ -174,7 +174,8 @@ Clocks
      - TX output of port N
    * - ``txN_clk_fwd`` (output)
      - 1.2214
-     - ``txN_clk`` through one inverter
+     - ``txN_clk``, inverted in the partition after its TX tree and three
+       delay buffers
      - the framer's capture of the TX bus
 
 The line clocks are asynchronous to ``core_clk`` and to each other. Only a
@@ -207,10 +208,11 @@ Forwarded clocks
 
 RX data are timed against ``rxN_clk`` at its own pin, so the RX clocks need
 no balancing against the core or against each other. The block captures
-each port in flops at the west edge through a data delay matched to its
-own RX clock tree. Route each port's RX bus and its clock with matched
-delays from the framer, because the chip's skew between them comes out of
-the data-valid window of *Interface budgets*.
+each port in flops at the west edge. Every bit of the RX bus passes a
+fixed line of seven buffers in the top and then a delay in the partition
+matched to its own RX clock tree. Route each port's RX bus and its clock
+with matched delays from the framer, because the chip's skew between them
+comes out of the data-valid window of *Interface budgets*.
 
 The TX output flops are clocked by the rising edge of ``txN_clk``, and the
 inverted clock leaves on ``txN_clk_fwd``. The data therefore change near
@@ -549,10 +551,11 @@ In the shift mode every clock pin is driven at 10 ns (100 MHz), and
 input and output 2 ns of the 10-ns period outside the block, with a
 minimum of 0, against the mean arrival of its own clock (``core_clk`` for
 the chains 3N and the core interfaces, ``rxN_clk`` for the RX chains and
-``txN_clk`` for the TX chains and the TX buses). Setup uncertainty is
-30 ps and hold uncertainty 10 ps, and the resets keep the 1.0-ns bound of
-the functional mode. Each chain and its scan pins are timed against their
-own clock alone.
+``txN_clk`` for the TX chains and the TX buses). No register of the top's
+own is on a line clock, so for these clocks that arrival is their edge at
+the pin. Setup uncertainty is 30 ps and hold uncertainty 10 ps, and the
+resets keep the 1.0-ns bound of the functional mode. Each chain and its
+scan pins are timed against their own clock alone.
 
 The RX buses follow the same rule. In the shift mode the chip need only
 keep each ``rxN_data``, ``rxN_valid`` and ``rxN_parity`` from changing
@@ -564,8 +567,8 @@ and do not capture the RX data, but their hold checks stay in force, and
 the top pads its RX input paths for them.
 
 In the functional mode ``scan_en`` and ``scan_mode`` must be 0. The
-functional constraints hold them there, and time no path from
-``scan_in`` or to ``scan_out``.
+functional constraints, read as *Hand-off views* describes, hold them there
+and time no path from ``scan_in`` or to ``scan_out``.
 
 
 Hand-off views
@@ -581,6 +584,14 @@ SPEF of each corner and the SDC of both modes under ``build/handoff/``,
 and lists each file it wrote. ``make check-hierarchy`` writes the skew
 report as ``doc/skew_report.rst``.
 
+Read the functional constraints with the environment variable
+``SIGNOFF_MODE`` set, as sign-off does. Without it they give the layout
+flow's own reading, which keeps extra hold checks on the scan ports and the
+RX inputs for the flow's repair. Both modes' files source
+``/opt/signoff/sdc.tcl`` of the sign-off installation, whose
+``at_mean_arrival`` gives the mean clock arrival that the budgets count
+from, so that file must be present wherever you read them.
+
 The top's LEF keeps the bounding box as its size, because the kit's
 technology LEF has no overlap layer for an L outline. Its obstructions
 cover the L's body on every layer up to M7 and leave the notch open, and
@@ -588,9 +599,10 @@ each pin on the notch's west face, set back 0.1 um from it, has a free M4
 strip out to the face. M8 and M9 are free over the whole block. The top's
 Liberty is written from the routed top with the partitions' Liberty of the
 same corner, each corner in a session of its own. ``make
-check-views-seg_top`` reads every view back against the netlist and the
-die. The SRAMs have a typical Liberty only, so the top's SS and FF views
-are estimates through them.
+check-views-seg_top`` reads the LEF and the Liberty of every corner back
+against the routed netlist's ports and the die outline. The SRAMs have a
+typical Liberty only, so the top's SS and FF views are estimates through
+them.
 
 
 Estimates and open items
