@@ -15,10 +15,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Pad the core outputs' hold 10 ps further
 # Their budgets count from the register nearest the core clock's mean. Flat
-# over the hierarchy that mean takes in the partitions' registers too, and
-# the register nearest it was clocked a few ps later at FF than the top's own
-# reference, so four fabric outputs missed hold flat by up to 1.5 ps in run
-# seg_top-signoff-07 while sign-off's timing of the top met it by 5 ps.
+# over the hierarchy that register is a partition's, whose clock path parts
+# from the top's tree at the port, so the outputs' hold loses the common
+# path that sign-off's top register shares with them. Four fabric outputs
+# then missed hold flat by up to 1.5 ps in run seg_top-signoff-07, while
+# sign-off's timing of the top met it by 5 ps.
 set core_outputs [get_ports "fab*_ingress_data* fab*_egress_credit fab*_port_ready sync_tod\[*\] ahb_hreadyout ahb_hresp ahb_hrdata*"]
 set_output_delay {*}[at_mean_arrival core_clk] -min -10 -add_delay $core_outputs
 
