@@ -5,7 +5,7 @@
 Colemanite-SEG skew report
 ==========================
 
-This report comes from run ``seg_top-signoff-06``, on commit ``1b67f22``. It
+This report comes from run ``seg_top-signoff-08``, on commit ``f3e6a42``. It
 was written by ``scripts/hier_report.py`` (``make check-hierarchy``), which
 times the routed ``seg_top`` flat with its eight ``seg_port`` instances at SS
 and FF.
@@ -48,14 +48,14 @@ Port  RX      RX      TX edge   TX edge  TX edge   TX edge  RX clock   RX clock 
       spread  spread  earliest  latest   earliest  latest   insertion  insertion  insertion  insertion
       SS      FF      SS        SS       FF        FF       SS         FF         SS         FF
 ====  ======  ======  ========  =======  ========  =======  =========  =========  =========  =========  =======
-0     7.4     3.6     -8.5      5.3      -2.8      0.9      165.6      99.7       103.1      62.3       pass
-1     8.8     6.2     -8.7      5.4      -3.0      1.0      165.5      99.7       103.1      62.3       pass
-2     9.2     7.2     -9.1      5.4      -3.2      0.9      165.5      99.7       103.1      62.3       pass
-3     8.0     5.6     -41.0     6.0      -16.8     1.3      165.6      99.8       103.1      62.3       pass
-4     8.3     4.2     -41.5     5.0      -17.1     0.7      165.6      99.8       103.2      62.4       pass
-5     6.6     3.9     -41.3     5.9      -17.0     1.2      165.6      99.7       103.1      62.3       pass
-6     7.5     3.7     -8.2      5.4      -2.7      0.8      165.5      99.7       103.1      62.3       pass
-7     7.3     3.7     -9.1      5.1      -3.2      0.7      165.5      99.7       103.1      62.3       pass
+0     9.7     4.8     -46.6     -37.8    -19.8     -14.7    165.5      99.7       103.1      62.3       pass
+1     10.0    5.1     -46.6     -39.4    -19.8     -15.3    165.5      99.7       103.1      62.3       pass
+2     10.3    5.6     -47.0     -17.6    -20.1     -7.2     165.5      99.7       103.1      62.3       pass
+3     8.9     5.2     -46.8     -38.1    -20.0     -14.9    165.6      99.7       103.1      62.3       pass
+4     11.2    5.2     -46.4     -16.3    -19.8     -6.6     165.6      99.8       103.2      62.4       pass
+5     10.2    5.1     -46.9     -40.1    -19.9     -15.6    165.5      99.7       103.1      62.3       pass
+6     9.5     5.3     -46.3     -38.8    -19.8     -15.2    165.5      99.7       103.1      62.3       pass
+7     10.9    5.8     -47.3     -40.6    -20.3     -15.9    165.5      99.7       103.1      62.3       pass
 ====  ======  ======  ========  =======  ========  =======  =========  =========  =========  =========  =======
 
 Core clock
@@ -69,8 +69,8 @@ register and SRAM clock pin of the top and of the partitions.
 Corner  Earliest  Insertion      Skew across    Skew within  Verdict
         sink      (latest sink)  the hierarchy  a partition
 ======  ========  =============  =============  ===========  =======
-SS      455.4     544.2          88.8           19.6         pass
-FF      296.8     362.4          65.6           16.0         pass
+SS      460.7     547.8          87.1           19.6         pass
+FF      302.6     370.1          67.5           16.0         pass
 ======  ========  =============  =============  ===========  =======
 
 The arrivals by group of sinks:
@@ -79,14 +79,14 @@ The arrivals by group of sinks:
 Sinks            Earliest  Latest  Earliest  Latest
                  SS        SS      FF        FF
 ===============  ========  ======  ========  ======
-top registers    495.8     534.8   327.2     362.4
-SRAM clock pins  455.4     542.2   296.8     361.1
-``u_port0``      513.7     533.3   334.5     350.5
-``u_port1``      500.9     520.5   323.8     339.8
-``u_port2``      497.9     517.5   320.6     336.6
-``u_port3``      495.9     515.5   319.4     335.4
-``u_port4``      510.8     530.4   332.6     348.6
-``u_port5``      504.1     523.7   327.1     343.1
-``u_port6``      524.6     544.2   345.0     361.0
-``u_port7``      524.3     543.9   345.4     361.4
+top registers    493.8     547.8   325.6     370.1
+SRAM clock pins  460.7     534.5   302.6     358.3
+``u_port0``      509.3     528.9   331.6     347.6
+``u_port1``      502.2     521.8   325.5     341.5
+``u_port2``      506.3     525.9   328.8     344.8
+``u_port3``      504.6     524.2   327.9     343.9
+``u_port4``      505.1     524.7   327.8     343.8
+``u_port5``      498.6     518.2   322.5     338.5
+``u_port6``      510.8     530.4   333.1     349.1
+``u_port7``      510.4     530.0   333.3     349.3
 ===============  ========  ======  ========  ======

@@ -75,5 +75,8 @@ seg_top-hold-09t,seg_top,trial with one HB4xp67 and three BUFx2 on each RX input
 seg_top-hold-10t,seg_top,trial seg_top-hold-07t with the flow's RX shift edge 5 ps late (6112 hold buffers; sign-off slack alone on the base),0.002,0.000,0.000,0,-,-,runs/seg_top/hold_02.rst
 seg_top-hold-11t,seg_top,trial with seven BUFx2 on each RX input pin and the RX edge 5 ps late; ECO (10945 hold buffers; sign-off slack and electrical alone),0.006,0.000,0.005,0,-,-,runs/seg_top/hold_02.rst
 seg_top-hold-12t,seg_top,trial seg_top-hold-11t with the repairs aiming at +20 ps setup; ECO (11100 hold buffers; sign-off slack and electrical alone),0.024,0.000,0.005,0,-,-,runs/seg_top/hold_02.rst
+seg_port-signoff-07,seg_port,sign-off (clean checkout of 1566e71; SIGNOFF PASS),0.047,0.000,0.006,0,0,5806,runs/seg_top/signoff_07.rst
 seg_top-signoff-07,seg_top,sign-off (clean checkout of 1566e71; SIGNOFF PASS at both levels; own flat hold at FF failed at -1.5 ps on four fabric outputs),0.024,0.000,0.005,0,0,6854,runs/seg_top/signoff_07.rst
 seg_top-eco-13t,seg_top,ECO trial on the routed database of seg_top-signoff-07 with the core outputs' hold 10 ps further (49 hold buffers; sign-off slack and electrical alone; flat hold +4.5 ps at FF on the flow's extraction),0.024,0.000,0.005,0,-,-,runs/seg_top/signoff_07.rst
+seg_port-signoff-08,seg_port,sign-off (clean checkout of f3e6a42; SIGNOFF PASS),0.047,0.000,0.006,0,0,5806,runs/seg_top/signoff_08.rst
+seg_top-signoff-08,seg_top,sign-off of release 1.1 (clean checkout of f3e6a42; SIGNOFF PASS; 11127 hold buffers),0.024,0.000,0.005,0,0,6855,runs/seg_top/signoff_08.rst

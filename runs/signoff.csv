@@ -15,17 +15,17 @@ seg_port,synth_cells,24394
 seg_port,timed_endpoints,40916
 seg_port,wire_length_um,167461
 seg_top,bench_cycles_per_cell,19.5459
-seg_top,cell_area_um2,6626.48
+seg_top,cell_area_um2,6855.12
 seg_top,core_area_um2,328714
 seg_top,die_area_um2,331231
 seg_top,excepted_endpoints,2248
 seg_top,exceptions,12
-seg_top,hold_slack_ns,0.009211
+seg_top,hold_slack_ns,0.005147
 seg_top,max_delays_ns,1
 seg_top,multicycles,-1
 seg_top,period_ns,1
-seg_top,power_mw,267.807
-seg_top,setup_slack_ns,0.021211
+seg_top,power_mw,268.474
+seg_top,setup_slack_ns,0.024144
 seg_top,synth_cells,18482
 seg_top,timed_endpoints,51462
-seg_top,wire_length_um,2.38794e+06
+seg_top,wire_length_um,2.38911e+06
