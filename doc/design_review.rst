@@ -136,7 +136,7 @@ First review
        partitions' trunk (see the changes below).
      - Hierarchy report (``make check-hierarchy``) with flat skew and
        insertion at SS and FF on the routed hierarchy, run in ``make
-       signoff`` (run ``seg_top-signoff-06``).
+       signoff`` (run ``seg_top-signoff-08``).
    * - R11
      - The strip runs only beside the notch, so the histogram SRAMs of
        ports 5 to 7 have no place beside their partitions.
@@ -259,7 +259,7 @@ specification states each of them. They have not had a review of their own.
      - Runs ``seg_top-place-04`` and ``seg_top-place-05`` on the larger
        partition, and the partition and top floorplan checks
        (``scripts/check_floorplan.py``, ``scripts/check_top_floorplan.py``)
-       in ``make signoff`` (run ``seg_top-signoff-06``).
+       in ``make signoff`` (run ``seg_top-signoff-08``).
    * - The cell builder queues a header behind the last payload word of
        the previous cell, in two places.
      - A cell whose payload word 0 finds both places taken is dropped and
@@ -316,7 +316,7 @@ specification states each of them. They have not had a review of their own.
        setup slack. The skew across the hierarchy counts these pins and
        rises, inside its 100 ps.
      - Sign-off's timing of the top and the hierarchy report's flat
-       timing and skew (run ``seg_top-signoff-06``).
+       timing and skew (run ``seg_top-signoff-08``).
    * - In the shift mode the RX inputs may change from their clock's edge
        at the pin (the specification's default budget), and each
        partition's RX inputs hold up to 50 ps after its ``rx_clk`` pin at
@@ -329,4 +329,4 @@ specification states each of them. They have not had a review of their own.
        use spread more between corners and left 2 to 5 ps of setup
        (``runs/seg_top/hold_02.rst``).
      - Sign-off's timing of the top in both modes, and the hierarchy
-       report's RX spread at SS and FF (run ``seg_top-signoff-07``).
+       report's RX spread at SS and FF (run ``seg_top-signoff-08``).

@@ -60,8 +60,10 @@ the partitions as black boxes (8,215 registers, of which 2,144 belong to
 the second stage, 268 for each port), as run ``seg_top-signoff-01``
 recorded it. The requirements estimate 8 x 24,000 + 17,000 = 209,000
 placed cells. The
-routed hierarchy holds 315,895 logic cells besides the 24 SRAM macros (run
-``seg_top-eco-05``), much of the growth being hold buffers.
+routed hierarchy holds 306,658 logic cells besides the 24 SRAM macros (run
+``seg_top-signoff-08``), much of the growth being hold buffers: 4,210 in
+each partition and 11,127 in the top, 7,336 of these in the delay lines of
+the RX inputs.
 
 The partition's sizing parameter is ``CROSS_DEPTH``, the number of RX
 crossing FIFO entries (default 6, accepted 4 to 8). It is set from the
@@ -1034,8 +1036,8 @@ Regions
   fabric channel is placed along that route, halfway between the partition
   and the row.
 
-The top's own cells, 18,482 synthesized (plan 17,000), fill 7,929 um2
-once routed with their trees and repair (run ``seg_top-signoff-02``), far
+The top's own cells, 18,482 synthesized (plan 17,000), fill 6,855 um2
+once routed with their trees and repair (run ``seg_top-signoff-08``), far
 less than the strip's 32,200 um2 beside the notch (80 x 402.6 um), so the
 top's regions are sized by routing, not by cell area.
 
@@ -1271,8 +1273,8 @@ The top's 300 ps was not reached. Its registers sit 478 to 525 ps from the
 pin at SS (trial ``seg_top-route-07t``), because the tree's latency is set by its deepest branches
 behind the clock gates and every other branch is padded to them, and the
 partitions' trunk is balanced to that (``runs/seg_top/clock_01.rst``). The
-latest register of the hierarchy lies at 544.2 ps at SS in run
-``seg_top-signoff-06``, within the 595 ps limit, and the shorter partition
+latest register of the hierarchy lies at 547.8 ps at SS in run
+``seg_top-signoff-08``, within the 595 ps limit, and the shorter partition
 budget keeps the total there.
 
 The top's 40 ps covers the partitions' clock pins, its own registers and
@@ -1323,6 +1325,16 @@ clocks, and hold uncertainty 10 ps (the requirements, section 6).
 
 Gray pointers and reset synchronisers are bounded by a maximum delay of 1.0
 ns that ignores clock latency, and their hold checks are cut.
+
+In the shift mode every port counts from its own clock's mean arrival,
+with 2 ns outside and a minimum of 0. The RX clocks reach no register of
+the top, so an RX input may change at its clock's edge at the pin, while
+the partition's RX inputs hold up to 50 ps after its ``rx_clk`` pin at FF.
+The top's part of each RX path must then take about 80 ps at FF, and the
+functional budget leaves it about 243 ps at SS. A fixed line of seven RVT
+BUFx2 at each RX input pin of the partitions meets both, with 23.9 ps of
+flat setup left at SS (run ``seg_top-signoff-08``). The kit's hold cells,
+whose delay grows about three times from FF to SS, left 2 to 5 ps.
 
 Timing exceptions
 -----------------
