@@ -330,3 +330,93 @@ specification states each of them. They have not had a review of their own.
        (``runs/seg_top/hold_02.rst``).
      - Sign-off's timing of the top in both modes, and the hierarchy
        report's RX spread at SS and FF (run ``seg_top-signoff-08``).
+
+Release 1.2 functional ECO
+==========================
+
+The AHB-Lite ERROR response for narrow and misaligned accesses (the
+interface document, *ERROR response*) is made as an ECO on release 1.1's
+routed top. The change was reviewed against the requirements and the
+interface document before its RTL was written, with the same aim as the
+reviews above. The plan was kept with the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The bench's AHB-Lite driver always drives ``ahb_hsize`` 3'b010 and
+       fails on any ``ahb_hresp`` other than 0, its files are locked, and
+       the design description already has the twelve runs that sign-off
+       allows.
+     - serious
+     - The bench change is part of the ECO's patch (``eco/``) and is
+       applied to a copy with the RTL change, so ``tb/`` stays as released.
+       The new cases go into existing runs, which keep their names and
+       their earlier checks. They are written from the interface document,
+       not from the RTL change.
+     - The ECO's sign-off ``bench``, ``coverage`` and ``mutants`` on the
+       copy, and ``lock`` on the tree.
+   * - E2
+     - A byte write is taken in cycle t, and t+1 gives ``ahb_hreadyout`` 0
+       with ``ahb_hresp`` 1. A core reset in t+1 would reset the slave, so
+       t+2 would give ``ahb_hreadyout`` 1 with ``ahb_hresp`` 0, which
+       AHB-Lite forbids after an ERROR's first cycle.
+     - serious
+     - The interface document states that the second ERROR cycle still
+       follows, and the reset's OKAY behaviour holds from the cycle after
+       it. The response register takes the first cycle's state even in
+       reset.
+     - Bench cases with the core reset asserted in each cycle of an ERROR
+       response, and an ERROR access in the first cycle after the reset.
+   * - E3
+     - New sinks on a clock leaf reroute it and move other sinks' arrivals
+       (hold at +5.1 ps at sign-off, +3.3 ps flat at FF in 1.1). The error
+       decode loads ``ahb_hready`` and the transfer start, whose paths had
+       +2.8 to +20 ps. ``ahb_hresp`` becomes a register output and needs the
+       core outputs' extra hold margin.
+     - serious
+     - The ECO repairs every end that misses its margin after the edit,
+       keeps the 10-ps output hold margin of release 1.1 on ``ahb_hresp``
+       too, decodes the error into a register of its own so that the
+       address registers' paths gain no load, and compares flat setup and
+       hold before and after.
+     - Sign-off ``slack`` of the ECO, and flat timing before and after in
+       the ECO's run record.
+   * - E4
+     - ``ahb_hsize[2:0]`` and ``ahb_haddr[1:0]`` drive nothing in 1.1, so
+       they have no port buffer, and ``electrical`` wants one at every
+       switching port. Goals counted from the changed cone alone leave out
+       port, hold, scan and repair cells.
+     - serious
+     - The ECO buffers each newly used input port (an inverter at the port
+       serves as in 1.1). Its goals on cells added and removed, cells
+       moved and nets rerouted are set from the first trial with their
+       headroom stated, and are not moved afterwards.
+     - Sign-off ``electrical``, ``frozen`` and ``goals`` of the ECO.
+   * - E5
+     - The upper half of the time changes only every 65.5 us, so a byte
+       read of ``TOD_LOW`` that wrongly latches ``TOD_HIGH`` reads back the
+       same value, and a narrow write to the write-only ``HIST_CLEAR``
+       shows nothing on read-back.
+     - serious
+     - Cases that load the time just below a carry into bit 32, latch with
+       a word read, let the carry pass, make the narrow read and then read
+       ``TOD_HIGH`` unchanged. A narrow write to the clear is followed by
+       its status bit and a bin count, both unchanged.
+     - Bench cases in existing runs, and mutants of the new decode caught.
+
+The review also found smaller points, each settled in the ECO. Only the
+newly used inputs leave the unread-input allowance of the sign-off
+configuration, and ``ahb_hresp`` leaves the constant-output one. The
+project's own checks (four-state reset, scan shift, flat timing and skew)
+read the ECO's RTL copy and database, not release 1.1's. A changed register
+keeps its scan flop with only its D input rewired, and the new registers
+join core chain 3N of the nearest partition behind ``u_ahb_slave.hreadyout``.
+The stale sentences of the interface document and of ``seg_top.sv`` change
+with the ECO.

@@ -216,7 +216,8 @@ c+7. The increment resets to 2^32.
    * - ``ahb_haddr``
      - in
      - 32
-     - bits 11:2 decoded, the others ignored
+     - bits 11:2 select the register, bits 1:0 must be 0, the others are
+       ignored
    * - ``ahb_htrans``
      - in
      - 2
@@ -225,9 +226,13 @@ c+7. The increment resets to 2^32.
      - in
      - 1
      - 1 for a write
-   * - ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock``
+   * - ``ahb_hsize``
      - in
-     - 3, 3, 4, 1
+     - 3
+     - must be 3'b010 (word)
+   * - ``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock``
+     - in
+     - 3, 4, 1
      - ignored
    * - ``ahb_hwdata``
      - in
@@ -244,7 +249,7 @@ c+7. The increment resets to 2^32.
    * - ``ahb_hresp``
      - out
      - 1
-     - always 0 (OKAY)
+     - 1 in both cycles of an ERROR response, else 0 (OKAY)
    * - ``ahb_hrdata``
      - out
      - 32
@@ -444,11 +449,11 @@ The slave takes a transfer at a rising edge where ``ahb_hsel``,
 SEQ, and the top's core is out of reset. IDLE and BUSY transfers get an OKAY
 with no wait state. Bursts are taken beat by beat as single transfers.
 
-* Only 32-bit accesses are supported. ``ahb_hsize`` is not checked, so a
-  narrower write writes all 32 bits of ``ahb_hwdata``, and a narrower read
-  returns the whole word.
+* Only word accesses are served: ``ahb_hsize`` 3'b010 at an address whose
+  bits 1:0 are 0. Every other transfer that the slave takes is refused with
+  an ERROR response (see ERROR response below).
 * ``ahb_haddr[11:2]`` selects the register, so the map repeats every 4 KB.
-* Every transfer ends OKAY. There is no error response.
+* Every word access ends OKAY.
 * Every transfer takes at least one wait state, and a top register exactly
   one.
 * A port register holds ``ahb_hreadyout`` low until the partition's answer
@@ -464,7 +469,73 @@ with no wait state. Bursts are taken beat by beat as single transfers.
   0xFFF).
 
 While the top's core is in reset, ``ahb_hreadyout`` is high, ``ahb_hrdata``
-is 0 and every transfer is answered OKAY without effect.
+is 0 and every transfer is answered OKAY without effect, narrow and
+misaligned ones too.
+
+ERROR response
+--------------
+
+Release 1.2 added the ERROR response. Up to release 1.1 the slave ignored
+``ahb_hsize`` and ``ahb_haddr[1:0]`` and answered every transfer OKAY, so a
+byte or halfword write wrote all 32 bits of ``ahb_hwdata``.
+
+A transfer that the slave takes in cycle t with ``ahb_hsize`` other than
+3'b010, or with ``ahb_haddr[1:0]`` other than 0, is refused with the
+two-cycle AHB-Lite ERROR response:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 16 48
+
+   * - Cycle
+     - ``ahb_hreadyout``
+     - ``ahb_hresp``
+     - Note
+   * - t
+     - 1
+     - 0 or 1
+     - address phase of the refused transfer
+   * - t+1
+     - 0
+     - 1
+     - first ERROR cycle
+   * - t+2
+     - 1
+     - 1
+     - second ERROR cycle, the transfer ends
+   * - t+3
+     - that of the next transfer
+     - 0
+     - 1 only if a transfer taken in t+2 is refused too
+
+The ERROR has the timing of a top register access, whatever the address
+decodes to. A refused transfer has no effect at all. No register is
+written, no request reaches a partition, ``TOD_HIGH`` is not latched and no
+histogram clear starts, so a port register answers a refused access in two
+cycles rather than after its wait states. ``ahb_hrdata`` carries no meaning
+in the two ERROR cycles.
+
+The next transfer can be presented in cycle t+2, and the slave takes it at
+the end of that cycle as after any completed transfer. Its own answer then
+follows from t+3, so a narrow access presented there starts a new ERROR
+response at once. A master that cancels the next transfer after the first
+ERROR cycle presents IDLE in t+2, which is answered OKAY with no wait state.
+Nothing presented in t+1 is taken, because ``ahb_hreadyout`` is low there.
+
+The slave reads ``ahb_hready`` only to take a transfer. While another
+slave holds ``ahb_hready`` low, a narrow access in its address phase is not
+taken, and it is refused once it is taken at the first edge with
+``ahb_hready`` high.
+
+A core reset cannot end a started ERROR response OKAY, because AHB-Lite
+forbids that after the first ERROR cycle. When ``core_rst_n`` falls in
+cycle t+1, cycle t+2 still gives ``ahb_hreadyout`` 1 with ``ahb_hresp`` 1,
+and ``ahb_hrdata`` is 0. From t+3 the slave behaves as in reset. When it
+falls in cycle t+2, the ERROR has already ended, and from t+3 the slave
+behaves as in reset. When it falls in cycle t, the transfer is not taken and
+gets the OKAY of a reset. The first transfer after a core reset is checked
+as any other, so a narrow access in the first cycle after the reset gets an
+ERROR.
 
 
 Registers
@@ -779,6 +850,12 @@ resource, with the outcome.
      - The transfer ends OKAY in the next cycle with ``ahb_hrdata`` 0. A
        write may or may not have reached the partition, which is reset as
        well.
+   * - Core reset asserted in the first cycle of an ERROR response
+     - The ERROR's second cycle follows as without the reset, with
+       ``ahb_hrdata`` 0, and the reset's OKAY behaviour holds from the cycle
+       after it.
+   * - Refused transfer to ``HIST_CLEAR``, ``TOD_LOW`` or any register
+     - ERROR in two cycles. Nothing is cleared, latched or written.
    * - AHB-Lite access during an RX or TX reset of a port
      - Served normally. ``STATUS`` bits 5 and 6 show the reset.
 
