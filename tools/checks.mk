@@ -115,3 +115,31 @@ check-views-case:
 	  --expect-fail "inside the outline are open on M3"
 	python3 $(PROJECT_ROOT)/scripts/check_views.py $(VIEWS_CASE_ARGS) --lef $(VIEWS_CASE)/enclosed_pin.lef \
 	  --expect-fail "pin sync_in cannot be reached"
+
+# Release 1.2 ECO: the same checks on the patched RTL and the ECO's layout
+.PHONY: check-reset-x-eco check-scan-shift-eco check-hierarchy-eco check-views-seg_top_eco
+
+ECO_RTL_PATTERNS := $(foreach folder,rtl/common rtl/port rtl/top tb/models,$(ECO_SOURCE)/$(folder)/*.sv)
+
+check-reset-x-eco: eco-source
+	python3 $(PROJECT_ROOT)/scripts/four_state_reset.py --files $(ECO_RTL_PATTERNS) \
+	  --work $(BUILD_ROOT)/checks/reset_x_eco --simulator '$(RESET_SIM_COMMAND)'
+
+check-scan-shift-eco:
+	python3 $(PROJECT_ROOT)/scripts/scan_shift.py $(ECO_RESULTS)/6_final.v --partition seg_port=$(PORT_SCAN_NETLIST) \
+	  $(foreach lef,$(call orfs_value,seg_top,SRAM_LEFS),--macro-lef $(lef)) \
+	  --chain-clocks $(TOP_CHAIN_CLOCKS) --simulator '$(TOP_SCAN_SIM_COMMAND)' --timeout 600
+
+ECO_PARASITICS := $(BUILD_ROOT)/signoff/seg_top_eco/parasitics
+ECO_SPEF_ARGS = $(foreach corner,SS FF,$(if $(shell test $(ECO_PARASITICS)/$(corner).spef -nt \
+  $(ECO_RESULTS)/6_final.v && echo newer),--top-spef-$(corner) $(ECO_PARASITICS)/$(corner).spef))
+
+check-hierarchy-eco:
+	python3 $(PROJECT_ROOT)/scripts/hier_report.py $(HIER_ARGS) $(ECO_SPEF_ARGS) --variant ahb_error \
+	  --out $(BUILD_ROOT)/checks/hierarchy_eco --skew-report $(PROJECT_ROOT)/doc/skew_report_eco.rst \
+	  --run-name '$(HIER_RUN)'
+
+check-views-seg_top_eco:
+	python3 $(PROJECT_ROOT)/scripts/check_views.py --top seg_top --netlist $(ECO_VIEWS)/seg_top.v \
+	  --def $(ECO_VIEWS)/seg_top.def --lef $(ECO_VIEWS)/seg_top.lef \
+	  --liberty $(foreach corner,slow typ fast,$(ECO_VIEWS)/seg_top_$(corner).lib) $(VIEWS_LAYERS_seg_top)
