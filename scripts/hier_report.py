@@ -44,9 +44,9 @@ class Unreadable(Exception):
     pass
 
 
-def pick_top(results, flow_spef_needed):
+def pick_top(results, flow_spef_needed, variants):
     """The top's final netlist and SPEF, else its latest database to estimate from."""
-    for variant in ("eco", "base"):
+    for variant in variants:
         netlist = results / variant / "6_final.v"
         spef = results / variant / "6_final.spef"
         if netlist.is_file() and (spef.is_file() or not flow_spef_needed):
@@ -433,6 +433,8 @@ def main():
     parser.add_argument("--set-rc", required=True, help="the platform's layer RC script, for an estimate")
     parser.add_argument("--port-views", default=str(ROOT / "build/seg_port/abstract"))
     parser.add_argument("--top-results", default=str(ROOT / "build/seg_top/results/asap7/seg_top"))
+    parser.add_argument("--variant", action="append", default=[],
+                        help="flow variant of the top's final netlist, tried in order (default: eco, then base)")
     parser.add_argument("--sdc", default=str(ROOT / "constraints/seg_top.sdc"))
     parser.add_argument("--out", default=str(ROOT / "build/hier"))
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"], choices=["SS", "FF"])
@@ -478,7 +480,8 @@ def main():
         if missing:
             raise Unreadable("missing input: " + " ".join(missing))
 
-        top = pick_top(Path(arguments.top_results), len(corner_spefs) < len(arguments.corners))
+        top = pick_top(Path(arguments.top_results), len(corner_spefs) < len(arguments.corners),
+                       arguments.variant or ["eco", "base"])
         if top is None:
             raise Unreadable(f"no routed netlist or database of the top under {arguments.top_results}")
         print(f"Top: {top['source']}", flush=True)
