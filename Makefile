@@ -70,10 +70,16 @@ $(foreach level,$(LEVELS),early-$(level)): early-%:
 signoff:
 	bash scripts/signoff_all.sh
 
-# Hand-off views of both levels, copied to build/handoff from their builds
-.PHONY: handoff
+# Hand-off views of release 1.2 in build/handoff: the partition's, and the
+# top's from the ECO's database with the ECO's sign-off extraction.
+# handoff-1.1 collects release 1.1's in build/handoff-1.1.
+.PHONY: handoff handoff-1.1
 handoff:
-	python3 scripts/handoff.py
+	python3 scripts/handoff.py --views seg_top=build/seg_top_eco/abstract \
+	  --parasitics seg_top=build/signoff/seg_top_eco/parasitics
+
+handoff-1.1:
+	python3 scripts/handoff.py --out build/handoff-1.1
 
 # Test suite run by continuous integration
 test:
