@@ -416,7 +416,8 @@ newly used inputs leave the unread-input allowance of the sign-off
 configuration, and ``ahb_hresp`` leaves the constant-output one. The
 project's own checks (four-state reset, scan shift, flat timing and skew)
 read the ECO's RTL copy and database, not release 1.1's. A changed register
-keeps its scan flop with only its D input rewired, and the new registers
-join core chain 3N of the nearest partition behind ``u_ahb_slave.hreadyout``.
+keeps its scan flop with only its D input rewired, and the two new
+registers join core chain 6 (behind ``u_port2``) right after
+``u_ahb_slave.hreadyout``, which makes that chain two flops longer.
 The stale sentences of the interface document and of ``seg_top.sv`` change
 with the ECO.

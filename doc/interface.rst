@@ -527,15 +527,33 @@ slave holds ``ahb_hready`` low, a narrow access in its address phase is not
 taken, and it is refused once it is taken at the first edge with
 ``ahb_hready`` high.
 
+Outside a data phase of its own, for example while another slave's data
+phase runs, the slave gives ``ahb_hreadyout`` 1 and ``ahb_hresp`` 0.
+
 A core reset cannot end a started ERROR response OKAY, because AHB-Lite
-forbids that after the first ERROR cycle. When ``core_rst_n`` falls in
-cycle t+1, cycle t+2 still gives ``ahb_hreadyout`` 1 with ``ahb_hresp`` 1,
-and ``ahb_hrdata`` is 0. From t+3 the slave behaves as in reset. When it
-falls in cycle t+2, the ERROR has already ended, and from t+3 the slave
-behaves as in reset. When it falls in cycle t, the transfer is not taken and
-gets the OKAY of a reset. The first transfer after a core reset is checked
-as any other, so a narrow access in the first cycle after the reset gets an
-ERROR.
+forbids that after the first ERROR cycle. The reset acts from the rising
+edge after ``core_rst_n`` falls, so a cycle in which the pin falls still
+shows the values that it would show without the reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - ``core_rst_n`` falls
+     - Answer
+   * - in cycle t
+     - The transfer is not taken. t+1 gives the reset's OKAY with no wait
+       state and ``ahb_hrdata`` 0.
+   * - in cycle t+1
+     - t+1 is the first ERROR cycle (``ahb_hreadyout`` 0, ``ahb_hresp`` 1).
+       t+2 is the second (both 1), with ``ahb_hrdata`` 0. From t+3 the
+       slave behaves as in reset.
+   * - in cycle t+2
+     - t+2 is the second ERROR cycle, and the transfer ends there. From t+3
+       the slave behaves as in reset.
+
+The first transfer after a core reset is checked as any other, so a narrow
+access in the first cycle after the reset gets an ERROR.
 
 
 Registers

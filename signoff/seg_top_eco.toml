@@ -100,16 +100,15 @@ reason = "a 4 KB map, decoded from ahb_haddr[11:0]; NONSEQ and SEQ start a trans
 [frozen]
 start = "$top_results/eco/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-# The patch adds the slave's ERROR decode and its two registers, a buffer
-# at each newly used input and at ahb_hresp, and what the routed repair
-# needs, all named eco12_ but the registers, which keep their RTL names.
-# It sweeps the old logic of the changed enables, request bits, ready and
-# waiting registers, and the tie cell of ahb_hresp.
-except = ["eco12_*", "u_ahb_slave.error_phase$_SDFF_PP0_", "u_ahb_slave.hresp$_DFF_P_",
+# The two new registers are new sinks of the core clock's tree. The patch
+# sweeps the old logic of the changed enables, request bits, ready and
+# waiting registers, and the tie cell of ahb_hresp. Cells that the ECO adds
+# (named eco12_) move no start cell, so placement lists only those removed.
+except = ["u_ahb_slave.error_phase$_SDFF_PP0_", "u_ahb_slave.hresp$_DFF_P_",
   "_27877_", "_27954_", "_27955_", "_28057_", "_28058_", "_32627_", "_32628_", "_32629_", "_32630_",
   "_32631_", "_32632_", "_32633_", "_32634_", "_32635_", "_32646_", "_32700_", "_32724_",
   "clkgate_enable43701", "rebuffer23313", "rebuffer38942", "rebuffer62571", "rebuffer65740"]
-reason = "the AHB-Lite ERROR response of release 1.2: new cells named eco12_ and two new registers, which join the core clock's leaf nets and the scan chain behind u_ahb_slave.hreadyout, and the 22 cells of 1.1's logic that the patch leaves without a load"
+reason = "the AHB-Lite ERROR response of release 1.2: two new registers, which join the core clock's leaf nets and the scan chain behind u_ahb_slave.hreadyout, and the 22 cells of release 1.1's logic that the patch leaves without a load"
 
 # The ECO's own goals, set from its first trial (seg_top-eco12-01t: 36
 # cells added, 22 removed, 0 resized or moved, 184 nets rerouted)
