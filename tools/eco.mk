@@ -53,7 +53,7 @@ patch-seg_top_eco: $(ECO_PATCH_DIR)/edit.tcl
 # One layout step of the ECO: input database, script, log name
 ECO_FLOW = ECO_FLOW_DIR=$(PROJECT_ROOT)/flow/seg_top_eco ECO_IN=$(1) ECO_EDITS=$(ECO_PATCH_DIR)/edit.tcl \
 	  ECO_LIST=$(ECO_PATCH_DIR)/cells.tsv ECO_SCAN_ANCHOR='$(ECO_SCAN_ANCHOR)' \
-	  ECO_ROUTED_TCL=$(PROJECT_ROOT)/tools/seg_top_eco_routed.tcl \
+	  ECO_ROUTED_TCL=$(PROJECT_ROOT)/tools/seg_top_eco12_repair.tcl \
 	  $(ORFS_seg_top) FLOW_VARIANT=ahb_error run RUN_SCRIPT=$(PROJECT_ROOT)/flow/seg_top_eco/$(2).tcl \
 	  RUN_LOG_NAME_STEM=$(3)
 
@@ -68,7 +68,7 @@ edit-seg_top_eco: $(ECO_RESULTS)/7_3_route.odb
 
 # Repair on the routed wires
 $(ECO_RESULTS)/7_4_repair.odb: $(ECO_RESULTS)/7_3_route.odb $(PROJECT_ROOT)/flow/seg_top_eco/repair.tcl \
-  $(PROJECT_ROOT)/tools/seg_top_eco_routed.tcl
+  $(PROJECT_ROOT)/tools/seg_top_eco12_repair.tcl
 	rm -f $(ECO_RESULTS)/6_*
 	$(call ECO_FLOW,$<,repair,7_4_repair)
 
