@@ -612,24 +612,23 @@ def main():
                 lines.append(f"eco_connect {{{start_name}}} {pin} {{{target}}}")
     lines.append("")
 
-    # Clock of each new register: a register of the start on the same clock net
+    # Clock of each new register: the registers of the start on the same
+    # clock net, of which the edit takes the nearest one's leaf
     clock_of = {}
     for name in new_registers:
         instance = new["instances"][name]
         clock = instance["pins"].get("CLK", [None])[0]
-        partner = None
-        for other, other_instance in new["instances"].items():
-            if other != name and register_name(other) in start_by_register \
-                    and other_instance["pins"].get("CLK", [None])[0] == clock \
-                    and cells[other_instance["master"]]["kind"] == "state":
-                partner = start_by_register[register_name(other)]
-                break
-        if partner is None:
+        partners = sorted(start_by_register[register_name(other)]
+                          for other, other_instance in new["instances"].items()
+                          if other != name and register_name(other) in start_by_register
+                          and other_instance["pins"].get("CLK", [None])[0] == clock
+                          and cells[other_instance["master"]]["kind"] == "state")
+        if not partners:
             fail(f"no register of the start shares the clock of {name}")
-        clock_of[name] = partner
+        clock_of[name] = partners
     lines.append("# Clock and scan of the new registers")
     for name in new_registers:
-        lines.append(f"eco_clock {{{name}}} {{{clock_of[name]}}}")
+        lines.append(f"eco_clock {{{name}}} {{{' '.join('{' + partner + '}' for partner in clock_of[name])}}}")
     for name in new_registers:
         lines.append(f"eco_scan {{{name}}}")
     lines.append("")
@@ -644,7 +643,7 @@ def main():
         "new_cells": {cell_names[name]: instance["master"] for name, instance in sorted(new_cells.items())},
         "new_nets": sorted(new_nets),
         "reused_nets": sorted({net for bit, net in net_map.items() if net not in new_nets and not net.startswith("1'b")}),
-        "clock_partner": clock_of,
+        "clock_partners": {name: len(partners) for name, partners in clock_of.items()},
     }
     with open(args.report, "w") as handle:
         json.dump(report, handle, indent=1)

@@ -134,3 +134,41 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 250
+
+# Mutants of the changed slave logic, each planted in the patched copy,
+# which the ECO's bench must catch
+[[fault]]
+patch = "tests/cases/eco_faults/error_one_cycle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_faults/refuse_address_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_faults/refuse_low_size_bits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_faults/refuse_offset_bit0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_faults/refuse_size_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_faults/refused_local_finish.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_faults/refused_port_waits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_faults/refused_request_issued.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_faults/reset_ends_error_okay.patch"
+fails = "bench"

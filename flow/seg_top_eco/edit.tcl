@@ -51,7 +51,8 @@ proc eco_connect {inst_name pin net_name} {
   $iterm connect [eco_find_net $net_name]
 }
 
-# Drive a changed output through a buffer of its own from the new logic
+# Drive a changed output through a buffer of its own from the new logic,
+# placed at the pin as the flow places its output buffers
 proc eco_output {port_name net_name} {
   set port [$::block findBTerm $port_name]
   set net [$port getNet]
@@ -66,13 +67,17 @@ proc eco_output {port_name net_name} {
   set buffer [eco_cell "$::eco_prefix[regsub -all {\W} $port_name _]_output" BUFx4_ASAP7_75t_R]
   [$buffer findITerm A] connect [eco_find_net $net_name]
   [$buffer findITerm Y] connect $net
+  set box [$port getBBox]
+  $buffer setLocation [$box xCenter] [$box yCenter]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
 }
 
-# Clock a new register from the leaf net of a start register on its clock
-proc eco_clock {inst_name partner_name} {
-  set partner [$::block findInst $partner_name]
-  set net [[$partner findITerm CLK] getNet]
-  [[$::block findInst $inst_name] findITerm CLK] connect $net
+# Clock each new register, once it has a place, from the leaf net of the
+# nearest start register on its clock
+set clock_partners {}
+proc eco_clock {inst_name partner_names} {
+  lappend ::clock_partners $inst_name $partner_names
 }
 
 # The new registers join the core chain behind the anchor register, ahead of
@@ -210,7 +215,7 @@ foreach port [$block getBTerms] {
 for {set pass 0} {$pass < 3} {incr pass} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![eco_cell_p $inst] || [dict exists $start_names $name] || [string match *_buffer $name]} {
+    if {![eco_cell_p $inst] || [dict exists $start_names $name] || [regexp {_(buffer|output)$} $name]} {
       continue
     }
     set x 0
@@ -247,6 +252,23 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "NONE" && [llength [$inst getITerms]] > 0} {
     utl::error FLW 965 "eco: [$inst getName] has no place"
   }
+}
+foreach {inst_name partner_names} $clock_partners {
+  set inst [$block findInst $inst_name]
+  set box [$inst getBBox]
+  set nearest "NULL"
+  foreach partner_name $partner_names {
+    set partner [$block findInst $partner_name]
+    set other [$partner getBBox]
+    set distance [expr {abs([$other xCenter] - [$box xCenter]) + abs([$other yCenter] - [$box yCenter])}]
+    if {$nearest eq "NULL" || $distance < $best} {
+      set nearest $partner
+      set best $distance
+    }
+  }
+  set net [[$nearest findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $net
+  puts "eco: $inst_name clocked from [$net getName], the leaf of [$nearest getName], [ord::dbu_to_microns $best] um away"
 }
 set added 0
 foreach inst [$block getInsts] {
