@@ -577,11 +577,22 @@ Hand-off views
 views from its final database, under ``build/seg_port/abstract/`` and
 ``build/seg_top/abstract/``: the LEF abstract, Liberty at SS, TT and FF,
 the routed netlist, SPEF, DEF, GDS and the constraints of both modes.
-``make handoff`` collects, for both levels, the GDS (the top's holding its
-eight ``seg_port`` instances), LEF, Liberty at the three corners, netlist,
-SPEF of each corner and the SDC of both modes under ``build/handoff/``,
-and lists each file it wrote. ``make check-hierarchy`` writes the skew
-report as ``doc/skew_report.rst``.
+Release 1.2's top comes from the ECO's database instead, and ``make
+views-seg_top_eco`` builds its views under ``build/seg_top_eco/abstract/``.
+``make handoff`` collects release 1.2 under ``build/handoff/``: for both
+levels the GDS (the top's holding its eight ``seg_port`` instances), LEF,
+Liberty at the three corners, netlist, SPEF of each corner and the SDC of
+both modes, and it lists each file it wrote. ``make handoff-1.1`` collects
+release 1.1's views under ``build/handoff-1.1/``. ``make check-hierarchy``
+writes the skew report of release 1.1 as ``doc/skew_report.rst``, and
+``make check-hierarchy-eco`` that of release 1.2 as
+``doc/skew_report_eco.rst``.
+
+Release 1.2 changes no pin, pin order, outline or constraint. Only the
+AHB-Lite slave's behaviour changes: ``ahb_hsize`` and ``ahb_haddr[1:0]``
+are now decoded, and ``ahb_hresp`` is driven by a register and gives the
+two-cycle ERROR response of the interface document (*ERROR response*). The
+new inputs and ``ahb_hresp`` keep the AHB-Lite budget of the table above.
 
 Read the functional constraints with the environment variable
 ``SIGNOFF_MODE`` set, as sign-off does. Without it they give the layout
