@@ -5,7 +5,7 @@
 Colemanite-SEG skew report
 ==========================
 
-This report comes from run ``seg_top-signoff-08``, on commit ``f3e6a42``. It
+This report comes from run ``seg_top-signoff-09``, on commit ``67d5efc``. It
 was written by ``scripts/hier_report.py`` (``make check-hierarchy``), which
 times the routed ``seg_top`` flat with its eight ``seg_port`` instances at SS
 and FF.

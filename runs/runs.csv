@@ -83,3 +83,6 @@ seg_top-signoff-08,seg_top,sign-off of release 1.1 (clean checkout of f3e6a42; S
 seg_top-eco12-01t,seg_top,release 1.2 functional ECO trial on the routed top of seg_top-signoff-08 (36 cells added; 22 removed; sign-off failed frozen on an unmatched exception and clocks on 60.3 ps of clock slew at TT; own flat setup +11.8 ps at SS),0.023,0.000,0.005,0,-,-,runs/seg_top/eco12_01.rst
 seg_top-eco12-02t,seg_top,release 1.2 ECO trial with the output buffer at its pin and a 20-ps setup aim in the routed repair (router's extraction; flat setup +23.1 ps on the flow's extraction),0.023,0.000,0.005,0,-,-,runs/seg_top/eco12_01.rst
 seg_top-eco12-03t,seg_top,release 1.2 ECO trial with the new registers on the nearest clock leaf (router's extraction; sign-off frozen passed; coverage build failed on the bench's fork),0.023,0.000,0.005,0,-,-,runs/seg_top/eco12_01.rst
+seg_port-signoff-09,seg_port,sign-off (clean checkout of 67d5efc beside the locked files; SIGNOFF PASS),0.047,0.000,0.006,0,0,5806,runs/seg_top/signoff_09.rst
+seg_top-signoff-09,seg_top,sign-off of release 1.1 rebuilt (clean checkout of 67d5efc; SIGNOFF PASS),0.024,0.000,0.005,0,0,6855,runs/seg_top/signoff_09.rst
+seg_top_eco-signoff-09,seg_top,sign-off of the release 1.2 ECO (clean checkout of 67d5efc; SIGNOFF PASS; 36 cells added; 22 removed; 191 nets rerouted),0.024,0.000,0.005,0,0,6857,runs/seg_top/signoff_09.rst

@@ -29,3 +29,18 @@ seg_top,setup_slack_ns,0.024144
 seg_top,synth_cells,18482
 seg_top,timed_endpoints,51462
 seg_top,wire_length_um,2.38911e+06
+seg_top_eco,bench_cycles_per_cell,19.5459
+seg_top_eco,cell_area_um2,6856.64
+seg_top_eco,core_area_um2,328714
+seg_top_eco,die_area_um2,331231
+seg_top_eco,excepted_endpoints,2248
+seg_top_eco,exceptions,12
+seg_top_eco,hold_slack_ns,0.005151
+seg_top_eco,max_delays_ns,1
+seg_top_eco,multicycles,-1
+seg_top_eco,period_ns,1
+seg_top_eco,power_mw,268.48
+seg_top_eco,setup_slack_ns,0.024144
+seg_top_eco,synth_cells,18511
+seg_top_eco,timed_endpoints,51472
+seg_top_eco,wire_length_um,2.3909e+06

@@ -9,91 +9,136 @@ and the 16 forwarded-clock line interfaces at 818.7 MHz. The top level
 `seg_top` is an L-shaped block of 486.4 x 680.9 um holding eight hardened port
 partitions (`seg_port`, `u_port0` to `u_port7`) and 24 SRAMs.
 
-![Routed seg_top](doc/images/seg_top_routed.png)
+![Routed seg_top](doc/images/seg_top_eco_routed.png)
 
-The routed top after its ECO round, run `seg_top-signoff-08`: the partitions in
-their column on the west edge, the histogram SRAMs beside them and the 16
-buffer SRAMs in two rows of bank tiles in the lower arm, with the signal
-wires drawn (mostly M7). The picture is `build/seg_top/seg_top_routed_small.png`,
-which `make image-route-seg_top` draws and reduces to 32 colours.
+The routed top of release 1.2, after its functional ECO, run
+`seg_top-signoff-09`: the partitions in their column on the west edge, the
+histogram SRAMs beside them and the 16 buffer SRAMs in two rows of bank
+tiles in the lower arm, with the signal wires drawn (mostly M7). The
+picture is `build/seg_top_eco/seg_top_eco_routed_small.png`, which `make
+image-route-seg_top_eco` draws and reduces to 32 colours.
 
 ## Status
 
-Release 1.1 is signed off at both levels. The figures below come from one
-`make signoff` run on a clean checkout of commit `f3e6a42`, with `build/`
-linked to an empty folder (4,050 s, runs `seg_port-signoff-08` and
-`seg_top-signoff-08`, record `runs/seg_top/signoff_08.rst`). Later commits
-change documents, run records, the recorded figures, the layout picture
-and one comment in `flow/seg_top/eco.tcl` only. The RTL has not changed
-since commit `674c2ab`.
+Release 1.2 is signed off. It adds the AHB-Lite ERROR response for narrow
+and misaligned accesses as a functional ECO on release 1.1's routed top.
+The figures below come from one `make signoff` run on a clean checkout of
+commit `67d5efc`, placed beside the locked files so that `lock` was judged
+in the run, with `build/` linked to an empty folder (7,670 s, runs
+`seg_port-signoff-09`, `seg_top-signoff-09` and `seg_top_eco-signoff-09`,
+record `runs/seg_top/signoff_09.rst`). Later commits change documents, run
+records, the recorded figures and the layout picture only.
 
-- **seg_port** is signed off: **SIGNOFF PASS**, with the layout and
-  figures of release 1.0.
-- **seg_top** is signed off: **SIGNOFF PASS**, 28 checks passed, among them
-  setup (+24.1 ps) and hold (+5.1 ps) in both modes at every corner, the
-  port budgets of both modes (`sdc`), the electrical limits (worst slew
-  287.2 ps at SS against 320 ps), the IR drop (VDD 1.54%, VSS 1.78%
-  against 2.0%), DRC, routing, LVS, equivalence, bench, coverage, mutants
-  and gate-level simulation. `signoff/pending` holds no row.
-- The run's clone lay outside the project's folder, so sign-off's `lock`
-  check found no locked files there and read not applicable. Run alone in
-  the project's folder (`signoff run signoff/L.toml --only lock`) on the
-  same files, it passed at both levels.
-- **Hold padding in the top** went from 28,594 hold buffers in release 1.0
-  to 11,127 (818 um2), and its cell area from 8,424 to 6,855 um2
-  (`runs/seg_top/hold_01.rst`, `runs/seg_top/hold_02.rst`). 7,336 of them
-  are fixed delay lines of seven BUFx2 on the partitions' RX inputs, which
-  the shift mode's hold needs under the specification's budget while the
-  functional setup keeps +23.9 ps.
-- **Own checks** all passed in the same run, each after its bad input: flat
-  timing (setup +23.9 ps at SS, above the +15 ps aimed at, hold +16.8 ps
-  at SS and +3.3 ps at FF), insertion and skew across the hierarchy, RX
-  spread and TX skew (`doc/skew_report.rst`), utilisation and channels,
-  SLVT share, scan shift, four-state reset and hold chains. The last line
-  was `27 passed, 0 failed`.
-- **Hand-off views** of both levels (GDS, LEF, Liberty at SS, TT and FF,
-  netlist, SPEF per corner, SDC of both modes) are built by `make
-  views-seg_top` and `make handoff` and were read back in the same run.
-- **Releases 1.0 and 1.1** are described below. Main builds release 1.1.
-  Release 1.0 is commit `a14ae69`, whose layout `git checkout a14ae69 &&
-  make signoff` rebuilds.
+- **seg_port** is signed off: **SIGNOFF PASS** (27 passed), the layout of
+  releases 1.0 and 1.1.
+- **seg_top**, release 1.1 rebuilt, is signed off: **SIGNOFF PASS** (29
+  passed), with every figure equal to run `seg_top-signoff-08`'s.
+- **seg_top_eco**, release 1.2, is signed off: **SIGNOFF PASS** (31
+  passed), among them `frozen` (pins, pin order, outline, placement and
+  clock tree kept, no start cell moved), the ECO's goals (36 cells added,
+  22 removed, none resized or moved, 191 nets rerouted), equivalence with
+  the patched RTL's netlist, setup +24.1 ps and hold +5.2 ps in both modes
+  at every corner, `sdc` with the AHB-Lite budget on the new inputs and on
+  `ahb_hresp`, IR drop 1.78%, DRC, LVS, the bench with the new cases,
+  coverage, mutants and nine faults planted in the changed logic.
+  `signoff/pending` holds no row.
+- **Own checks** all passed in the same run, each after its bad input, on
+  release 1.1 and on the ECO: flat setup +23.9 ps at SS and flat hold
+  +16.8 / +2.9 ps (SS / FF) after the ECO, insertion and skew across the
+  hierarchy, RX spread and TX skew (`doc/skew_report_eco.rst`), SLVT share,
+  scan shift, four-state reset on the patched RTL, floorplans and views.
+  The last line was `37 passed, 0 failed`.
+- **Hand-off views** of release 1.2 (the top's from the ECO's database)
+  are collected by `make handoff`, 22 files, read back in the same run.
+- **Releases 1.0, 1.1 and 1.2** are described below.
 
 ## Targets against results
 
+Figures are those of release 1.2 (the ECO) where it differs from release 1.1, which the same run rebuilt.
+
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput, worst port (`bench_cycles_per_cell`) | 19.6 core cycles per cell | 19.546 | `seg_top-signoff-08` |
-| Partition setup / hold slack, both modes, SS/TT/FF | >= 0 | +47.4 / +6.3 ps | `seg_port-signoff-08` |
-| Top setup / hold slack, both modes, SS/TT/FF | >= 0 | +24.1 / +5.1 ps | `seg_top-signoff-08` |
-| Flat setup over the hierarchy, SS | >= 0 | +23.9 ps (aim +15 ps) | `seg_top-signoff-08`, own report |
-| Flat hold over the hierarchy, SS / FF | >= 0 | +16.8 / +3.3 ps | `seg_top-signoff-08`, own report |
-| Core clock insertion, latest register in the hierarchy, SS | 595 ps | 547.8 ps | `seg_top-signoff-08`, own report |
-| Core clock skew across the hierarchy, SS / FF | 100 ps | 87.1 / 67.5 ps | `seg_top-signoff-08`, own report |
-| Core clock skew within a partition, SS | 80 ps | 19.6 ps | `seg_top-signoff-08`, own report |
-| Line clock insertion, RX / TX, SS | 350 ps | 165.6 / 103.2 ps | `seg_top-signoff-08`, own report |
-| RX data-minus-clock spread, worst port, SS / FF | 120 ps | 11.2 / 5.8 ps | `seg_top-signoff-08`, own report, top pins |
-| TX edge minus forwarded clock fall, all ports, SS | +-100 ps | -47.3 to -16.3 ps | `seg_top-signoff-08`, own report, top pins |
-| TX edge minus forwarded clock fall, all ports, FF | +-100 ps | -20.3 to -6.6 ps | `seg_top-signoff-08`, own report, top pins |
-| Partition outline (goal) | 11,070 um2 | 10,963.9 um2 | `seg_port-signoff-08` |
-| Top bounding box (goal) | 334,500 um2 | 331,231 um2 | `seg_top-signoff-08` |
-| Partition utilisation | 52 to 56% | 54.1% | `seg_top-signoff-08`, `scripts/check_floorplan.py` |
-| Top channels | 12 um | 10.26 um between partitions, at most 12 um elsewhere | `seg_top-signoff-08`, `scripts/check_top_floorplan.py` |
-| SLVT share, whole hierarchy | 32% of cells | 4.39% of 306,658 cells | `seg_top-signoff-08`, `scripts/slvt_share.py` |
-| Static IR drop, partition, SS | 1.0% | 0.33% | `seg_port-signoff-08` |
-| Static IR drop, top, SS, VDD / VSS | 2.0% | 1.54% / 1.78% | `seg_top-signoff-08` |
-| Mutants caught, whole hierarchy, all / control | 85% / 70% | 96.7% / 95% | `seg_top-signoff-08` |
-| Lines / branches covered, top | 90% | 99.6% / 99.1% | `seg_top-signoff-08` |
-| Partition cells, synthesized | about 24,000 | 24,394 | `seg_port-signoff-08` |
-| Top cells of its own, synthesized | about 17,000 | 18,482 | `seg_top-signoff-08` |
-| Router and DRC violations, partition / top | 0 | 0 / 0 | `seg_port-signoff-08` / `seg_top-signoff-08` |
-| Hold buffers in the top (`hold*` and the RX delay lines), routed | 12,000 (release 1.1 goal) | 11,127 (818 um2), 7,336 of them in the RX delay lines | `seg_top-signoff-08`, `scripts/hold_chains.py` |
-| Hold buffers in the partition, routed | 4,210 (release 1.1 goal) | 4,210 | `seg_port-signoff-08`, `scripts/hold_chains.py` |
-| Pins over the slew limit, top, SS / TT / FF | 0 | 0 / 0 / 0 (worst 287.2 ps at SS) | `seg_top-signoff-08` |
+| Throughput, worst port (`bench_cycles_per_cell`) | 19.6 core cycles per cell | 19.546 | `seg_top-signoff-09` |
+| Partition setup / hold slack, both modes, SS/TT/FF | >= 0 | +47.4 / +6.3 ps | `seg_port-signoff-09` |
+| Top setup / hold slack, both modes, SS/TT/FF | >= 0 | +24.1 / +5.2 ps (1.1: +24.1 / +5.1 ps) | `seg_top_eco-signoff-09` |
+| ECO cells added / removed / resized / moved (goals) | 50 / 22 / 0 / 0 | 36 / 22 / 0 / 0 | `seg_top_eco-signoff-09` |
+| ECO nets rerouted (goal) | 250 | 191 | `seg_top_eco-signoff-09` |
+| Flat setup over the hierarchy, SS | >= 0 | +23.9 ps (aim +15 ps) | `seg_top-signoff-09`, own report |
+| Flat hold over the hierarchy, SS / FF | >= 0 | +16.8 / +2.9 ps (1.1: +16.8 / +3.3 ps) | `seg_top-signoff-09`, own report on the ECO |
+| Core clock insertion, latest register in the hierarchy, SS | 595 ps | 547.8 ps | `seg_top-signoff-09`, own report |
+| Core clock skew across the hierarchy, SS / FF | 100 ps | 87.0 / 67.4 ps | `seg_top-signoff-09`, own report on the ECO |
+| Core clock skew within a partition, SS | 80 ps | 19.6 ps | `seg_top-signoff-09`, own report |
+| Line clock insertion, RX / TX, SS | 350 ps | 165.6 / 103.2 ps | `seg_top-signoff-09`, own report |
+| RX data-minus-clock spread, worst port, SS / FF | 120 ps | 11.2 / 5.8 ps | `seg_top-signoff-09`, own report, top pins |
+| TX edge minus forwarded clock fall, all ports, SS | +-100 ps | -47.3 to -16.3 ps | `seg_top-signoff-09`, own report, top pins |
+| TX edge minus forwarded clock fall, all ports, FF | +-100 ps | -20.3 to -6.6 ps | `seg_top-signoff-09`, own report, top pins |
+| Partition outline (goal) | 11,070 um2 | 10,963.9 um2 | `seg_port-signoff-09` |
+| Top bounding box (goal) | 334,500 um2 | 331,231 um2 | `seg_top-signoff-09` |
+| Partition utilisation | 52 to 56% | 54.1% | `seg_top-signoff-09`, `scripts/check_floorplan.py` |
+| Top channels | 12 um | 10.26 um between partitions, at most 12 um elsewhere | `seg_top-signoff-09`, `scripts/check_top_floorplan.py` |
+| SLVT share, whole hierarchy | 32% of cells | 4.39% of 306,658 cells | `seg_top-signoff-09`, `scripts/slvt_share.py` |
+| Static IR drop, partition, SS | 1.0% | 0.33% | `seg_port-signoff-09` |
+| Static IR drop, top, SS, VDD / VSS | 2.0% | 1.54% / 1.78% | `seg_top-signoff-09` |
+| Mutants caught, whole hierarchy, all / control | 85% / 70% | 96.7% / 95% | `seg_top-signoff-09` |
+| Lines / branches covered, top | 90% | 99.6% / 99.1% | `seg_top-signoff-09` |
+| Partition cells, synthesized | about 24,000 | 24,394 | `seg_port-signoff-09` |
+| Top cells of its own, synthesized | about 17,000 | 18,482 | `seg_top-signoff-09` |
+| Router and DRC violations, partition / top | 0 | 0 / 0 | `seg_port-signoff-09` / `seg_top-signoff-09` |
+| Hold buffers in the top (`hold*` and the RX delay lines), routed | 12,000 (release 1.1 goal) | 11,127 (818 um2), 7,336 of them in the RX delay lines | `seg_top-signoff-09`, `scripts/hold_chains.py` |
+| Hold buffers in the partition, routed | 4,210 (release 1.1 goal) | 4,210 | `seg_port-signoff-09`, `scripts/hold_chains.py` |
+| Pins over the slew limit, top, SS / TT / FF | 0 | 0 / 0 / 0 (worst 287.2 ps at SS) | `seg_top-signoff-09` |
 
 Figures for the SRAMs rest on their typical-only Liberty with a 10% derate and
 on the requirements' macro power, and are estimates. The top's extraction is
 one RC corner, so the hierarchy report's SS and FF figures differ in their
 cell Liberty alone.
+
+## Release 1.2
+
+Release 1.2 is the commit that added this section. Its design, ECO,
+constraints, flow and sign-off configuration are those of commit
+`67d5efc`, from which the whole run `seg_top-signoff-09` gave SIGNOFF PASS
+for `seg_port`, `seg_top` (release 1.1, rebuilt) and `seg_top_eco`.
+
+Every transfer that is not a word access on a word address now gets the
+two-cycle AHB-Lite ERROR response and has no effect (`doc/interface.rst`,
+*ERROR response*, and rows E1 to E5 of `doc/design_review.rst`). The change
+is an ECO on release 1.1's routed top, so `make` still builds release 1.1
+as before:
+
+- `eco/ahb_error.patch` holds the RTL change (the slave and its wiring) and
+  the new bench cases, which `make eco-source` applies to a copy.
+- `scripts/eco_patch.py` compares the patched RTL's netlist with the routed
+  netlist and writes the edits: 25 logic cells and 2 registers
+  (`error_phase`, `hresp`) added, 14 endpoints rewired, 22 cells swept.
+- `flow/seg_top_eco/` edits, legalizes and routes with every start cell
+  held, repairs on the routed wires, fills and writes the GDS. The new
+  registers are scan flops in chain 6 behind `u_ahb_slave.hreadyout`, on
+  the nearest leaf of the core clock.
+- `signoff/seg_top_eco.toml` has the top's limits, a `[frozen]` table
+  starting at release 1.1's routed database, the ECO's own goals and nine
+  mutants of the changed logic as faults.
+
+| Figure | 1.1 (`seg_top-signoff-09`) | 1.2 (`seg_top_eco-signoff-09`) |
+|---|---|---|
+| Cells added / removed / resized / moved | - | 36 / 22 / 0 / 0 |
+| Nets rerouted | - | 191 |
+| Setup / hold, sign-off | +24.1 / +5.1 ps | +24.1 / +5.2 ps |
+| Flat setup, SS | +23.9 ps | +23.9 ps |
+| Flat hold, SS / FF | +16.8 / +3.3 ps | +16.8 / +2.9 ps |
+| Power at SS | 268.47 mW | 268.48 mW |
+| IR drop, worst net | 1.78% | 1.78% |
+| Top cell area | 6,855.1 um2 | 6,856.6 um2 |
+
+Trials and their misses are in `runs/seg_top/eco12_01.rst`.
+
+Open, outside sign-off:
+
+- Flat hold at FF has 2.9 ps in hand, on the fabric outputs that the ECO
+  does not touch, with the fixed 10-ps output margin of release 1.1.
+- The open items of release 1.1 below still stand.
+- The goals were set from the first trial, whose counts the release
+  repeats but for nets rerouted (184 in the trial, 191 in the run).
 
 ## Release 1.0
 
@@ -236,9 +281,10 @@ The test command, which CI runs:
 
 It runs the model's unit tests, the project's own checks on their failing
 cases and on the design, sign-off's lock, design, bench, coverage and mutant
-checks of the partition and lock, design, bench and coverage of the top, the
-partition through global placement with its equivalence to the RTL, and early
-sign-off of both levels. Each step is logged under `build/tests/`, and the
+checks of the partition and lock, design, bench and coverage of the top and
+of the release 1.2 ECO's patched copy, the partition through global
+placement with its equivalence to the RTL, and early sign-off of both
+levels. Each step is logged under `build/tests/`, and the
 last line reads `N passed, N failed`.
 
 The whole sign-off, outside CI:
@@ -247,9 +293,11 @@ The whole sign-off, outside CI:
 
 It builds both levels from the committed files to GDS with their ECO rounds,
 runs `signoff run` whole on each, builds and reads back the top's views,
-collects the hand-off views, and then runs the project's own checks on the
-routed layouts, each after its failing case (`scripts/README.rst`). It took
-4,050 s from an empty build folder (run `seg_top-signoff-08`). `SIGNOFF_FLAGS=--record` records the
+then makes the release 1.2 ECO on the routed top and runs `signoff run` on
+it, collects the hand-off views of release 1.2, and runs the project's own
+checks on the routed layouts and on the ECO, each after its failing case
+(`scripts/README.rst`). It took
+7,670 s from an empty build folder (run `seg_top-signoff-09`). `SIGNOFF_FLAGS=--record` records the
 figures after a deliberate change, and `HIER_RUN` names the run in the skew
 report.
 
@@ -267,7 +315,13 @@ corners, netlist, SPEF, DEF, GDS and both modes' constraints under
 `equiv-L`, `image-L`, `image-route-L`, `tree-report-seg_top`, and the checks
 `check-hierarchy` (which also writes `doc/skew_report.rst`),
 `check-views-L`, `check-scan-shift`, `check-scan-shift-top` and
-`check-reset-x`. `tools/README.rst` lists them with the tool that runs each.
+`check-reset-x`. The release 1.2 ECO has `eco-source` (the patched copy of
+the RTL and bench in `build/seg_top_eco/src`), `synth-seg_top_eco`,
+`patch-seg_top_eco`, `edit-seg_top_eco`, `repair-seg_top_eco`,
+`eco-seg_top_eco`, `views-seg_top_eco`, `image-route-seg_top_eco`,
+`handoff-1.1`, and the checks `check-hierarchy-eco`, `check-scan-shift-eco`,
+`check-reset-x-eco` and `check-views-seg_top_eco`. `tools/README.rst` lists
+them with the tool that runs each.
 
 ## What the project needs
 
@@ -288,7 +342,9 @@ corners, netlist, SPEF, DEF, GDS and both modes' constraints under
 | `model/`, `tests/` | Python reference model of a port, its tests, and test cases |
 | `doc/` | specification (`plan.rst`), interface, design review, integration notes, skew report (generated) |
 | `constraints/` | SDC for the functional and shift modes of both levels |
-| `flow/` | floorplan, pins, power grid, scan, clock tree, ECO and report scripts per level |
+| `flow/` | floorplan, pins, power grid, scan, clock tree, ECO and report scripts per level, and the release 1.2 ECO's stages in `flow/seg_top_eco/` |
+| `eco/` | the release 1.2 ECO's patch of the RTL and the bench, which `make eco-source` applies to a copy |
+| `designs/` | design descriptions of the partition and of the release 1.2 ECO's copy |
 | `signoff/` | sign-off configurations, the specification's locked limits, open items |
 | `scripts/` | the project's own checks, the test suite and the whole sign-off |
 | `runs/` | runs table, sign-off figures and a record of each deciding run |
