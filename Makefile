@@ -34,22 +34,6 @@ BARRED_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx2* ICGx3* ICGx4* 
 seg_top_LAYOUT_BARRED_CELLS := *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
   N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 
-# Release 1.2 ECO of the top, an AHB-Lite ERROR response
-# The released RTL and bench stay as they are. The ECO's patch is applied
-# to a copy of both, which its synthesis, layout round and sign-off read.
-ECO_SOURCE := build/seg_top_eco/src
-ECO_PATCH := eco/ahb_error.patch
-
-.PHONY: eco-source
-eco-source: $(ECO_SOURCE)/patch.done
-
-$(ECO_SOURCE)/patch.done: $(ECO_PATCH) $(wildcard rtl/*/*.sv tb/*.sv tb/*.f tb/models/*.sv)
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb $(ECO_SOURCE)/
-	patch -d $(ECO_SOURCE) -p1 --forward --no-backup-if-mismatch < $(ECO_PATCH)
-	touch $@
-
 # Testbench
 BENCH_TOP ?= seg_tb
 BENCH_FILES ?= $(wildcard rtl/common/*.sv rtl/port/*.sv rtl/top/*.sv tb/models/*.sv tb/*.sv)
@@ -58,7 +42,6 @@ BENCH_FILES ?= $(wildcard rtl/common/*.sv rtl/port/*.sv rtl/top/*.sv tb/models/*
 all: $(foreach level,$(LEVELS),place-$(level))
 
 include tools/tools.mk
-include tools/eco.mk
 
 # Early sign-off of a placed level
 .PHONY: $(foreach level,$(LEVELS),early-$(level))
@@ -70,16 +53,11 @@ $(foreach level,$(LEVELS),early-$(level)): early-%:
 signoff:
 	bash scripts/signoff_all.sh
 
-# Hand-off views of release 1.2 in build/handoff: the partition's, and the
-# top's from the ECO's database with the ECO's sign-off extraction.
-# handoff-1.1 collects release 1.1's in build/handoff-1.1.
-.PHONY: handoff handoff-1.1
+# Hand-off views in build/handoff: the partition's, and the top's from its
+# final database with sign-off's extraction
+.PHONY: handoff
 handoff:
-	python3 scripts/handoff.py --views seg_top=build/seg_top_eco/abstract \
-	  --parasitics seg_top=build/signoff/seg_top_eco/parasitics
-
-handoff-1.1:
-	python3 scripts/handoff.py --out build/handoff-1.1
+	python3 scripts/handoff.py
 
 # Test suite run by continuous integration
 test:

@@ -53,12 +53,6 @@ step signoff_seg_port signoff run signoff/seg_port.toml --only "${SIGNOFF_PORT_C
 step signoff_seg_top signoff run signoff/seg_top.toml --only "${SIGNOFF_TOP_CHECKS:-lock,design,bench,coverage}" \
     --out build/tests/signoff/seg_top
 
-# Release 1.2 ECO: its lock, design description, bench and coverage on the
-# patched copy of the RTL and bench
-step eco_source make --no-print-directory eco-source
-step signoff_seg_top_eco signoff run signoff/seg_top_eco.toml --only "${SIGNOFF_ECO_CHECKS:-lock,design,bench,coverage}" \
-    --out build/tests/signoff/seg_top_eco
-
 # Partition through global placement, then its netlist against the RTL
 step place_seg_port make --no-print-directory place-seg_port
 step equiv_seg_port make --no-print-directory equiv-seg_port

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Whole sign-off of every level and of the release 1.2 ECO
+# Whole sign-off of every level
 set -u
 cd "$(dirname "$0")/.."
 
@@ -68,12 +68,6 @@ step views_case make --no-print-directory check-views-case
 step views_check_seg_port make --no-print-directory check-views-seg_port
 step views_check_seg_top make --no-print-directory check-views-seg_top
 
-# Release 1.2: the ECO on release 1.1's routed top, its sign-off and views,
-# and the hand-off views of both levels, the top's from the ECO
-step eco_seg_top make --no-print-directory eco-seg_top_eco
-step signoff_seg_top_eco signed_off signoff/seg_top_eco.toml
-step views_seg_top_eco make --no-print-directory views-seg_top_eco
-step views_check_seg_top_eco make --no-print-directory check-views-seg_top_eco
 step handoff make --no-print-directory handoff
 
 # Own checks on the routed levels, each after its bad input
@@ -103,18 +97,6 @@ step floorplan_seg_top python3 scripts/check_top_floorplan.py \
     --lef "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef/fakeram_256x128.lef" \
     --lef "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef/fakeram7_256x32.lef"
 
-# Own checks on the ECO's RTL copy and layout
-step hierarchy_eco make --no-print-directory check-hierarchy-eco HIER_RUN="${HIER_RUN:-seg_top-signoff}"
-step scan_shift_eco make --no-print-directory check-scan-shift-eco
-step reset_x_eco make --no-print-directory check-reset-x-eco
-step slvt_eco python3 scripts/slvt_share.py build/seg_top/results/asap7/seg_top/ahb_error/6_final.def \
-    build/seg_port/results/asap7/seg_port/eco/6_final.def:8
-step floorplan_seg_top_eco python3 scripts/check_top_floorplan.py \
-    --def build/seg_top/results/asap7/seg_top/ahb_error/6_final.def --config flow/seg_top/config.mk \
-    --lef build/seg_port/abstract/seg_port.lef \
-    --lef "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef/fakeram_256x128.lef" \
-    --lef "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef/fakeram7_256x32.lef"
-
 # Hold buffers of the routed levels by the pin that each chain ends on
 hold_chains() {
     python3 scripts/hold_chains.py "$1" | tee "build/checks/hold_chains_$2.txt"
@@ -122,7 +104,6 @@ hold_chains() {
 mkdir -p build/checks
 step hold_chains_seg_top hold_chains build/seg_top/results/asap7/seg_top/eco/6_final.v seg_top
 step hold_chains_seg_port hold_chains build/seg_port/results/asap7/seg_port/eco/6_final.v seg_port
-step hold_chains_seg_top_eco hold_chains build/seg_top/results/asap7/seg_top/ahb_error/6_final.v seg_top_eco
 
 echo
 if [ "$failed" -gt 0 ]; then

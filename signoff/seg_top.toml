@@ -82,18 +82,51 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own flops are swapped to scan flops after the floorplan and stitched onto the partitions' core chains after global placement"
 
-# AHB-Lite inputs and outputs that the register map does not use
+# AHB-Lite inputs that the register map does not use
 # The interface document's AHB-Lite section states each of them.
 [[allow]]
 what = "unread_input"
-names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]",
+names = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]",
   "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]",
   "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]",
-  "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_htrans[0]", "ahb_hsize",
+  "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_htrans[0]",
   "ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
-reason = "only 32-bit accesses within a 4 KB map, decoded from ahb_haddr[11:2]; NONSEQ and SEQ start a transfer alike, so ahb_htrans[1] alone tells a transfer; bursts are taken beat by beat"
+reason = "a 4 KB map, decoded from ahb_haddr[11:0]; NONSEQ and SEQ start a transfer alike, so ahb_htrans[1] alone tells a transfer; bursts are taken beat by beat"
 
-[[allow]]
-what = "constant_output"
-names = ["ahb_hresp"]
-reason = "every transfer ends OKAY; the register map has no error response"
+# Mutants of the AHB-Lite slave's ERROR response, each planted in the RTL,
+# which the top's bench must catch
+[[fault]]
+patch = "tests/cases/ahb_error_faults/error_one_cycle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/ahb_error_faults/refuse_address_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/ahb_error_faults/refuse_low_size_bits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/ahb_error_faults/refuse_offset_bit0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/ahb_error_faults/refuse_size_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/ahb_error_faults/refused_local_finish.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/ahb_error_faults/refused_port_waits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/ahb_error_faults/refused_request_issued.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/ahb_error_faults/reset_ends_error_okay.patch"
+fails = "bench"

@@ -5,7 +5,8 @@ module ahb_slave (
   input  logic           rst_n,
   input  logic           scan_en,
   input  logic           hsel,
-  input  logic [11:2]    haddr,
+  input  logic [11:0]    haddr,
+  input  logic [2:0]     hsize,
   input  logic           htrans_active,
   input  logic           hwrite,
   input  logic [31:0]    hwdata,
@@ -29,6 +30,9 @@ module ahb_slave (
   localparam logic [31:0] IDENTIFIER = 32'h5345_4701;
 
   logic        transfer_start;
+  logic        error_decode;
+  logic        error_start;
+  logic        error_phase;
   logic        data_phase;
   logic        waiting;
   logic [7:0]  port_decode;
@@ -50,10 +54,33 @@ module ahb_slave (
   logic        tod_high_clk;
   logic [31:0] tod_high;
 
-  assign hresp = 1'b0;
-
   // Accept a transfer only while out of reset and not busy
   assign transfer_start = hsel & htrans_active & hready & hreadyout;
+
+  // Refuse all but a word access on a word address
+  assign error_decode = (hsize != 3'b010) | (haddr[1:0] != 2'b00);
+  assign error_start = transfer_start & error_decode;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_phase <= 1'b0;
+    end
+    else begin
+      error_phase <= error_start;
+    end
+  end
+
+  // Hold HRESP high in both cycles of an ERROR response
+  // A core reset in the first cycle still lets the second cycle end the
+  // ERROR, since AHB-Lite allows no OKAY after an ERROR's first cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hresp <= error_phase;
+    end
+    else begin
+      hresp <= error_phase | error_start;
+    end
+  end
 
   // Decode the block in the address phase, the ports at 0x100 to 0x8FF
   always_comb begin
@@ -82,8 +109,9 @@ module ahb_slave (
     end
   end
 
-  assign issue = data_phase & port_access;
-  assign local_finish = data_phase & !port_access;
+  // A refused transfer issues no request and reads nothing
+  assign issue = data_phase & port_access & !error_phase;
+  assign local_finish = data_phase & !port_access & !error_phase;
   assign port_finish = waiting & |(reg_ack & port_select);
 
   // Hold the data phase until the access is answered
@@ -99,7 +127,7 @@ module ahb_slave (
       if (transfer_start) begin
         hreadyout <= 1'b0;
       end
-      else if (local_finish | port_finish) begin
+      else if (local_finish | port_finish | error_phase) begin
         hreadyout <= 1'b1;
       end
     end

@@ -155,7 +155,7 @@ module seg_top (
   input  logic         sync_incr_load,
   input  logic [39:0]  sync_incr_value,
 
-  // The upper address bits, htrans[0] and the transfer attributes are not decoded.
+  // The upper address bits, htrans[0], hburst, hprot and hmastlock are not decoded.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic         ahb_hsel,
   input  logic [31:0]  ahb_haddr,
@@ -281,7 +281,8 @@ module seg_top (
     .rst_n         (core_rst_sync_n),
     .scan_en       (scan_en),
     .hsel          (ahb_hsel),
-    .haddr         (ahb_haddr[11:2]),
+    .haddr         (ahb_haddr[11:0]),
+    .hsize         (ahb_hsize),
     .htrans_active (ahb_htrans[1]),
     .hwrite        (ahb_hwrite),
     .hwdata        (ahb_hwdata),
