@@ -73,7 +73,8 @@ $(1)_AFTER_FLOW := eco.tcl views.tcl image.tcl route_image.tcl clock_report.tcl 
 
 $$($(1)_RESULTS)/1_synth.odb: $$($(1)_NETLIST) $(wildcard $(PROJECT_ROOT)/tools/$(1)_settings.tcl) \
   $(wildcard $(PROJECT_ROOT)/tools/$(1)_estimates.tcl $(PROJECT_ROOT)/tools/$(1)_clock_layers.tcl $(PROJECT_ROOT)/tools/$(1)_grt_repair.tcl) \
-  $$(filter-out $$(addprefix $(PROJECT_ROOT)/flow/$(1)/,$$($(1)_AFTER_FLOW)),$$(wildcard $(PROJECT_ROOT)/flow/$(1)/*))
+  $$(filter-out $$(addprefix $(PROJECT_ROOT)/flow/$(1)/,$$($(1)_AFTER_FLOW)),$$(wildcard $(PROJECT_ROOT)/flow/$(1)/*)) \
+  $(wildcard $(PROJECT_ROOT)/flow/*.tcl $(PROJECT_ROOT)/flow/*.py)
 	mkdir -p $$($(1)_RESULTS)
 	cp -p $$< $$($(1)_RESULTS)/1_2_yosys.v
 	cp -p $(PROJECT_ROOT)/constraints/$(1).sdc $$($(1)_RESULTS)/1_2_yosys.sdc
