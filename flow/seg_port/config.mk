@@ -37,6 +37,9 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/line_flops.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
+# Spare clusters join once the chains are stitched and repair is done,
+# before the cells are legalized
+export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/spares.tcl
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place_report.tcl
 
 # Clock tree and repair

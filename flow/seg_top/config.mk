@@ -56,6 +56,9 @@ export MACRO_ROWS_HALO_Y  = 2
 # globally for its congestion map.
 export PLACE_DENSITY = 0.60
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_report.tcl
+# Spare clusters join once the chains are stitched and repair is done,
+# before the cells are legalized
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/spares.tcl
 
 # Clock tree and repair
 # Timing repair waits until cts_repair.tcl has hung the SRAMs on the tree
