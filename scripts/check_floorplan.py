@@ -16,6 +16,7 @@ EDGE_RULES = [
 CHAIN_CLOCKS = ["core_clk", "rx_clk", "tx_clk"]
 REPEATER = re.compile(r"^(BUF|INV|HB)")
 SCAN_FLOP = re.compile(r"^SDF")
+TIE_CELL = re.compile(r"^TIE(HI|LO)")
 NOT_COUNTED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
@@ -166,6 +167,15 @@ class Netlist:
             through = "CLK" if self.master(component).startswith("ICG") else "A"
             net = self.pin_net.get((component, through))
         return None
+
+    def tied(self, net):
+        driver = self.drivers.get(net)
+        return driver is not None and driver[0] != "PIN" and bool(TIE_CELL.match(self.master(driver[0])))
+
+    def spare_flop(self, flop):
+        if not all(self.tied(self.pin_net.get((flop, pin))) for pin in ("CLK", "SE", "SI", "D")):
+            return False
+        return not self.loads.get(self.pin_net.get((flop, "QN")))
 
     def source_flop(self, net):
         for _ in range(20):
@@ -334,6 +344,11 @@ def main():
     # Scan chains
     netlist = Netlist(design, macros)
     flops = [n for n, c in design["components"].items() if SCAN_FLOP.match(c["master"])]
+
+    # Leave out spare flops, told by their tied inputs and open output
+    spares = {flop for flop in flops if netlist.spare_flop(flop)}
+    flops = [flop for flop in flops if flop not in spares]
+    print(f"note: spare flops: {len(spares)} (clock, scan enable, scan input and data tied, output unloaded)")
     plain = [n for n, c in design["components"].items() if re.match(r"^DFFHQN", c["master"])]
     check(not plain, f"every flop with a scan twin is a scan flop ({len(plain)} are not)")
     domain = {flop: netlist.clock_port(flop) for flop in flops}

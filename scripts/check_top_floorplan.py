@@ -38,6 +38,9 @@ def statements(text, section):
     return [s.split() for s in match.group(1).split(";") if s.strip().startswith("-")]
 
 
+OUTPUT_PINS = ("Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L")
+
+
 def read_def(path):
     text = open(path).read()
     units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
@@ -69,7 +72,11 @@ def read_def(path):
                 pin["x"] = (pin["box"][0] + pin["box"][2]) / 2
                 pin["y"] = (pin["box"][1] + pin["box"][3]) / 2
         pins[words[1]] = pin
-    return die, components, pins
+    nets = {}
+    for words in statements(text, "NETS"):
+        head = " ".join(words[2:]).split(" + ")[0]
+        nets[words[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+    return die, components, pins, nets
 
 
 def read_config(path):
@@ -91,6 +98,7 @@ class Checker:
         self.failures = 0
         self.passes = 0
         self.in_section = 0
+        self.messages = []
 
     def section(self, name):
         self.close()
@@ -107,6 +115,7 @@ class Checker:
         else:
             self.failures += 1
             self.in_section += 1
+            self.messages.append(message)
             if self.in_section <= self.SHOWN:
                 print("FAIL " + message)
         return ok
@@ -132,6 +141,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF of seg_top")
     parser.add_argument("--config", required=True, help="the level's flow configuration")
     parser.add_argument("--lef", action="append", default=[], help="LEF of the macros (repeat)")
+    parser.add_argument("--expect-fail", metavar="TEXT", help="pass only if a check fails with TEXT in its message")
     args = parser.parse_args()
 
     checker = Checker()
@@ -140,7 +150,7 @@ def main():
         if not os.path.exists(path):
             print("FAIL missing input " + path)
             return 1
-    die, components, pins = read_def(args.def_file)
+    die, components, pins, nets = read_def(args.def_file)
     sizes = read_lef_sizes(args.lef)
     settings = read_config(args.config)
 
@@ -286,6 +296,37 @@ def main():
         elif name.startswith("ahb_") or name.startswith("scan_"):
             check(abs(edges[3] - height) < TOLERANCE and edges[2] <= notch_x, "%s is not on the north edge" % name)
 
+    # Scan flops, with the spare flops told apart by their tied inputs and open output
+    checker.section("scan flops")
+    pin_net = {}
+    drivers = {}
+    loads = {}
+    for net, connections in nets.items():
+        for component, pin in connections:
+            pin_net[(component, pin)] = net
+            master = components.get(component, {}).get("master", "")
+            if component == "PIN":
+                continue
+            if re.match(r"^TIE(HI|LO)", master) or (pin in OUTPUT_PINS and master not in sizes):
+                drivers[net] = master
+            else:
+                loads.setdefault(net, []).append(component)
+
+    def tied(component, pin):
+        return re.match(r"^TIE(HI|LO)", drivers.get(pin_net.get((component, pin)), "")) is not None
+
+    scan_flops = [name for name, component in components.items() if component["master"].startswith("SDF")]
+    spares = [name for name in scan_flops if all(tied(name, pin) for pin in ("CLK", "SE", "SI", "D"))
+              and not loads.get(pin_net.get((name, "QN")))]
+    print("check_top_floorplan: spare flops: %d (clock, scan enable, scan input and data tied, output unloaded)"
+          % len(spares))
+    if nets:
+        loose = [name for name in scan_flops if name not in spares and
+                 (tied(name, "CLK") or tied(name, "SI") or (name, "SI") not in pin_net)]
+        check(not loose, "%d scan flops are neither stitched nor spare: %s" % (len(loose), ", ".join(loose[:5])))
+    else:
+        check(False, "the DEF has no nets, so the scan flops cannot be told apart")
+
     # Routing layers
     checker.section("settings")
     check(settings.get("MAX_ROUTING_LAYER") == "M7", "the top does not route to M7")
@@ -293,6 +334,12 @@ def main():
 
     checker.close()
     total = checker.passes + checker.failures
+    if args.expect_fail is not None:
+        if any(args.expect_fail in message for message in checker.messages):
+            print("check_top_floorplan: PASS, the bad input fails with '%s'" % args.expect_fail)
+            return 0
+        print("check_top_floorplan: FAIL, no check failed with '%s'" % args.expect_fail)
+        return 1
     if checker.failures:
         print("check_top_floorplan: FAIL, %d of %d checks" % (checker.failures, total))
         return 1

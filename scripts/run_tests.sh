@@ -40,6 +40,13 @@ step floorplan_check_case expect_fail python3 scripts/check_floorplan.py \
     --def tests/cases/floorplan/bad_floorplan.def --config tests/cases/floorplan/bad_config.mk
 step large_outline_case python3 scripts/check_floorplan.py \
     --def tests/cases/floorplan/large_outline.def --config flow/seg_port/config.mk --expect-fail utilization
+step spare_flop_case python3 scripts/check_floorplan.py \
+    --def tests/cases/floorplan/spare_flop.def --config flow/seg_port/config.mk
+step spare_flop_loaded_case python3 scripts/check_floorplan.py --def tests/cases/floorplan/spare_flop_loaded.def \
+    --config flow/seg_port/config.mk --expect-fail "every scan flop is in a chain"
+step spare_flop_clocked_case python3 scripts/check_floorplan.py --def tests/cases/floorplan/spare_flop_clocked.def \
+    --config flow/seg_port/config.mk --expect-fail "every scan flop is in a chain"
+step spares_case make --no-print-directory check-spares-case
 step slvt_case python3 scripts/slvt_share.py tests/cases/slvt_share/too_many_slvt.def --expect-fail
 step views_case make --no-print-directory check-views-case
 step reset_x_case make --no-print-directory check-reset-x-case
@@ -59,12 +66,16 @@ step equiv_seg_port make --no-print-directory equiv-seg_port
 step top_floorplan_check_case expect_fail python3 scripts/check_top_floorplan.py \
     --def tests/cases/top_floorplan/bad_floorplan.def --config flow/seg_top/config.mk \
     --lef tests/cases/top_floorplan/macros.lef
+step top_floorplan_spare_case python3 scripts/check_top_floorplan.py \
+    --def tests/cases/top_floorplan/bad_floorplan.def --config flow/seg_top/config.mk \
+    --lef tests/cases/top_floorplan/macros.lef --expect-fail "neither stitched nor spare"
 # Placed, before the trees and repair, the partition holds at least its
 # scan netlist's 48.3% of the core, so the routed bound of 52% does not apply
 step floorplan_seg_port python3 scripts/check_floorplan.py --def build/seg_port/3_place.def --config flow/seg_port/config.mk \
     --least-utilization 48
 step scan_shift_seg_port make --no-print-directory check-scan-shift SCAN_NETLIST=build/seg_port/3_place.def
 step slvt_seg_port python3 scripts/slvt_share.py build/seg_port/3_place.def
+step spares_seg_port make --no-print-directory check-spares-seg_port
 
 # Constraints of every level before routing
 step early_seg_port signoff run signoff/seg_port.toml --early build/seg_port/3_place.def \

@@ -18,6 +18,7 @@ PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
+TIE_CELL = re.compile(r"^TIE(HI|LO)")
 SHIFT_PERIOD_NS = 10
 CHECKED_BITS = 64
 
@@ -427,6 +428,39 @@ def clock_source(netlist, drivers, aliases, net):
     return net
 
 
+def spare_flops(netlist, drivers, aliases, flops):
+    """Flops whose clock, scan enable, scan input and data are tied and whose output is unloaded."""
+    uses = {}
+    for _, pins in netlist.cells.values():
+        for net in pins.values():
+            if net:
+                uses[net] = uses.get(net, 0) + 1
+    for left, right in netlist.assigns:
+        uses[left] = uses.get(left, 0) + 1
+        uses[right] = uses.get(right, 0) + 1
+    for name, direction in netlist.ports.items():
+        if direction != "input":
+            for bit in bit_names(name, netlist):
+                uses[bit] = uses.get(bit, 0) + 1
+
+    def tied(net):
+        for _ in range(100):
+            if net not in aliases:
+                break
+            net = aliases[net]
+        if net in ("1'b0", "1'b1"):
+            return True
+        return net in drivers and bool(TIE_CELL.match(netlist.cells[drivers[net][0]][0]))
+
+    spares = []
+    for name in flops:
+        pins = netlist.cells[name][1]
+        output = pins.get("QN")
+        if all(tied(pins.get(pin)) for pin in ("CLK", "SE", "SI", "D")) and (not output or uses.get(output) == 1):
+            spares.append(name)
+    return spares
+
+
 def trace_chain(netlist, drivers, aliases, chain):
     flops = []
     inversions = 0
@@ -628,6 +662,11 @@ def run(args):
     plain_flops = [name for name, (cell_type, _) in netlist.cells.items() if PLAIN_FLOP.match(cell_type)]
     say(f"{netlist.name}: {len(netlist.cells)} cells, {len(scan_flops)} scan flops, "
         f"{len(plain_flops)} other sequential cells")
+
+    # Leave the spare flops out of the domains and chains
+    spares = set(spare_flops(netlist, drivers, aliases, scan_flops))
+    scan_flops = [name for name in scan_flops if name not in spares]
+    say(f"spare flops: {len(spares)} (clock, scan enable, scan input and data tied, output unloaded)")
 
     # Count each clock domain's scan flops
     domain_count = {clock: 0 for clock in chain_clocks}

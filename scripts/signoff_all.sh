@@ -91,11 +91,21 @@ step floorplan_seg_port python3 scripts/check_floorplan.py \
 step top_floorplan_case expect_fail python3 scripts/check_top_floorplan.py \
     --def tests/cases/top_floorplan/bad_floorplan.def --config flow/seg_top/config.mk \
     --lef tests/cases/top_floorplan/macros.lef
+step top_floorplan_spare_case python3 scripts/check_top_floorplan.py \
+    --def tests/cases/top_floorplan/bad_floorplan.def --config flow/seg_top/config.mk \
+    --lef tests/cases/top_floorplan/macros.lef --expect-fail "neither stitched nor spare"
 step floorplan_seg_top python3 scripts/check_top_floorplan.py \
     --def build/seg_top/results/asap7/seg_top/eco/6_final.def --config flow/seg_top/config.mk \
     --lef build/seg_port/abstract/seg_port.lef \
     --lef "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef/fakeram_256x128.lef" \
     --lef "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef/fakeram7_256x32.lef"
+
+# Spare cells of the routed levels against their bounds
+step spares_case make --no-print-directory check-spares-case
+step spares_seg_port make --no-print-directory check-spares-seg_port \
+    SPARE_PORT_DEF=build/seg_port/results/asap7/seg_port/eco/6_final.def
+step spares_seg_top make --no-print-directory check-spares-seg_top \
+    SPARE_TOP_DEF=build/seg_top/results/asap7/seg_top/eco/6_final.def
 
 # Hold buffers of the routed levels by the pin that each chain ends on
 hold_chains() {
