@@ -26,6 +26,13 @@ check-scan-shift-case: check-scan-shift-top-case
 	  --simulator '$(SCAN_SIM_COMMAND)'
 	python3 $(PROJECT_ROOT)/scripts/scan_shift.py $(BUILD_ROOT)/checks/scan_chain/scan_chain_case.v \
 	  --simulator '$(SCAN_SIM_COMMAND)' --break-chain 1 --expect-fail
+	python3 $(PROJECT_ROOT)/tests/cases/scan_chain/make_spare_cases.py $(BUILD_ROOT)/checks/scan_spares
+	python3 $(PROJECT_ROOT)/scripts/scan_shift.py $(BUILD_ROOT)/checks/scan_spares/spare_case.v \
+	  --simulator '$(SCAN_SIM_COMMAND)'
+	python3 $(PROJECT_ROOT)/scripts/scan_shift.py $(BUILD_ROOT)/checks/scan_spares/spare_loaded_case.v \
+	  --simulator '$(SCAN_SIM_COMMAND)' --expect-fail
+	python3 $(PROJECT_ROOT)/scripts/scan_shift.py $(BUILD_ROOT)/checks/scan_spares/spare_clocked_case.v \
+	  --simulator '$(SCAN_SIM_COMMAND)' --expect-fail
 
 # Top level, with every seg_port flattened into it
 # Chain 3N + i runs through chain i of u_portN. The routed top is taken
@@ -115,3 +122,44 @@ check-views-case:
 	  --expect-fail "inside the outline are open on M3"
 	python3 $(PROJECT_ROOT)/scripts/check_views.py $(VIEWS_CASE_ARGS) --lef $(VIEWS_CASE)/enclosed_pin.lef \
 	  --expect-fail "pin sync_in cannot be reached"
+
+# Spare cells of a level against its distance bound, and for the top the
+# fix class of each unit. The placed levels are read unless a DEF is given.
+.PHONY: check-spares-seg_port check-spares-seg_top check-spares-case
+
+SPARE_PORT_DEF ?= $(BUILD_ROOT)/seg_port/3_place.def
+SPARE_TOP_DEF ?= $(BUILD_ROOT)/seg_top/3_place.def
+SPARE_UNITS := --unit ahb='u_ahb_slave.*,u_register*.*,u_core_reset.*' --unit tod='u_tod_counter.*,u_tod_distribution.*' \
+  --unit-macro hist='u_hist*.u_ram' --unit bank='u_bank_interface*.*' --unit fabric='u_fabric*.*' \
+  --min-clusters ahb=2 --min-clusters tod=2 --min-clusters hist=2
+
+check-spares-seg_port:
+	mkdir -p $(BUILD_ROOT)/checks/spares
+	python3 $(PROJECT_ROOT)/scripts/spare_report.py $(SPARE_PORT_DEF) --bound-um 20 --core-clock core_clk,rx_clk,tx_clk \
+	  --out $(BUILD_ROOT)/checks/spares/seg_port.txt
+
+check-spares-seg_top:
+	mkdir -p $(BUILD_ROOT)/checks/spares
+	python3 $(PROJECT_ROOT)/scripts/spare_report.py $(SPARE_TOP_DEF) --bound-um 50 \
+	  $(foreach lef,$(call orfs_value,seg_top,SRAM_LEFS),--lef $(lef)) --lef $(BUILD_ROOT)/seg_port/abstract/seg_port.lef \
+	  $(SPARE_UNITS) --out $(BUILD_ROOT)/checks/spares/seg_top.txt
+
+# The small level must pass as written, and fail with a spare output
+# loaded, a register out of reach, one cut off by a macro and a unit short
+# of the fix class
+SPARE_CASE := $(BUILD_ROOT)/checks/spare_cases
+SPARE_CASE_ARGS := --lef $(SPARE_CASE)/case_ram.lef --bound-um 40 --unit ctrl='u_ctrl.*' --unit-net ram=u_ram --min-clusters ctrl=3
+
+check-spares-case:
+	python3 $(PROJECT_ROOT)/tests/cases/spares/make_cases.py $(SPARE_CASE)
+	python3 $(PROJECT_ROOT)/scripts/spare_report.py $(SPARE_CASE)/good.def $(SPARE_CASE_ARGS)
+	python3 $(PROJECT_ROOT)/scripts/spare_report.py $(SPARE_CASE)/good.def $(SPARE_CASE_ARGS) \
+	  --unit-macro ram_pins=u_ram --min-clusters ram_pins=2 --fix-logic 22 --fix-flops 4
+	python3 $(PROJECT_ROOT)/scripts/spare_report.py $(SPARE_CASE)/loaded_output.def $(SPARE_CASE_ARGS) \
+	  --expect-fail "no spare output is loaded"
+	python3 $(PROJECT_ROOT)/scripts/spare_report.py $(SPARE_CASE)/far_register.def $(SPARE_CASE_ARGS) \
+	  --expect-fail "largest register distance"
+	python3 $(PROJECT_ROOT)/scripts/spare_report.py $(SPARE_CASE)/blocked_register.def $(SPARE_CASE_ARGS) \
+	  --expect-fail "cut off by macros"
+	python3 $(PROJECT_ROOT)/scripts/spare_report.py $(SPARE_CASE)/good.def $(SPARE_CASE_ARGS) --unit pipe='u_pipe.data_reg*' \
+	  --expect-fail "short of the fix class"
