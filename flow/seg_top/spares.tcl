@@ -2,9 +2,10 @@
 
 # Give each bank tile a cluster in its interface strip, the AHB-Lite slave
 # and the time of day three each, and each histogram SRAM and pin group one,
-# then cover every other register within 50 um
+# then cover every other register within 46 um, 4 um inside the bound,
+# since legalization moves both
 source [file join [file dirname [info script]] .. spare_cells.tcl]
-set plan {--bound 50}
+set plan {--bound 46}
 foreach bank {0 1 2 3 4 5 6 7} {
   lappend plan --tile tile$bank=u_bank${bank}_0.u_ram,u_bank${bank}_1.u_ram
 }
