@@ -34,14 +34,22 @@ def read_placement(path):
     if not registers or not rows:
         sys.exit(f"spare_plan: {path} lists no register or no row")
 
-    # Leave out registers that global placement left off the rows, as legalization moves them
+    # Move registers that global placement left off the rows onto the nearest row, as legalization will
     bands = {}
     for left, bottom, right, top in rows:
         bands.setdefault(round(bottom / (top - bottom)), []).append((left, right))
     height = rows[0][3] - rows[0][1]
-    placed = [r for r in registers
-              if any(left <= r[1] <= right for left, right in bands.get(int(r[2] // height), []))]
-    return placed, len(registers) - len(placed), macros, ports, pin_cells
+    placed = []
+    moved = 0
+    for r in registers:
+        if any(left <= r[1] <= right for left, right in bands.get(int(r[2] // height), [])):
+            placed.append(r)
+            continue
+        left, bottom, right, top = min(rows, key=lambda row: max(row[0] - r[1], 0, r[1] - row[2]) +
+                                       max(row[1] - r[2], 0, r[2] - row[3]))
+        placed.append((r[0], min(max(r[1], left), right), (bottom + top) / 2, r[3]))
+        moved += 1
+    return placed, moved, macros, ports, pin_cells
 
 
 # An L-shaped route in either order must miss every macro
@@ -108,8 +116,8 @@ def main():
     core_registers = [r for r in registers if r[3]]
     if not core_registers:
         sys.exit("spare_plan: no register on the core clock")
-    say(f"{len(registers)} registers on the rows, {len(core_registers)} of them on the core clock, "
-        f"{off_rows} off the rows, {len(macros)} macros")
+    say(f"{len(registers)} registers, {len(core_registers)} of them on the core clock, "
+        f"{off_rows} of them moved onto the nearest row, {len(macros)} macros")
     sites = []
 
     # Snap each site onto the nearest core-clock register, so that the spare flops sit beside a leaf of the core tree

@@ -82,6 +82,19 @@ foreach pin $::bank_clock_pins {
       set best_miss $miss
     }
   }
+  # Take the nearest ungated leaf where none lies within 80 um, as the
+  # spare cells can draw the tree's leaves away from a tile's strip
+  if {$best eq ""} {
+    foreach candidate $candidates {
+      lassign $candidate net_x net_y arrival net
+      set reach [expr {abs($net_x - $x) + abs($net_y - $y)}]
+      if {$best eq "" || $reach < $best_reach} {
+        set best $net
+        set best_reach $reach
+      }
+    }
+    utl::warn FLW 932 "cts_repair.tcl: [[$pin getInst] getName] hangs on the nearest ungated leaf, [format %.1f $best_reach] um away"
+  }
   set buffer [odb::dbInst_create $block $tree_buffer "clkbuf_sram_$index"]
   set net [odb::dbNet_create $block "clknet_sram_$index"]
   $net setSigType CLOCK
