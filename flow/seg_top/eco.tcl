@@ -6,23 +6,6 @@ set source_db $::env(ECO_SOURCE)/6_final.odb
 read_db $source_db
 set block [ord::get_db_block]
 
-# Read the constraints as after the tree
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-
-# Pad the core outputs' hold 10 ps further
-# Their budgets count from the register nearest the core clock's mean. Flat
-# over the hierarchy that register is a partition's, whose clock path parts
-# from the top's tree at the port, so the outputs' hold loses the common
-# path that sign-off's top register shares with them. Four fabric outputs
-# then missed hold flat by up to 1.5 ps in run seg_top-signoff-07, while
-# sign-off's timing of the top met it by 5 ps.
-set core_outputs [get_ports "fab*_ingress_data* fab*_egress_credit fab*_port_ready sync_tod\[*\] ahb_hreadyout ahb_hresp ahb_hrdata*"]
-set_output_delay {*}[at_mean_arrival core_clk] -min -10 -add_delay $core_outputs
-
 # Take sign-off's parasitics where they were extracted from this database,
 # else extract the routed wires here
 set spef_dir $::env(ECO_SPEF_DIR)
@@ -42,6 +25,37 @@ if {$fresh} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   puts "eco: parasitics extracted from the routed wires"
 }
+# Read the constraints as after the tree, once the parasitics are in
+# The port budgets count from the register that at_mean_arrival finds
+# nearest the core clock's mean when the constraints are read. Read before
+# the parasitics, it took one clocked 10.6 ps after sign-off's at FF, and
+# an AHB-Lite input met hold here by 11.3 ps that missed it in sign-off by
+# 0.2 ps (trial seg_top-spares-03t).
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Pad the core outputs' hold 10 ps further
+# Their budgets count from the register nearest the core clock's mean. Flat
+# over the hierarchy that register is a partition's, whose clock path parts
+# from the top's tree at the port, so the outputs' hold loses the common
+# path that sign-off's top register shares with them. Four fabric outputs
+# then missed hold flat by up to 1.5 ps in run seg_top-signoff-07, while
+# sign-off's timing of the top met it by 5 ps.
+set core_outputs [get_ports "fab*_ingress_data* fab*_egress_credit fab*_port_ready sync_tod\[*\] ahb_hreadyout ahb_hresp ahb_hrdata*"]
+set_output_delay {*}[at_mean_arrival core_clk] -min -10 -add_delay $core_outputs
+
+# Pad the core inputs' hold 10 ps further, for the same reason
+# The AHB-Lite and fabric egress inputs missed hold flat by up to 9.3 ps at
+# FF in trial seg_top-spares-03t, while sign-off's timing of the top met it.
+set core_inputs [get_ports "fab*_ingress_credit fab*_egress_data* fab*_fabric_ready sync_tod_load sync_tod_value* \
+  sync_tod_epoch sync_incr_load sync_incr_value* ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* \
+  ahb_hprot* ahb_hmastlock ahb_hwdata* ahb_hready"]
+set_input_delay {*}[at_mean_arrival core_clk] -min -10 -add_delay $core_inputs
+
+
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
