@@ -82,18 +82,28 @@ foreach pin $::bank_clock_pins {
       set best_miss $miss
     }
   }
-  # Take the nearest ungated leaf where none lies within 80 um, as the
-  # spare cells can draw the tree's leaves away from a tile's strip
+  # Look up to 200 um away where no ungated net lies within 80 um, since a
+  # tile's strip can hold gated leaves alone
+  # The nearest net there, 83.8 um away, clocked u_bank1_1 74 ps after the
+  # registers' mean (trial seg_top-spares-07t).
   if {$best eq ""} {
     foreach candidate $candidates {
       lassign $candidate net_x net_y arrival net
       set reach [expr {abs($net_x - $x) + abs($net_y - $y)}]
-      if {$best eq "" || $reach < $best_reach} {
+      if {$reach > 200.0} {
+        continue
+      }
+      set miss [expr {abs($arrival + 30.0 + 0.15 * $reach - $target)}]
+      if {$best eq "" || $miss < $best_miss} {
         set best $net
+        set best_miss $miss
         set best_reach $reach
       }
     }
-    utl::warn FLW 932 "cts_repair.tcl: [[$pin getInst] getName] hangs on the nearest ungated leaf, [format %.1f $best_reach] um away"
+    if {$best eq ""} {
+      utl::error FLW 933 "cts_repair.tcl: no ungated net of core_clk lies within 200 um of [[$pin getInst] getName]"
+    }
+    utl::warn FLW 932 "cts_repair.tcl: [[$pin getInst] getName] hangs on an ungated net [format %.1f $best_reach] um away"
   }
   set buffer [odb::dbInst_create $block $tree_buffer "clkbuf_sram_$index"]
   set net [odb::dbNet_create $block "clknet_sram_$index"]
