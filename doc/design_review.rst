@@ -421,3 +421,75 @@ registers join core chain 6 (behind ``u_port2``) right after
 ``u_ahb_slave.hreadyout``, which makes that chain two flops longer.
 The stale sentences of the interface document and of ``seg_top.sv`` change
 with the ECO.
+
+Release 1.3 respin with spare cells
+===================================
+
+Release 1.3 rebuilds both levels from RTL, with the ERROR response of
+release 1.2 in the RTL and spare cells placed for a later metal-only ECO
+(see *Spare cells* in the specification). The plan was reviewed against
+the requirements and the repository at release 1.2, and kept with the
+fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``scripts/check_floorplan.py`` takes every ``SDF*`` instance for a
+       scan flop and wants it in a chain. The spare flops, made before
+       detailed placement, are in the placed partition that the test
+       suite's ``floorplan_seg_port`` step reads, so that step fails.
+     - serious
+     - The partition's and the top's floorplan checks and the scan shift
+       script tell a spare flop by its structure (clock, scan enable, scan
+       input and data tied, output unloaded), not by its name, and print
+       how many they found. A flop off every chain with a loaded output or
+       a live clock still fails.
+     - Bad cases of both kinds in ``tests/cases``, the test suite's
+       ``floorplan_seg_port`` step, and the floorplan and scan shift steps
+       of ``make signoff`` on both routed levels.
+   * - S2
+     - The top's sign-off configuration still lets ``ahb_hresp`` be a
+       constant output and lists ``ahb_haddr[1:0]`` and ``ahb_hsize`` as
+       unread, which the folded RTL drives and reads. The fault patches
+       of the ERROR response point at the ECO's copy of the RTL, which no
+       longer exists.
+     - serious
+     - ``signoff/seg_top.toml`` keeps only true allowances, and the nine
+       fault patches point at ``rtl/top/ahb_slave.sv`` from
+       ``tests/cases/ahb_error_faults``. Sign-off's ``lock``,
+       ``structure``, ``bench`` and ``faults`` are run on the folded tree
+       before any layout.
+     - Sign-off ``structure`` and ``faults`` of ``seg_top`` in
+       ``make signoff``.
+   * - S3
+     - At 2% of its cells, spread by register count, the top gets about 22
+       clusters, half of them in the fabric register stages, and the
+       AHB-Lite slave (133 flops) a third of one. Release 1.2's fix of that
+       slave needed 25 logic cells and 2 registers. A new register on a
+       leaf about 100 um away broke the clock slew limit in trial
+       ``seg_top-eco12-01t``, and with the upper masks held, lower-metal
+       routes cannot cross an SRAM.
+     - serious
+     - The fix class is sized from release 1.2's fix. The top places its
+       clusters by unit and distance (three in the AHB-Lite slave, three
+       in the time of day, one at each histogram SRAM, one in each tile's
+       strip, one at each of the ``ahb_`` and ``sync_`` pin groups, then
+       cover to 50 um), and each site is moved onto a core-clock register.
+       The specification states the held masks and a bound for each level.
+     - The spare report on both routed levels in ``make signoff``, against
+       the bounds and, for each unit of the top, the fix class.
+
+The review also found smaller points. A cluster of the listed cells is
+about 2 um2, so 32 clusters add about 0.6 points to the partition's
+utilization, inside its band. The partition's scan stitching ends by
+deleting every unloaded tie cell, so the spare stage runs after it. The
+bank-interface logic lies in the 12 um strip inside each tile, between its
+two SRAMs. The flat timing script's ``all_registers -clock core_clk``
+already leaves out flops with a tied clock.

@@ -577,22 +577,22 @@ Hand-off views
 views from its final database, under ``build/seg_port/abstract/`` and
 ``build/seg_top/abstract/``: the LEF abstract, Liberty at SS, TT and FF,
 the routed netlist, SPEF, DEF, GDS and the constraints of both modes.
-Release 1.2's top comes from the ECO's database instead, and ``make
-views-seg_top_eco`` builds its views under ``build/seg_top_eco/abstract/``.
-``make handoff`` collects release 1.2 under ``build/handoff/``: for both
-levels the GDS (the top's holding its eight ``seg_port`` instances), LEF,
-Liberty at the three corners, netlist, SPEF of each corner and the SDC of
-both modes, and it lists each file it wrote. ``make handoff-1.1`` collects
-release 1.1's views under ``build/handoff-1.1/``. ``make check-hierarchy``
-writes the skew report of release 1.1 as ``doc/skew_report.rst``, and
-``make check-hierarchy-eco`` that of release 1.2 as
-``doc/skew_report_eco.rst``.
+``make handoff`` collects both levels under ``build/handoff/``: the GDS
+(the top's holding its eight ``seg_port`` instances), LEF, Liberty at the
+three corners, netlist, SPEF of each corner and the SDC of both modes, and
+it lists each file it wrote. ``make check-hierarchy`` writes the skew
+report as ``doc/skew_report.rst``. The views of releases 1.0 to 1.2 are
+built from their own commits (the README lists them).
 
-Release 1.2 changes no pin, pin order, outline or constraint. Only the
-AHB-Lite slave's behaviour changes: ``ahb_hsize`` and ``ahb_haddr[1:0]``
-are now decoded, and ``ahb_hresp`` is driven by a register and gives the
-two-cycle ERROR response of the interface document (*ERROR response*). The
-new inputs and ``ahb_hresp`` keep the AHB-Lite budget of the table above.
+Release 1.3 changes no pin, pin order, outline or constraint against
+release 1.2. The AHB-Lite ERROR response (the interface document, *ERROR
+response*) is in the RTL, so ``ahb_hsize`` and ``ahb_haddr[1:0]`` are
+decoded and ``ahb_hresp`` is driven by a register, with the AHB-Lite budget
+of the table above. Both levels also hold spare cells (the specification,
+*Spare cells*). They are tied, unloaded and clocked by nothing, so they add
+no pin, arc or timing path to the views. They appear in the netlists as
+``spare_<cluster>_<cell>`` instances, and a metal-only ECO of a later
+release rewires them on M1 to M4.
 
 Read the functional constraints with the environment variable
 ``SIGNOFF_MODE`` set, as sign-off does. Without it they give the layout

@@ -475,7 +475,8 @@ misaligned ones too.
 ERROR response
 --------------
 
-Release 1.2 added the ERROR response. Up to release 1.1 the slave ignored
+Release 1.2 added the ERROR response as an ECO of the routed top, and the
+RTL holds it from release 1.3. Up to release 1.1 the slave ignored
 ``ahb_hsize`` and ``ahb_haddr[1:0]`` and answered every transfer OKAY, so a
 byte or halfword write wrote all 32 bits of ``ahb_hwdata``.
 

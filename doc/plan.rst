@@ -1487,6 +1487,157 @@ same. Straps of 0.12 um at the same pitch read the same within 0.01% (trial
 slack.
 
 
+Spare cells
+===========
+
+Both levels carry spare cells from release 1.3, so that a later fix can be
+made as a metal-only ECO. Such an ECO holds M5 and above, with V4 and the
+vias above it, and redraws only M1 to M4 with V0 to V3. The spares are
+rewired on M2 to M4, inside their own level.
+
+Fix class
+---------
+
+The spares are sized for one fix like that of release 1.2. It needed 25
+logic cells, 2 registers, an output buffer and 4 repair buffers, all in the
+AHB-Lite slave. A later fix is taken to need up to 30 logic cells and 2
+registers in one unit, with buffers for hold or slew on top.
+
+Cluster
+-------
+
+Spares come in clusters of RVT cells, placed together:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 20 35
+
+   * - Cell
+     - Count
+     - Area (um2)
+     - Use
+   * - ``INVx1``, ``INVx2``
+     - 1 each
+     - 0.102
+     - inversion, small fixes of polarity
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - 0.175
+     - repair, hold and slew
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - 0.175
+     - gating and decode
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - 0.292
+     - and-or terms
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - 0.350
+     - compare and parity
+   * - ``AO22x1``
+     - 1
+     - 0.131
+     - two-input mux
+   * - ``SDFHx1``
+     - 2
+     - 0.729
+     - new registers
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - 0.087
+     - hold every spare input
+   * - cluster
+     - 15
+     - 2.041
+     - 11 logic cells and 2 flops
+
+Three clusters hold 33 logic cells and 6 flops, one fix of the class.
+
+Every input of a spare is tied, to the cluster's TIELO or TIEHI cell, and
+no output is connected. The logic cells, the ties and the tie nets are
+dont_touch, so that no repair of timing, hold or slew takes a spare. The
+flops are not dont_touch, because the clock tree builder stops on a
+dont_touch flop. Their clock, data, scan input and scan enable are tied
+low instead, so that they are no clock sink, lie on no chain and have no
+path that a repair could see. The checks tell a spare flop by that
+structure, not by its name. Cells are named ``spare_<cluster>_<cell>``.
+
+Distance bounds
+---------------
+
+A fix wires a register to spares and back on M2 to M4. At the top these
+layers cannot cross a partition, whose abstract blocks M1 to M6, or an
+SRAM, which blocks M1 to M4. So a spare serves a register only where one of
+the two L-shaped routes between them misses every macro, and only within
+the level's bound. The cost of the bound is the Elmore delay of a wire
+twice its length (0.5 r c L\ :sup:`2`), at the platform's values for M3
+(36.3 ohm/um, 0.154 fF/um) and M4 (20.3 ohm/um, 0.189 fF/um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 14 26
+
+   * - Level
+     - Derivation
+     - Bound
+     - Wire of twice the bound
+   * - ``seg_port``
+     - An 8 x 4 grid over the 151.58 x 70.74 um core has pitches of 18.95
+       and 17.69 um, so no point lies farther than 9.47 + 8.84 = 18.3 um
+       from a site.
+     - 20 um
+     - 4.5 ps on M3
+   * - ``seg_top``
+     - A cluster at mid-height of a tile's 12 um strip reaches both ends of
+       the 84 um strip at 42 + 6 = 48 um. The strip and the lower arm are
+       held to the same bound.
+     - 50 um
+     - 28 ps on M3, 19 ps on M4
+
+A fix at the top must budget that wire. The partition's rows are 51 to 56%
+full and its M2 to M4 are crowded, so its bound is kept short.
+
+Placement
+---------
+
+The spares are made after global placement, after the scan stitching has
+removed its unloaded tie cells and after the placement repair, and before
+detailed placement, which legalizes them next to their site
+(``flow/spare_cells.tcl`` with ``flow/spare_plan.py``). Each site is moved
+onto the nearest core-clock register, so that the spare flops stand beside
+a leaf of the core tree. Registers that global placement left off the rows
+are not counted, since legalization moves them. The sites are planned 2 um
+inside the bound in the partition and 4 um at the top, because
+legalization moves registers and spares alike (by up to 1.8 um at the top
+in trial ``seg_top-spares-01t``).
+
+* ``seg_port`` has a cluster at each point of an 8 x 4 grid over the core,
+  32 clusters or about 2% of its synthesized cells, then one more for each
+  group of registers still beyond 18 um. The RX and TX line flops at the
+  west edge may take a site of their own domain, whose flops then stand
+  beside that domain's leaves.
+* ``seg_top`` places its clusters by unit and distance. Each bank tile has
+  one in its bank-interface strip, between its two SRAMs. The AHB-Lite
+  slave and the time-of-day counter with its distribution have three each,
+  at the centres of their registers, which is one fix of the class within
+  each unit. Each histogram SRAM has one at its pins, and the ``ahb_`` and
+  ``sync_`` pin groups one each. Clusters are then added, each at the
+  register that brings the most registers within the bound, until every
+  register is within 46 um of one. That leaves few in the fabric register
+  rows and none in an empty channel. The histogram logic at the top is the
+  SRAM and the wires to its partition, so its points lie at the SRAM's pin
+  edge.
+
+The spares are counted apart from the synthesized cells, against which
+the specification's size targets stand. ``scripts/spare_report.py`` gives
+each level's count by type, the largest distance from a register to its
+nearest cluster against the bound, the spares that serve each unit of the
+top against the fix class, and that every spare input is tied, no output
+loaded and no spare flop clocked or on a chain.
+
+
 Throughput
 ==========
 

@@ -95,34 +95,22 @@ cell Liberty alone.
 
 ## Release 1.2
 
-Release 1.2 is the commit that added this section. Its design, ECO,
+Release 1.2 was declared at commit `48a6f18`. Its design, ECO,
 constraints, flow and sign-off configuration are those of commit
 `67d5efc`, from which the whole run `seg_top-signoff-09` gave SIGNOFF PASS
-for `seg_port`, `seg_top` (release 1.1, rebuilt) and `seg_top_eco`.
-
-Every transfer that is not a word access on a word address now gets the
-two-cycle AHB-Lite ERROR response and has no effect (`doc/interface.rst`,
-*ERROR response*, and rows E1 to E5 of `doc/design_review.rst`). The change
-is an ECO on release 1.1's routed top, so `make` still builds release 1.1
-as before:
-
-- `eco/ahb_error.patch` holds the RTL change (the slave and its wiring) and
-  the new bench cases, which `make eco-source` applies to a copy.
-- `scripts/eco_patch.py` compares the patched RTL's netlist with the routed
-  netlist and writes the edits: 25 logic cells and 2 registers
-  (`error_phase`, `hresp`) added, 14 endpoints rewired, 22 cells swept.
-- `flow/seg_top_eco/` edits, legalizes and routes with every start cell
-  held, repairs on the routed wires, fills and writes the GDS. The new
-  registers are scan flops in chain 6 behind `u_ahb_slave.hreadyout`, on
-  the nearest leaf of the core clock.
-- `signoff/seg_top_eco.toml` has the top's limits, a `[frozen]` table
-  starting at release 1.1's routed database, the ECO's own goals and nine
-  mutants of the changed logic as faults.
+for `seg_port`, `seg_top` (release 1.1, rebuilt) and `seg_top_eco` (31
+passed). It added the two-cycle AHB-Lite ERROR response for every
+transfer that is not a word access on a word address, as a functional ECO
+on release 1.1's routed top: 36 cells added, 22 removed, none resized or
+moved, 191 nets rerouted, with `frozen` passing on pins, pin order,
+outline, placement and clock tree. Its patch (`eco/ahb_error.patch`), the
+ECO's sign-off configuration, design description, make rules and checks
+are in that commit, and its skew report is `doc/skew_report_eco.rst`
+there. Release 1.3 holds the ERROR response in the RTL, so release 1.1's
+top, the ECO's start, no longer builds from the current RTL.
 
 | Figure | 1.1 (`seg_top-signoff-09`) | 1.2 (`seg_top_eco-signoff-09`) |
 |---|---|---|
-| Cells added / removed / resized / moved | - | 36 / 22 / 0 / 0 |
-| Nets rerouted | - | 191 |
 | Setup / hold, sign-off | +24.1 / +5.1 ps | +24.1 / +5.2 ps |
 | Flat setup, SS | +23.9 ps | +23.9 ps |
 | Flat hold, SS / FF | +16.8 / +3.3 ps | +16.8 / +2.9 ps |
@@ -130,15 +118,8 @@ as before:
 | IR drop, worst net | 1.78% | 1.78% |
 | Top cell area | 6,855.1 um2 | 6,856.6 um2 |
 
-Trials and their misses are in `runs/seg_top/eco12_01.rst`.
-
-Open, outside sign-off:
-
-- Flat hold at FF has 2.9 ps in hand, on the fabric outputs that the ECO
-  does not touch, with the fixed 10-ps output margin of release 1.1.
-- The open items of release 1.1 below still stand.
-- The goals were set from the first trial, whose counts the release
-  repeats but for nets rerouted (184 in the trial, 191 in the run).
+Trials and their misses are in `runs/seg_top/eco12_01.rst`, and the run in
+`runs/seg_top/signoff_09.rst`.
 
 ## Release 1.0
 
@@ -260,18 +241,21 @@ Open, outside sign-off:
 
 ## RTL freeze
 
-The RTL is frozen at commit `674c2ab`. The runs of this status took both
-levels to GDS on it, and none of them called for an RTL change. The
-synthesized netlists have 24,394 cells (`seg_port`) and 18,482 cells of
-the top's own (`seg_top`). With every flop counted as its scan twin, the
-partition's cells take 5,175.1 um2 (floorplan log of run `seg_port-eco-03`),
-48.3% of its core.
+The RTL was frozen at commit `674c2ab`, and the partition's RTL is still
+that of the freeze. Release 1.3 changed `rtl/top/ahb_slave.sv` and
+`rtl/top/seg_top.sv` to hold the AHB-Lite ERROR response that release 1.2
+specified (commit `d1d7674`), and `tb/` with it, which now equals the
+locked bench. The synthesized netlists have 24,394 cells (`seg_port`) and
+18,543 cells of the top's own (`seg_top`, 18,482 before the ERROR
+response). With every flop counted as its scan twin, the partition's cells
+take 5,175.1 um2 (floorplan log of run `seg_port-eco-03`), 48.3% of its
+core.
 
 The partition's outline is fixed at the numbers that this netlist gave at
 freeze (152.658 x 71.820 um), and the top's box (486.432 x 680.940 um,
 notch 246.834 x 402.570 um) follows from the partition column's height
-through `flow/seg_top/outline.tcl`. `doc/plan.rst` derives both. A later RTL change needs a reason
-from a report, a review or a failing test.
+through `flow/seg_top/outline.tcl`. `doc/plan.rst` derives both. A later
+RTL change needs a reason from a report, a review or a failing test.
 
 ## Using the repository
 
@@ -280,26 +264,23 @@ The test command, which CI runs:
     make test
 
 It runs the model's unit tests, the project's own checks on their failing
-cases and on the design, sign-off's lock, design, bench, coverage and mutant
-checks of the partition and lock, design, bench and coverage of the top and
-of the release 1.2 ECO's patched copy, the partition through global
-placement with its equivalence to the RTL, and early sign-off of both
-levels. Each step is logged under `build/tests/`, and the
+cases and on the design (the spare cells' checks among them), sign-off's
+lock, design, bench, coverage and mutant checks of the partition and lock,
+design, bench and coverage of the top, the partition through global
+placement with its equivalence to the RTL and its spare report, and early
+sign-off of both levels. Each step is logged under `build/tests/`, and the
 last line reads `N passed, N failed`.
 
 The whole sign-off, outside CI:
 
     make signoff
 
-It builds both levels from the committed files to GDS with their ECO rounds,
-runs `signoff run` whole on each, builds and reads back the top's views,
-then makes the release 1.2 ECO on the routed top and runs `signoff run` on
-it, collects the hand-off views of release 1.2, and runs the project's own
-checks on the routed layouts and on the ECO, each after its failing case
-(`scripts/README.rst`). It took
-7,670 s from an empty build folder (run `seg_top-signoff-09`). `SIGNOFF_FLAGS=--record` records the
-figures after a deliberate change, and `HIER_RUN` names the run in the skew
-report.
+It builds both levels from the committed files to GDS with their spare
+cells and ECO rounds, runs `signoff run` whole on each, builds and reads
+back the views of both levels, collects the hand-off views, and runs the
+project's own checks on the routed layouts, each after its failing case
+(`scripts/README.rst`). `SIGNOFF_FLAGS=--record` records the figures after
+a deliberate change, and `HIER_RUN` names the run in the skew report.
 
 Link `build/` to a folder outside the checkout before the first build, for
 example `mkdir -p /var/cache/colemanite/build && ln -s
@@ -315,13 +296,10 @@ corners, netlist, SPEF, DEF, GDS and both modes' constraints under
 `equiv-L`, `image-L`, `image-route-L`, `tree-report-seg_top`, and the checks
 `check-hierarchy` (which also writes `doc/skew_report.rst`),
 `check-views-L`, `check-scan-shift`, `check-scan-shift-top` and
-`check-reset-x`. The release 1.2 ECO has `eco-source` (the patched copy of
-the RTL and bench in `build/seg_top_eco/src`), `synth-seg_top_eco`,
-`patch-seg_top_eco`, `edit-seg_top_eco`, `repair-seg_top_eco`,
-`eco-seg_top_eco`, `views-seg_top_eco`, `image-route-seg_top_eco`,
-`handoff-1.1`, and the checks `check-hierarchy-eco`, `check-scan-shift-eco`,
-`check-reset-x-eco` and `check-views-seg_top_eco`. `tools/README.rst` lists
-them with the tool that runs each.
+`check-reset-x`, and `check-spares-L`, the spare report of a level's placed
+DEF (or of `SPARE_PORT_DEF` or `SPARE_TOP_DEF`). `tools/README.rst` lists
+them with the tool that runs each. `scripts/spare_picture.py` draws a
+level's spare clusters.
 
 ## What the project needs
 
@@ -342,9 +320,8 @@ them with the tool that runs each.
 | `model/`, `tests/` | Python reference model of a port, its tests, and test cases |
 | `doc/` | specification (`plan.rst`), interface, design review, integration notes, skew report (generated) |
 | `constraints/` | SDC for the functional and shift modes of both levels |
-| `flow/` | floorplan, pins, power grid, scan, clock tree, ECO and report scripts per level, and the release 1.2 ECO's stages in `flow/seg_top_eco/` |
-| `eco/` | the release 1.2 ECO's patch of the RTL and the bench, which `make eco-source` applies to a copy |
-| `designs/` | design descriptions of the partition and of the release 1.2 ECO's copy |
+| `flow/` | floorplan, pins, power grid, scan, spare cells, clock tree, ECO and report scripts per level, and the stages of a functional ECO in `flow/seg_top_eco/` |
+| `designs/` | design description of the partition |
 | `signoff/` | sign-off configurations, the specification's locked limits, open items |
 | `scripts/` | the project's own checks, the test suite and the whole sign-off |
 | `runs/` | runs table, sign-off figures and a record of each deciding run |
