@@ -47,7 +47,7 @@ and Liberty.
        registers
    * - ``seg_top``
      - top
-     - 18,482 of its own, synthesized (plan 17,000)
+     - 18,464 of its own, synthesized at release 1.3 (plan 17,000)
      - time-of-day counter, 16 buffer SRAMs and 8 histogram SRAMs behind
        wrappers, bank interfaces, fabric and register pipelines, AHB-Lite
        slave

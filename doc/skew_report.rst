@@ -5,7 +5,7 @@
 Colemanite-SEG skew report
 ==========================
 
-This report comes from run ``seg_top-signoff-09``, on commit ``67d5efc``. It
+This report comes from run ``seg_top-signoff-10``, on commit ``053d2d9``. It
 was written by ``scripts/hier_report.py`` (``make check-hierarchy``), which
 times the routed ``seg_top`` flat with its eight ``seg_port`` instances at SS
 and FF.
@@ -48,14 +48,14 @@ Port  RX      RX      TX edge   TX edge  TX edge   TX edge  RX clock   RX clock 
       spread  spread  earliest  latest   earliest  latest   insertion  insertion  insertion  insertion
       SS      FF      SS        SS       FF        FF       SS         FF         SS         FF
 ====  ======  ======  ========  =======  ========  =======  =========  =========  =========  =========  =======
-0     9.7     4.8     -46.6     -37.8    -19.8     -14.7    165.5      99.7       103.1      62.3       pass
-1     10.0    5.1     -46.6     -39.4    -19.8     -15.3    165.5      99.7       103.1      62.3       pass
-2     10.3    5.6     -47.0     -17.6    -20.1     -7.2     165.5      99.7       103.1      62.3       pass
-3     8.9     5.2     -46.8     -38.1    -20.0     -14.9    165.6      99.7       103.1      62.3       pass
-4     11.2    5.2     -46.4     -16.3    -19.8     -6.6     165.6      99.8       103.2      62.4       pass
-5     10.2    5.1     -46.9     -40.1    -19.9     -15.6    165.5      99.7       103.1      62.3       pass
-6     9.5     5.3     -46.3     -38.8    -19.8     -15.2    165.5      99.7       103.1      62.3       pass
-7     10.9    5.8     -47.3     -40.6    -20.3     -15.9    165.5      99.7       103.1      62.3       pass
+0     14.3    9.4     -49.7     -39.5    -20.5     -14.9    162.1      97.0       102.9      62.3       pass
+1     14.7    10.0    -46.5     -3.7     -19.6     -3.0     162.1      97.0       102.8      62.3       pass
+2     16.8    10.9    -49.7     -38.5    -20.5     -14.4    162.3      97.0       102.8      62.3       pass
+3     16.0    10.1    -49.7     -39.0    -20.5     -14.7    162.1      96.9       102.8      62.3       pass
+4     14.4    9.7     -49.0     -39.0    -20.1     -14.7    162.2      97.0       102.9      62.4       pass
+5     15.2    9.7     -46.1     -4.2     -19.6     -3.1     162.1      97.0       102.8      62.3       pass
+6     14.4    9.3     -49.5     -39.0    -20.4     -14.7    162.1      96.9       102.8      62.3       pass
+7     14.3    9.5     -49.4     -39.7    -20.3     -15.1    162.0      96.9       102.8      62.3       pass
 ====  ======  ======  ========  =======  ========  =======  =========  =========  =========  =========  =======
 
 Core clock
@@ -69,8 +69,8 @@ register and SRAM clock pin of the top and of the partitions.
 Corner  Earliest  Insertion      Skew across    Skew within  Verdict
         sink      (latest sink)  the hierarchy  a partition
 ======  ========  =============  =============  ===========  =======
-SS      460.7     547.8          87.1           19.6         pass
-FF      302.6     370.1          67.5           16.0         pass
+SS      422.5     508.5          86.0           20.0         pass
+FF      278.8     351.7          72.9           16.4         pass
 ======  ========  =============  =============  ===========  =======
 
 The arrivals by group of sinks:
@@ -79,14 +79,14 @@ The arrivals by group of sinks:
 Sinks            Earliest  Latest  Earliest  Latest
                  SS        SS      FF        FF
 ===============  ========  ======  ========  ======
-top registers    493.8     547.8   325.6     370.1
-SRAM clock pins  460.7     534.5   302.6     358.3
-``u_port0``      509.3     528.9   331.6     347.6
-``u_port1``      502.2     521.8   325.5     341.5
-``u_port2``      506.3     525.9   328.8     344.8
-``u_port3``      504.6     524.2   327.9     343.9
-``u_port4``      505.1     524.7   327.8     343.8
-``u_port5``      498.6     518.2   322.5     338.5
-``u_port6``      510.8     530.4   333.1     349.1
-``u_port7``      510.4     530.0   333.3     349.3
+top registers    438.9     508.5   290.5     351.7
+SRAM clock pins  422.5     504.7   278.8     344.2
+``u_port0``      467.1     487.1   304.7     321.0
+``u_port1``      457.5     477.4   296.5     312.9
+``u_port2``      459.3     479.3   297.6     313.9
+``u_port3``      460.8     480.7   299.6     316.0
+``u_port4``      473.7     493.7   311.0     327.4
+``u_port5``      466.4     486.4   305.2     321.5
+``u_port6``      475.3     495.3   312.5     328.9
+``u_port7``      480.5     500.5   318.0     334.3
 ===============  ========  ======  ========  ======

@@ -86,3 +86,12 @@ seg_top-eco12-03t,seg_top,release 1.2 ECO trial with the new registers on the ne
 seg_port-signoff-09,seg_port,sign-off (clean checkout of 67d5efc beside the locked files; SIGNOFF PASS),0.047,0.000,0.006,0,0,5806,runs/seg_top/signoff_09.rst
 seg_top-signoff-09,seg_top,sign-off of release 1.1 rebuilt (clean checkout of 67d5efc; SIGNOFF PASS),0.024,0.000,0.005,0,0,6855,runs/seg_top/signoff_09.rst
 seg_top_eco-signoff-09,seg_top,sign-off of the release 1.2 ECO (clean checkout of 67d5efc; SIGNOFF PASS; 36 cells added; 22 removed; 191 nets rerouted),0.024,0.000,0.005,0,0,6857,runs/seg_top/signoff_09.rst
+seg_top-fold-01,seg_top,lock structure bench and faults of the folded RTL before layout (PARTIAL; 4 passed; faults 9 of 9),-,-,-,-,-,-,runs/seg_top/spares13_01.rst
+seg_port-spares-01t,seg_port,first partition with spares (495 in 33 clusters; sign-off passed but record; spare report 20.9 um against 20),0.037,0.000,0.008,0,0,5788,runs/seg_top/spares13_01.rst
+seg_top-spares-01t,seg_top,first top with spares (675 in 45 clusters; spare report 51.8 um against 50; sign-off stopped on a full disk),-,-,-,-,-,-,runs/seg_top/spares13_01.rst
+seg_top-spares-03t,seg_top,sites 4 um inside the bound and off-row registers on rows (spare report passed; hold -0.2 ps at ahb_haddr[11]),0.012,0.000,-0.000,0,0,-,runs/seg_top/spares13_01.rst
+seg_top-spares-04t,seg_top,ECO round with constraints after parasitics and core input margin (hold +6.1 ps; skew across the hierarchy 189.7 ps),0.012,0.000,0.006,0,0,-,runs/seg_top/spares13_01.rst
+seg_top-spares-07t,seg_top,two clock gates split (skew across the hierarchy 108.5 ps at SS),0.012,0.000,0.005,0,0,-,runs/seg_top/spares13_01.rst
+seg_top-spares-08t,seg_top,SRAM clock hook within 200 um (skew 86.0 ps; flat hold SS -2.6 ps),0.015,0.000,0.005,0,0,-,runs/seg_top/spares13_01.rst
+seg_port-signoff-10,seg_port,release 1.3 sign-off (clean checkout of 053d2d9 beside the locked files; SIGNOFF PASS; 525 spares),0.025,0.000,0.007,0,0,5822,runs/seg_top/signoff_10.rst
+seg_top-signoff-10,seg_top,release 1.3 sign-off (clean checkout of 053d2d9; SIGNOFF PASS; 690 spares; own checks 30 passed 1 failed),0.015,0.000,0.005,0,0,6697,runs/seg_top/signoff_10.rst

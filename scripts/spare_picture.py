@@ -68,7 +68,7 @@ def main():
                 continue
             name, master = match.group(1), match.group(2)
             x, y = int(match.group(3)) / units, int(match.group(4)) / units
-            if master in sizes and sizes[master][0] > 10:
+            if master in sizes and sizes[master][0] * sizes[master][1] > 100:
                 width, height = sizes[master]
                 if match.group(5) in ("E", "W", "FE", "FW"):
                     width, height = height, width

@@ -9,89 +9,133 @@ and the 16 forwarded-clock line interfaces at 818.7 MHz. The top level
 `seg_top` is an L-shaped block of 486.4 x 680.9 um holding eight hardened port
 partitions (`seg_port`, `u_port0` to `u_port7`) and 24 SRAMs.
 
-![Routed seg_top](doc/images/seg_top_eco_routed.png)
+![Routed seg_top](doc/images/seg_top_routed.png)
 
-The routed top of release 1.2, after its functional ECO, run
-`seg_top-signoff-09`: the partitions in their column on the west edge, the
-histogram SRAMs beside them and the 16 buffer SRAMs in two rows of bank
-tiles in the lower arm, with the signal wires drawn (mostly M7). The
-picture is `build/seg_top_eco/seg_top_eco_routed_small.png`, which `make
-image-route-seg_top_eco` draws and reduces to 32 colours.
+The routed top of release 1.3, run `seg_top-signoff-10`: the partitions in
+their column on the west edge, the histogram SRAMs beside them and the 16
+buffer SRAMs in two rows of bank tiles in the lower arm, with the signal
+wires drawn (mostly M7). `make image-route-seg_top` draws it and reduces it
+to 32 colours.
+
+![Spare clusters of seg_top](doc/images/seg_top_spares.png)
+![Spare clusters of seg_port](doc/images/seg_port_spares.png)
+
+The spare clusters of both levels in red over the cells' density, macros
+in blue (`scripts/spare_picture.py` on the routed DEFs of the same run).
 
 ## Status
 
-Release 1.2 is signed off. It adds the AHB-Lite ERROR response for narrow
-and misaligned accesses as a functional ECO on release 1.1's routed top.
-The figures below come from one `make signoff` run on a clean checkout of
-commit `67d5efc`, placed beside the locked files so that `lock` was judged
-in the run, with `build/` linked to an empty folder (7,670 s, runs
-`seg_port-signoff-09`, `seg_top-signoff-09` and `seg_top_eco-signoff-09`,
-record `runs/seg_top/signoff_09.rst`). Later commits change documents, run
-records, the recorded figures and the layout picture only.
+Release 1.3 is signed off at both levels, with one own check open. It
+rebuilds `seg_port` and `seg_top` from RTL, with the AHB-Lite ERROR
+response of release 1.2 in the RTL and spare cells placed at both levels
+for a later metal-only ECO. The figures come from one `make signoff` run on
+a clean checkout of commit `053d2d9`, placed beside the locked files so
+that `lock` was judged in the run, with `build/` linked to an empty folder
+(5,504 s, runs `seg_port-signoff-10` and `seg_top-signoff-10`, record
+`runs/seg_top/signoff_10.rst`). Later commits change documents, run
+records, the recorded figures, pictures and the spare picture script only.
 
-- **seg_port** is signed off: **SIGNOFF PASS** (27 passed), the layout of
-  releases 1.0 and 1.1.
-- **seg_top**, release 1.1 rebuilt, is signed off: **SIGNOFF PASS** (29
-  passed), with every figure equal to run `seg_top-signoff-08`'s.
-- **seg_top_eco**, release 1.2, is signed off: **SIGNOFF PASS** (31
-  passed), among them `frozen` (pins, pin order, outline, placement and
-  clock tree kept, no start cell moved), the ECO's goals (36 cells added,
-  22 removed, none resized or moved, 191 nets rerouted), equivalence with
-  the patched RTL's netlist, setup +24.1 ps and hold +5.2 ps in both modes
-  at every corner, `sdc` with the AHB-Lite budget on the new inputs and on
-  `ahb_hresp`, IR drop 1.78%, DRC, LVS, the bench with the new cases,
-  coverage, mutants and nine faults planted in the changed logic.
-  `signoff/pending` holds no row.
-- **Own checks** all passed in the same run, each after its bad input, on
-  release 1.1 and on the ECO: flat setup +23.9 ps at SS and flat hold
-  +16.8 / +2.9 ps (SS / FF) after the ECO, insertion and skew across the
-  hierarchy, RX spread and TX skew (`doc/skew_report_eco.rst`), SLVT share,
-  scan shift, four-state reset on the patched RTL, floorplans and views.
-  The last line was `37 passed, 0 failed`.
-- **Hand-off views** of release 1.2 (the top's from the ECO's database)
-  are collected by `make handoff`, 22 files, read back in the same run.
-- **Releases 1.0, 1.1 and 1.2** are described below.
+- **seg_port** is signed off: **SIGNOFF PASS** (27 passed).
+- **seg_top** is signed off: **SIGNOFF PASS** (30 passed), with the bench
+  of release 1.2 and its ERROR cases, coverage, mutants and the nine
+  ERROR-response faults. `signoff/pending` holds no row.
+- **Own checks**: 30 passed, 1 failed. The hierarchy report fails on flat
+  hold at SS, -2.6 ps on four outputs of fabric 1's second stage
+  (`fab1_ingress_data[92]` the worst). Every other figure of it passes, and
+  so do the spare reports, scan shift, four-state reset, SLVT share, both
+  floorplans, the views and the hold buffer counts.
+- **Spares**: 525 cells in 35 clusters in the partition (71.44 um2) and
+  690 in 46 clusters in the top (93.90 um2), counted apart from the
+  synthesized cells (the specification, *Spare cells*).
+- **Hand-off views** of both levels are collected by `make handoff` and
+  were read back in the same run.
+- Releases 1.0, 1.1 and 1.2 are rebuilt from their own commits, `4136665`,
+  `f3e6a42` and `67d5efc` (the last with its ECO's rules, declared at
+  `48a6f18`), and are described below.
 
 ## Targets against results
 
-Figures are those of release 1.2 (the ECO) where it differs from release 1.1, which the same run rebuilt.
+All figures are from run `seg_top-signoff-10` (`seg_port-signoff-10` for
+the partition's own sign-off), release 1.2's in brackets.
 
-| Target | Limit | Result | Run |
+| Target | Limit | Result | Check |
 |---|---|---|---|
-| Throughput, worst port (`bench_cycles_per_cell`) | 19.6 core cycles per cell | 19.546 | `seg_top-signoff-09` |
-| Partition setup / hold slack, both modes, SS/TT/FF | >= 0 | +47.4 / +6.3 ps | `seg_port-signoff-09` |
-| Top setup / hold slack, both modes, SS/TT/FF | >= 0 | +24.1 / +5.2 ps (1.1: +24.1 / +5.1 ps) | `seg_top_eco-signoff-09` |
-| ECO cells added / removed / resized / moved (goals) | 50 / 22 / 0 / 0 | 36 / 22 / 0 / 0 | `seg_top_eco-signoff-09` |
-| ECO nets rerouted (goal) | 250 | 191 | `seg_top_eco-signoff-09` |
-| Flat setup over the hierarchy, SS | >= 0 | +23.9 ps (aim +15 ps) | `seg_top-signoff-09`, own report |
-| Flat hold over the hierarchy, SS / FF | >= 0 | +16.8 / +2.9 ps (1.1: +16.8 / +3.3 ps) | `seg_top-signoff-09`, own report on the ECO |
-| Core clock insertion, latest register in the hierarchy, SS | 595 ps | 547.8 ps | `seg_top-signoff-09`, own report |
-| Core clock skew across the hierarchy, SS / FF | 100 ps | 87.0 / 67.4 ps | `seg_top-signoff-09`, own report on the ECO |
-| Core clock skew within a partition, SS | 80 ps | 19.6 ps | `seg_top-signoff-09`, own report |
-| Line clock insertion, RX / TX, SS | 350 ps | 165.6 / 103.2 ps | `seg_top-signoff-09`, own report |
-| RX data-minus-clock spread, worst port, SS / FF | 120 ps | 11.2 / 5.8 ps | `seg_top-signoff-09`, own report, top pins |
-| TX edge minus forwarded clock fall, all ports, SS | +-100 ps | -47.3 to -16.3 ps | `seg_top-signoff-09`, own report, top pins |
-| TX edge minus forwarded clock fall, all ports, FF | +-100 ps | -20.3 to -6.6 ps | `seg_top-signoff-09`, own report, top pins |
-| Partition outline (goal) | 11,070 um2 | 10,963.9 um2 | `seg_port-signoff-09` |
-| Top bounding box (goal) | 334,500 um2 | 331,231 um2 | `seg_top-signoff-09` |
-| Partition utilisation | 52 to 56% | 54.1% | `seg_top-signoff-09`, `scripts/check_floorplan.py` |
-| Top channels | 12 um | 10.26 um between partitions, at most 12 um elsewhere | `seg_top-signoff-09`, `scripts/check_top_floorplan.py` |
-| SLVT share, whole hierarchy | 32% of cells | 4.39% of 306,658 cells | `seg_top-signoff-09`, `scripts/slvt_share.py` |
-| Static IR drop, partition, SS | 1.0% | 0.33% | `seg_port-signoff-09` |
-| Static IR drop, top, SS, VDD / VSS | 2.0% | 1.54% / 1.78% | `seg_top-signoff-09` |
-| Mutants caught, whole hierarchy, all / control | 85% / 70% | 96.7% / 95% | `seg_top-signoff-09` |
-| Lines / branches covered, top | 90% | 99.6% / 99.1% | `seg_top-signoff-09` |
-| Partition cells, synthesized | about 24,000 | 24,394 | `seg_port-signoff-09` |
-| Top cells of its own, synthesized | about 17,000 | 18,482 | `seg_top-signoff-09` |
-| Router and DRC violations, partition / top | 0 | 0 / 0 | `seg_port-signoff-09` / `seg_top-signoff-09` |
-| Hold buffers in the top (`hold*` and the RX delay lines), routed | 12,000 (release 1.1 goal) | 11,127 (818 um2), 7,336 of them in the RX delay lines | `seg_top-signoff-09`, `scripts/hold_chains.py` |
-| Hold buffers in the partition, routed | 4,210 (release 1.1 goal) | 4,210 | `seg_port-signoff-09`, `scripts/hold_chains.py` |
-| Pins over the slew limit, top, SS / TT / FF | 0 | 0 / 0 / 0 (worst 287.2 ps at SS) | `seg_top-signoff-09` |
+| Throughput, worst port (`bench_cycles_per_cell`) | 19.6 core cycles per cell | 19.546 | sign-off |
+| Partition setup / hold slack, both modes, SS/TT/FF | >= 0 | +25.3 / +7.3 ps (+47.4 / +6.3) | sign-off |
+| Top setup / hold slack, both modes, SS/TT/FF | >= 0 | +14.8 / +5.0 ps (+24.1 / +5.2) | sign-off |
+| Flat setup over the hierarchy, SS | +15 ps | **+14.6 ps**, open (+23.9) | own report |
+| Flat hold over the hierarchy, SS / FF | >= 0 | **-2.6** / +5.5 ps, open (+16.8 / +2.9) | own report |
+| Core clock insertion, latest register in the hierarchy, SS / FF | 595 ps | 508.5 / 351.7 ps (547.8 / 370.1) | own report |
+| Core clock skew across the hierarchy, SS / FF | 100 ps | 86.0 / 72.9 ps (87.0 / 67.4) | own report |
+| Core clock skew within a partition, SS | 80 ps | 20.0 ps (19.6) | own report |
+| Line clock insertion, RX / TX, SS | 350 ps | 162.3 / 102.9 ps | own report |
+| RX data-minus-clock spread, worst port, SS | 120 ps | 16.8 ps | own report, top pins |
+| TX edge minus forwarded clock fall, all ports, SS | +-100 ps | -49.7 to -3.1 ps | own report, top pins |
+| Partition utilisation | 52 to 56% | 54.3% | `scripts/check_floorplan.py` |
+| Top channels | 12 um | 10.26 um between partitions, at most 12 um elsewhere | `scripts/check_top_floorplan.py` |
+| SLVT share, whole hierarchy | 32% of cells | 2.48% of 301,589 cells | `scripts/slvt_share.py` |
+| Static IR drop, partition / top, SS | 1.0% / 2.0% | 0.33% / 1.97% (0.33% / 1.78%) | sign-off |
+| Mutants caught, whole hierarchy, all / control | 85% / 70% | 96.7% / 95% | sign-off |
+| Lines / branches covered, top | 90% | 99.6% / 99.1% | sign-off |
+| Hold buffers, top / partition | 12,000 / 4,420 | 9,898 / 3,532 (11,127 / 4,210) | `scripts/hold_chains.py` |
+| Spares, largest register distance, partition / top | 20 / 50 um | 19.1 / 47.6 um | `scripts/spare_report.py` |
+| Spares of each top unit (AHB-Lite, time of day, histogram) | 30 logic cells, 2 flops, 2 clusters | at least 165 logic cells, 30 flops, 15 clusters | `scripts/spare_report.py` |
+| Spare flops from a clock sink, partition / top | 10 um | 1.6 / 3.6 um | `scripts/spare_report.py` |
+| Partition cells, synthesized / placed | about 24,000 | 24,394 / 31,198 (525 spares) | sign-off |
+| Top cells of its own, synthesized / placed | about 17,000 | 18,464 / 52,005 (690 spares) | sign-off |
+| Partition outline (goal) / top bounding box (goal) | 11,070 / 334,500 um2 | 10,963.9 / 331,231 um2 | sign-off |
+| Router and DRC violations, partition / top | 0 | 0 / 0 | sign-off |
 
 Figures for the SRAMs rest on their typical-only Liberty with a 10% derate and
 on the requirements' macro power, and are estimates. The top's extraction is
 one RC corner, so the hierarchy report's SS and FF figures differ in their
 cell Liberty alone.
+
+## Release 1.3
+
+Release 1.3 is the commit that added this section. Its design,
+constraints, flow and sign-off configuration are those of commit
+`053d2d9`.
+
+- The ERROR response is in `rtl/top/ahb_slave.sv` and `rtl/top/seg_top.sv`
+  (`doc/interface.rst`, *ERROR response*), `tb/` equals the locked bench,
+  and `signoff/seg_top.toml` plants the nine ERROR-response mutants of
+  `tests/cases/ahb_error_faults/` as faults. Before any layout, `lock`,
+  `structure`, `bench` and `faults` passed on the folded tree (run
+  `seg_top-fold-01`).
+- Spare clusters of 15 RVT cells (11 logic cells, 2 scan flops with every
+  input tied, 2 ties) are made after the placement repair and before
+  legalization (`flow/spare_cells.tcl`, `flow/spare_plan.py`): on an
+  8 x 4 grid in the partition, by unit and distance in the top, each on a
+  core-clock register. A metal-only ECO holds M5 and above, and the spare
+  report holds each level to its distance bound (20 and 50 um) and each
+  top unit to the fix class of release 1.2's fix (the specification,
+  *Spare cells*, and rows S1 to S3 of `doc/design_review.rst`).
+- The floorplan checks and the scan shift script tell a spare flop by its
+  structure, and `scripts/spare_report.py` reports the spares, each with
+  failing cases in `tests/cases`.
+- The top's ECO round reads its constraints after sign-off's parasitics
+  and pads the core inputs' hold as the outputs', two clock gates whose
+  registers lie 250 um apart are split, and a buffer SRAM far from an
+  ungated net is hung on the nearest-arriving one
+  (`runs/seg_top/spares13_01.rst`, trials `seg_top-spares-01t` to `08t`).
+
+Open:
+
+- Flat hold at SS misses by 2.6 ps on four outputs of fabric 1's second
+  stage, which carry the 10-ps output margin. One layout had it (trial
+  08t, repeated by run 10), and no attempt to mend it was made.
+- Flat setup at SS is +14.6 ps, 0.4 ps short of the +15 ps aim, on RX
+  inputs into the partitions. The partition was rebuilt with spares and a
+  layout without the top's spares read +12.1 ps too (trial 05t); the cause
+  in the partition was not traced.
+- The top's IR drop is 1.97%, within 2.0%, and higher than release 1.2's
+  1.78% with the same grid; not traced.
+- The spare report counts Manhattan distance with an L-shaped route
+  round the macros, not a routed path on M2 to M4, and the next release's
+  metal-only ECO is the test of the bounds.
+- Release 1.1's open items stand where this release does not change them:
+  the RX delay lines, the SRAM estimates and the single RC corner.
 
 ## Release 1.2
 
