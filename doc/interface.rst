@@ -698,7 +698,7 @@ at 0x800. The offsets below are within the block.
      - ``FILL_LEVEL``
      - RO
      - 0
-     - bits 4:0, committed cells not yet fully read or discarded (0 to 30)
+     - bits 4:0, committed cells whose slots are not yet freed (0 to 30)
    * - 0x30
      - ``LAST_RESIDENCE``
      - RO

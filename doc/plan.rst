@@ -290,8 +290,10 @@ both apply, and the start is decided on the count before the pulse.
 The egress credits belong to the port, one for each of its 30 buffer slots.
 When the link comes up, the port pulses ``fab_egress_credit`` on 30
 consecutive cycles, and then once each time a slot is freed (a cell fully
-read, discarded, or abandoned as malformed). Credits that fall due in the
-same cycle are sent on successive cycles, and none is lost.
+read, discarded, or abandoned as malformed). Slots are freed in ring order
+(see *Release*), so the credit of a discarded cell can come later than its
+discard. Credits that fall due in the same cycle are sent on successive
+cycles, and none is lost.
 
 The link is up when the registered ``fab_port_ready`` and
 ``fab_fabric_ready`` are both high. ``fab_port_ready`` is high when the core
@@ -491,8 +493,8 @@ the header arrives and ``LATE_LIMIT`` as it stands at the evaluation:
      - Outcome
    * - ``lateness > LATE_LIMIT``
      - The cell is discarded whole with no payload read.
-       ``CELLS_DISCARDED`` is incremented, the slot is freed and a credit
-       returned.
+       ``CELLS_DISCARDED`` is incremented, and the slot is freed with its
+       credit once every released cell ahead of it has been read.
    * - ``0 < lateness <= LATE_LIMIT``
      - ``CELLS_LATE`` is incremented and the cell is released at once.
    * - ``lateness <= 0``
@@ -506,8 +508,12 @@ four cycles after it, while the release time takes up the new step.
 
 Released payload words are read in order into the prefetch queue. A cell's
 slot is freed when the read of its last payload word has been issued.
-``FILL_LEVEL`` is the number of committed cells not yet fully read or
-discarded (0 to 30).
+Slots are freed in ring order, so the slot of a discarded cell stays held
+until the cells released ahead of it (the one being read and the one
+waiting behind it) have been read. The writer therefore never reaches a
+slot whose cell still has reads to issue, even while E0 admits nothing.
+``FILL_LEVEL`` is the number of committed cells whose slots are not yet
+freed (0 to 30).
 
 The late limit bounds how late cells leave after a stall, such as a stopped
 TX clock. Cells found later than ``LATE_LIMIT`` are discarded, the first one
@@ -796,8 +802,8 @@ reset pointer has crossed to the other side.
        a cell that was passing E0 goes on with its next word afterwards.
        Cells keep arriving and wait. When the TX side leaves reset, release
        resumes with the head cell, and every cell found later than
-       ``LATE_LIMIT`` at its evaluation is discarded with its credit
-       returned. The port then returns to its target delay as *Release*
+       ``LATE_LIMIT`` at its evaluation is discarded, its credit returned
+       once its slot is freed. The port then returns to its target delay as *Release*
        describes. Ingress is unaffected.
    * - Fabric side of port N (``fab_fabric_ready`` falls)
      - The link goes down as in *Credits and link*. If ``fab_port_ready``

@@ -15,8 +15,7 @@ module buffer_writer (
   output logic         write_busy_next,
   output logic         write_bank_next,
 
-  input  logic         cell_read,
-  input  logic         cell_discarded,
+  input  logic [4:0]   slots_freed,
   output logic [4:0]   fill_level,
   output logic         cell_committed,
   output logic         cell_abandoned,
@@ -50,7 +49,6 @@ module buffer_writer (
   logic         write_next;
   logic [8:0]   write_addr_next;
   logic         write_clk;
-  logic [1:0]   freed;
 
   // Register the channel, data only with a word
   clock_gate u_input_gate (
@@ -144,14 +142,12 @@ module buffer_writer (
     end
   end
 
-  // Count committed cells until they are read out or discarded
-  assign freed = 2'(cell_read) + 2'(cell_discarded);
-
+  // Count committed cells until their slots are freed
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_level <= 5'd0;
     end else begin
-      fill_level <= fill_level + 5'(completing) - 5'(freed);
+      fill_level <= fill_level + 5'(completing) - slots_freed;
     end
   end
 

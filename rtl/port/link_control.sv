@@ -12,8 +12,7 @@ module link_control (
 
   input  logic       time_valid,
   input  logic       buffer_empty,
-  input  logic       cell_read,
-  input  logic       cell_discarded,
+  input  logic [4:0] slots_freed,
   input  logic       cell_abandoned
 );
 
@@ -26,7 +25,7 @@ module link_control (
   logic [4:0] granted;
   logic       granting;
   logic [4:0] returns;
-  logic [1:0] returns_due;
+  logic [5:0] returns_due;
   logic       send_return;
   logic       send;
 
@@ -61,7 +60,7 @@ module link_control (
   assign granting = link_up & (granted != SLOTS);
   assign send_return = link_up & ~granting & (returns != 5'd0);
   assign send = granting | send_return;
-  assign returns_due = 2'(cell_read) + 2'(cell_discarded) + 2'(cell_abandoned);
+  assign returns_due = 6'(slots_freed) + 6'(cell_abandoned);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin
@@ -69,7 +68,7 @@ module link_control (
       returns <= 5'd0;
     end else begin
       granted <= granted + 5'(granting);
-      returns <= returns + 5'(returns_due) - 5'(send_return);
+      returns <= 5'(6'(returns) + returns_due - 6'(send_return));
     end
   end
 

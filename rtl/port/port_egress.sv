@@ -67,8 +67,8 @@ module port_egress (
   localparam int ENTRY_BITS = 258;
 
   // Link and credits
-  logic cell_read;
-  logic cell_abandoned;
+  logic [4:0] slots_freed;
+  logic       cell_abandoned;
 
   link_control u_link_control (
     .clk               (core_clk),
@@ -80,8 +80,7 @@ module port_egress (
     .link_up           (link_up),
     .time_valid        (time_valid),
     .buffer_empty      (fill_level == 5'd0),
-    .cell_read         (cell_read),
-    .cell_discarded    (cnt_cells_discarded),
+    .slots_freed       (slots_freed),
     .cell_abandoned    (cell_abandoned)
   );
 
@@ -100,8 +99,7 @@ module port_egress (
     .buf_wr_data     (buf_wr_data),
     .write_busy_next (write_busy_next),
     .write_bank_next (write_bank_next),
-    .cell_read       (cell_read),
-    .cell_discarded  (cnt_cells_discarded),
+    .slots_freed     (slots_freed),
     .fill_level      (fill_level),
     .cell_committed  (cnt_cells_received),
     .cell_abandoned  (cell_abandoned),
@@ -164,7 +162,8 @@ module port_egress (
     .release_cell    (release_cell),
     .release_addr    (release_addr),
     .release_room    (release_room),
-    .cell_read       (cell_read),
+    .cell_discarded  (cnt_cells_discarded),
+    .slots_freed     (slots_freed),
     .buf_rd_en       (buf_rd_en),
     .buf_rd_addr     (buf_rd_addr),
     .queue_write     (queue_write),

@@ -15,7 +15,8 @@ module read_scheduler (
   input  logic       release_cell,
   input  logic [8:0] release_addr,
   output logic       release_room,
-  output logic       cell_read,
+  input  logic       cell_discarded,
+  output logic [4:0] slots_freed,
 
   output logic       buf_rd_en,
   output logic [8:0] buf_rd_addr,
@@ -38,6 +39,13 @@ module read_scheduler (
   logic       skipped;
   logic [2:0] tail;
   logic [3:0] outstanding;
+  logic [4:0] behind_busy;
+  logic [4:0] behind_pending;
+  logic       discard_free;
+  logic       discard_busy;
+  logic       discard_pending;
+  logic [4:0] busy_group;
+  logic [4:0] pending_group;
 
   logic       header_blocked;
   logic       next_blocked;
@@ -140,11 +148,36 @@ module read_scheduler (
     end
   end
 
+  // Free slots in ring order only. A discarded cell is younger than every released
+  // cell, and its slot stays held until the cells ahead of it have been read, so
+  // the writer never reaches a slot whose cell still has reads to issue.
+  assign discard_pending = cell_discarded & pending;
+  assign discard_busy = cell_discarded & ~pending & payload_busy;
+  assign discard_free = cell_discarded & ~pending & ~payload_busy;
+  assign busy_group = behind_busy + 5'(discard_busy);
+  assign pending_group = behind_pending + 5'(discard_pending);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cell_read <= 1'b0;
+      behind_busy <= 5'd0;
+      behind_pending <= 5'd0;
+      slots_freed <= 5'd0;
     end else begin
-      cell_read <= finishing;
+      if (start_cell) begin
+        behind_busy <= pending ? pending_group : 5'd0;
+      end else if (finishing) begin
+        behind_busy <= 5'd0;
+      end else begin
+        behind_busy <= busy_group;
+      end
+
+      if (start_cell || release_cell) begin
+        behind_pending <= 5'd0;
+      end else begin
+        behind_pending <= pending_group;
+      end
+
+      slots_freed <= 5'(discard_free) + (finishing ? busy_group + 5'd1 : 5'd0);
     end
   end
 
@@ -169,6 +202,9 @@ module read_scheduler (
   assign header_return = issue_header[3];
   assign queue_write = issue_payload[3];
   assign queue_place = issue_place[3];
+
+  discard_order: assert property (@(posedge clk) disable iff (!rst_n) !(cell_discarded && release_cell))
+    else $error("read_scheduler: discard and release in one cycle");
 
   queue_bound: assert property (@(posedge clk) disable iff (!rst_n) outstanding <= PLACES)
     else $error("read_scheduler: %0d queue places taken", outstanding);
