@@ -6,13 +6,6 @@ set source_db $::env(ECO_SOURCE)/6_final.odb
 read_db $source_db
 set block [ord::get_db_block]
 
-# Read the constraints as after the tree
-set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-
 # Take sign-off's parasitics where they were extracted from this database,
 # else extract the routed wires here
 proc read_parasitics {} {
@@ -35,6 +28,16 @@ proc read_parasitics {} {
   }
 }
 read_parasitics
+
+# Read the constraints as after the tree, once the parasitics are in
+# The port budgets count from the register that at_mean_arrival finds
+# nearest the core clock's mean when the constraints are read, which must
+# be the register that sign-off finds on the same parasitics.
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
