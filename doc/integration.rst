@@ -437,7 +437,7 @@ At power-up:
    ``rxN_rst_n`` and every ``txN_rst_n`` low.
 2. Release ``core_rst_n``. The AHB-Lite slave takes accesses once the
    release has passed its synchroniser, and the histograms clear themselves
-   in the next 256 cycles.
+   in 256 cycles from the second cycle after it.
 3. Program the port registers, if their reset values do not suit.
 4. Load the time with its epoch from the synchronisation unit. Each port's
    ``fabN_port_ready`` rises once the load has reached it.

@@ -372,7 +372,8 @@ budgets*.
 ``buf_wr_addr``, ``buf_wr_data`` and ``reg_rdata`` come from gated flops
 without reset, so they are unknown until the first write request or the
 first answer. ``hist_addr`` is unknown until the histogram's first access,
-the clear that starts in the first cycle after the core reset. The enables
+the clear whose first write reaches the pins in the second cycle after the
+core reset. The enables
 that qualify them (``buf_wr_en``, ``reg_ack``, ``hist_ce``) are reset.
 
 The buffer address splits into bank (bit 0) and bank address (bits 8:1).
@@ -898,7 +899,9 @@ after the reset.
      - An AHB-Lite transfer is taken. A time load is taken and makes the
        time valid. ``fab_port_ready`` stays low until that load has reached
        the partition, and fabric words and credits are ignored until the
-       link is up. The histogram clear runs for 256 cycles.
+       link is up. The histogram clear's first write (bin 0) reaches
+       the pins in the second cycle after the reset, and its last (bin 255)
+       255 cycles later.
    * - RX reset of port N
      - A word with ``rxN_valid`` high in this cycle is the first one taken.
        A word sampled on the edge that ends the reset is ignored. The word
