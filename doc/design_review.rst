@@ -284,12 +284,12 @@ specification states each of them. They have not had a review of their own.
        latency.
    * - The TX FIFO wait is steady only while the TX clock keeps up with
        the source.
-     - The correction error bound of about 5.4 ns holds only then.
+     - The correction error bound of about 7.9 ns holds only then.
      - Every bench run, which holds the spread of each port's correction
-       error to 5.6 ns (the bound plus 0.2 ns for line capture and
-       launch). The port with the 3% slow TX clock in the ``tx_clock``
-       runs is left out, and the ``tod`` run, whose time runs 1/64 fast,
-       allows 3 ns more.
+       error to 5.6 ns, a bench limit below the bound plus 0.2 ns for
+       line capture and launch. The port with the 3% slow TX clock in the
+       ``tx_clock`` runs is left out, and the ``tod`` run, whose time runs
+       1/64 fast, allows 3 ns more.
    * - The top's first placements (runs ``seg_top-place-01`` to
        ``seg_top-place-05``) missed setup on two structural paths, a
        serious fault because repair alone cannot close them. In run 05

@@ -730,9 +730,10 @@ Remaining error
      - one RX cycle (first or second word of its entry) plus two core
        cycles (synchroniser phase and the core-edge stamp)
    * - TX FIFO wait of the corrected word
-     - varies by up to 2.2 ns while the fill is steady
-     - varying with the pointer synchronisers' phase by one core cycle
-       plus one TX cycle
+     - varies by up to 4.7 ns while the fill is steady
+     - one core cycle for the partner word of an entry, one TX cycle of
+       synchroniser phase, and up to two TX cycles behind an entry whose
+       two places are being sent
    * - Time held after a load
      - up to 1 ns
      - a stamp taken in the step cycle sees the local time held for one
@@ -748,7 +749,7 @@ Remaining error
        100 ps of the forwarded clock
 
 While the TX FIFO fill is steady, the variable part is bounded by the first
-two rows, about 5.4 ns per message. The fill is steady when the TX clock
+two rows, about 7.9 ns per message. The fill is steady when the TX clock
 runs at least at the source rate, because the FIFO then stays close to
 empty. A slower TX clock fills the FIFO to its reservation limit, and while
 the fill moves between empty and full, as it does around discards, the wait
