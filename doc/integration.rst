@@ -252,9 +252,9 @@ counts in ``CELLS_LATE``. Only a TX clock faster than the source brings the
 port back to its target delay.
 
 A TX clock slower than its stream fills the buffer. With the 500 ns of
-fabric variation that the target delay absorbs, about 2.4 cell times of
+fabric variation that the target delay absorbs, about 2.0 cell times of
 headroom remain. A mismatch of 40 ppm (source 20 ppm fast, TX 20 ppm slow)
-brings 2,047 extra cells a second and uses that headroom in about 1.2 ms.
+brings 2,047 extra cells a second and uses that headroom in about 1.0 ms.
 From then on cells are released late, and those later than ``LATE_LIMIT``
 are discarded and counted in ``CELLS_DISCARDED``. Counting continues, but
 the stream is damaged, so a slow TX clock is an integration fault.
@@ -414,9 +414,9 @@ old credit or word lands on the new link.
 
 Set ``TARGET_DELAY`` from the fabric's delay, measured from a cell's
 ingress stamp to its commit in the egress buffer. It must lie between the
-largest delay and the smallest delay plus 547 ns. The reset value of 1,000
-ns suits a fabric whose smallest delay lies between 453 and 500 ns with the
-full 500 ns of variation.
+largest delay plus 7 ns and the smallest delay plus 547 ns. The reset value
+of 1,000 ns suits a fabric whose smallest delay lies between 453 and 493 ns
+with the full 500 ns of variation.
 
 
 Resets

@@ -539,13 +539,17 @@ to its commit in the egress buffer. A cell occupies its slot for
 ``TARGET_DELAY - f`` plus about one cell time for writing and one for
 reading. A cell time at full rate is 16 x 1.2214 ns = 19.54 ns. So:
 
-* no cell is late if ``TARGET_DELAY >= f_max``,
+* no cell is late if ``TARGET_DELAY >= f_max + 7 ns``,
 * the 30 slots suffice if ``TARGET_DELAY - f_min <= 28 x 19.54 ns = 547 ns``.
 
-You therefore choose ``TARGET_DELAY`` between ``f_min + 500 ns`` and
-``f_min + 547 ns`` when the variation is the full 500 ns, which leaves 47 ns
-(2.4 cell times) of headroom. The reset value of 1,000 ns suits a fabric
-whose ``f_min`` lies between 453 ns and 500 ns.
+The 7 ns are needed because the head cell is evaluated about 11 cycles
+after its commit (the header read, 3 cycles of read latency and the six
+cycles to the evaluation), on the local time of three cycles earlier. A cell
+committed less than 7 ns before its release time is late even in an empty
+buffer. You therefore choose ``TARGET_DELAY`` between ``f_min + 507 ns`` and
+``f_min + 547 ns`` when the variation is the full 500 ns, which leaves 40 ns
+(2.0 cell times) of headroom. The reset value of 1,000 ns suits a fabric
+whose ``f_min`` lies between 453 ns and 493 ns.
 
 
 Egress pipeline
