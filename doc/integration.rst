@@ -260,15 +260,15 @@ are discarded and counted in ``CELLS_DISCARDED``. Counting continues, but
 the stream is damaged, so a slow TX clock is an integration fault.
 
 A TX clock that stops holds the cell being sent, and the cells behind it
-wait. When it runs again the late ones are discarded, and the lateness
-that remains (up to ``LATE_LIMIT``) drains only as fast as the TX clock
-outruns the source, and never faster than the admission limit allows. At
-the reset ``TX_RATE`` that is 200 ppm, or about 0.5 ms for 100 ns of
-lateness, and every cell released late meanwhile counts in ``CELLS_LATE``.
-The cells already released when the clock stopped, and a head cell
-already found on time, are not discarded. They leave with the whole stop
-added to their residence, uncounted in ``CELLS_LATE``, and a TX reset does
-the same.
+wait. It must not be stopped while ``core_rst_n`` is low (see *Resets*).
+When it runs again the late ones are discarded, and the lateness that
+remains (up to ``LATE_LIMIT``) drains only as fast as the TX clock outruns
+the source, and never faster than the admission limit allows. At the reset
+``TX_RATE`` that is 200 ppm, or about 0.5 ms for 100 ns of lateness, and
+every cell released late meanwhile counts in ``CELLS_LATE``. The cells
+already released when the clock stopped, and a head cell already found on
+time, are not discarded. They leave with the whole stop added to their
+residence, uncounted in ``CELLS_LATE``, and a TX reset does the same.
 
 The correction of PTP messages stays within its stated error only while the
 TX FIFO fill is steady, which needs a TX clock at least at the source rate.
@@ -423,11 +423,14 @@ Resets
 ======
 
 Every reset is active low, asserted asynchronously and released through a
-two-flop synchroniser in its own domain. A domain leaves reset on the
-second rising edge of its clock after the pin rises, or on the third when
-the first flop goes metastable. Registers reset synchronously, so a
-domain's clock and ``core_clk`` must both run while its reset is low, for
-at least four cycles of the slower of the two. The crossing FIFOs' pointer
+two-flop synchroniser in its own domain. A domain leaves reset on the second
+rising edge of its clock after the pin rises, or on the third when the first
+flop goes metastable. Registers reset synchronously, so a domain's clock and
+``core_clk`` must both run while its reset is low, for at least four cycles
+of the slower of the two. While ``core_rst_n`` is low, every line clock must
+run as well, for at least four cycles of the slowest of ``core_clk`` and the
+line clocks, because the line side of each crossing FIFO takes the core
+reset only on edges of its own clock. The crossing FIFOs' pointer
 synchronisers have no reset and need about three cycles of each clock to
 carry the reset pointers across, and the fourth is margin.
 
@@ -435,9 +438,10 @@ At power-up:
 
 1. Start ``core_clk`` and every line clock, and hold ``core_rst_n``, every
    ``rxN_rst_n`` and every ``txN_rst_n`` low.
-2. Release ``core_rst_n``. The AHB-Lite slave takes accesses once the
-   release has passed its synchroniser, and the histograms clear themselves
-   in 256 cycles from the second cycle after it.
+2. Release ``core_rst_n`` once every clock has run for four cycles of the
+   slowest. The AHB-Lite slave takes accesses once the release has passed
+   its synchroniser, and the histograms clear themselves in 256 cycles from
+   the second cycle after it.
 3. Program the port registers, if their reset values do not suit.
 4. Load the time with its epoch from the synchronisation unit. Each port's
    ``fabN_port_ready`` rises once the load has reached it.

@@ -919,7 +919,10 @@ after the reset.
        An ingress credit is counted from the cycle the link is up.
 
 Hold each reset pin low for at least four cycles of the slower of its own
-clock and ``core_clk``, with both clocks running. The registers reset
-synchronously, and the crossing FIFOs' pointer synchronisers have no reset,
-so each side's reset pointer must reach the other side before the reset
-ends. That takes at least about three cycles of each clock.
+clock and ``core_clk``, with both clocks running. Hold ``core_rst_n`` low
+with every line clock running too, for at least four cycles of the slowest
+of ``core_clk`` and the line clocks, because the line side of each crossing
+FIFO takes the core reset only on edges of its own clock. The registers
+reset synchronously, and the crossing FIFOs' pointer synchronisers have no
+reset, so each side's reset pointer must reach the other side before the
+reset ends. That takes at least about three cycles of each clock.
