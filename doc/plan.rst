@@ -499,7 +499,10 @@ the header arrives and ``LATE_LIMIT`` as it stands at the evaluation:
      - ``CELLS_LATE`` is incremented and the cell is released at once.
    * - ``lateness <= 0``
      - The cell is released exactly 3 cycles after the first cycle in which
-       the local time reaches its release time.
+       the local time reaches its release time. For a cell that waits for
+       nothing else, its first payload read shows on ``buf_rd_en`` two
+       cycles after the release, five after the local time reaches the
+       release time.
 
 A cell is released only once every payload read of the previous cell has
 been issued, and a release that falls due earlier waits for that. Decisions
