@@ -454,7 +454,10 @@ Read scheduler
 
 The reader follows the head cell's words in order. In each cycle it may
 issue the oldest unissued word of a two-word window, ``next`` and
-``next + 1``, whose bank the writer does not use in that cycle. ``next`` is
+``next + 1``, whose bank the writer does not use in that cycle. The writer
+counts as using a bank for every registered channel word with valid = 1,
+also one that it ignores (no cell open, link down, or no free slot).
+``next`` is
 the oldest unissued word of the head cell's sequence. A header read takes
 the cycle before any payload read. Returned words are put back in order in
 the prefetch queue, which has 8 places, and a payload word is issued only
