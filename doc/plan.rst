@@ -816,7 +816,9 @@ reset pointer has crossed to the other side.
        ``tx_data`` and ``tx_parity`` are low while ``tx_clk_fwd`` keeps
        running. E0 admits nothing while the TX side is in reset. Words
        inside the egress pipeline and the TX FIFO at the reset are lost, and
-       a cell that was passing E0 goes on with its next word afterwards.
+       a cell that was passing E0 goes on with its next word afterwards. A
+       cell whose payload word 0 was stamped at E0 and then lost may not
+       update ``LAST_RESIDENCE``, the filter and the histogram.
        Cells keep arriving and wait. When the TX side leaves reset, release
        resumes with the head cell, and every cell found later than
        ``LATE_LIMIT`` at its evaluation is discarded, its credit returned
