@@ -277,7 +277,8 @@ Both directions use the same 132-bit word.
      - parity, even over bits 127:0
 
 An idle cycle has valid = 0 and drives the other bits to 0. The receiver
-ignores them.
+ignores them. During a core reset only valid is defined, because the top's
+fabric pipeline clocks its data bits through the reset.
 
 Credits and link
 ----------------
