@@ -1318,14 +1318,19 @@ tree, so that data minus clock at each port's capture flops spreads by at
 most 120 ps.
 
 A clock gate whose registers lie in two groups more than 250 um apart is
-split before the tree is built, and the far group gets a copy of the gate
-on the same enable, placed at its centre. Bank interfaces clock registers
-both beside their partition and in their tile, up to 300 um apart, and a
-single gate between them at the corner cut left a gated net that routing
-led round the crowded corner. A buffer SRAM whose pin has no ungated net of
-the register tree within 80 um hangs on the net within 200 um whose
-arrival comes nearest the registers' mean. ``runs/seg_top/spares13_01.rst``
-gives the trials.
+split before the tree is built, and the far group gets a copy of the gate on
+the same enable, placed at its centre. Bank interfaces clock registers both
+beside their partition and in their tile, up to 300 um apart, and a single
+gate between them at the corner cut left a gated net that routing led round
+the crowded corner. A buffer SRAM whose pin has no ungated net of the
+register tree within 80 um hangs on the net within 200 um whose arrival
+comes nearest the registers' mean. An SRAM still more than 12 ps late is
+moved to the net within 200 um whose arrival, corrected by the lateness
+seen, comes nearest the mean, where that gains at least 5 ps, and an early
+one is padded. The nets of the trees' upper levels are routed on M4 to M7,
+since M6 and M7 alone are crowded at the corner cut.
+``runs/seg_top/spares13_01.rst`` and ``runs/seg_top/slots14_01.rst`` give
+the trials.
 
 
 Timing budgets

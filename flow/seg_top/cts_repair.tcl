@@ -119,8 +119,12 @@ foreach pin $::bank_clock_pins {
 
 # Feed a late SRAM's buffer from an earlier net
 # The first choice guesses the buffer's own delay and wire. Where the SRAM
-# is still late, that guess is corrected by what was seen, and the net
-# that then comes nearest is taken.
+# is still late, the guess is corrected by what was seen, and the net
+# within 200 um that then comes nearest the mean is taken, if it gains at
+# least 5 ps. The early SRAMs are padded below. Taking the net that merely
+# came nearest the seen lateness moved two SRAMs to a net 102 um away for
+# a gain of 0.1 ps, and clocked them 80 ps after the registers' mean
+# (trial seg_top-slots-01t).
 proc sram_arrival {pin} {
   return [get_property [get_pins [[$pin getInst] getName]/clk] arrival_max_rise]
 }
@@ -134,21 +138,21 @@ foreach pin $::bank_clock_pins buffer $::sram_buffers {
   lassign [$buffer getLocation] x y
   set x [microns $x]
   set y [microns $y]
-  set best $source
-  set best_miss $late
   foreach candidate $candidates {
     lassign $candidate net_x net_y arrival net
     if {$net eq $source} {
-      set source_arrival $arrival
+      set offset [expr {$late - $arrival - 0.15 * (abs($net_x - $x) + abs($net_y - $y))}]
     }
   }
+  set best $source
+  set best_miss [expr {$late - 5.0}]
   foreach candidate $candidates {
     lassign $candidate net_x net_y arrival net
     set reach [expr {abs($net_x - $x) + abs($net_y - $y)}]
-    if {$reach > 120.0} {
+    if {$reach > 200.0} {
       continue
     }
-    set miss [expr {abs($arrival - $source_arrival + $late)}]
+    set miss [expr {abs($offset + $arrival + 0.15 * $reach)}]
     if {$miss < $best_miss} {
       set best $net
       set best_miss $miss
@@ -372,7 +376,10 @@ detailed_placement
 # Routed on M3, the partitions' trunk reached ports 4 to 7 about 35 ps
 # later than ports 0 to 3 once extracted, while it was balanced on
 # estimates. Every clock net that drives only tree cells or partition
-# clock pins is therefore routed on M5 to M7.
+# clock pins is therefore routed on M4 to M7. Held to M5 to M7, the first
+# net of bank interface 1's write gate, which the tree builder puts at the
+# centre of its registers in the corner cut, ran 367 um there for 57 um and
+# clocked 134 registers 160 ps late (trial seg_top-slots-02t).
 set upper_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -396,7 +403,7 @@ foreach net [$block getNets] {
 }
 set ::upper_clock_nets $upper_nets
 source $::env(CLOCK_LAYERS_TCL)
-puts "cts_repair: [llength $upper_nets] clock nets of the trees' upper levels routed on M5 to M7"
+puts "cts_repair: [llength $upper_nets] clock nets of the trees' upper levels routed on M4 to M7"
 
 # Delay the RX inputs for the shift mode's hold
 # In the shift mode the RX inputs may change at their clock's edge at the
