@@ -95,3 +95,9 @@ seg_top-spares-07t,seg_top,two clock gates split (skew across the hierarchy 108.
 seg_top-spares-08t,seg_top,SRAM clock hook within 200 um (skew 86.0 ps; flat hold SS -2.6 ps),0.015,0.000,0.005,0,0,-,runs/seg_top/spares13_01.rst
 seg_port-signoff-10,seg_port,release 1.3 sign-off (clean checkout of 053d2d9 beside the locked files; SIGNOFF PASS; 525 spares),0.025,0.000,0.007,0,0,5822,runs/seg_top/signoff_10.rst
 seg_top-signoff-10,seg_top,release 1.3 sign-off (clean checkout of 053d2d9; SIGNOFF PASS; 690 spares; own checks 30 passed 1 failed),0.015,0.000,0.005,0,0,6697,runs/seg_top/signoff_10.rst
+seg_top-slots-01t,seg_top,ring-order slots on release 1.3's flow (skew 117.2 ps; bank 1 SRAMs at 547.8 ps),0.012,0.000,0.009,0,0,-,runs/seg_top/slots14_01.rst
+seg_top-slots-02t,seg_top,late SRAM correction within 200 um (write gate detour; insertion 631.0 ps),0.012,0.000,0.010,0,0,-,runs/seg_top/slots14_01.rst
+seg_top-slots-03t,seg_top,gate moved to its large group (no change from 02t; not kept),0.012,0.000,0.010,0,0,-,runs/seg_top/slots14_01.rst
+seg_top-slots-04t,seg_top,upper clock nets on M4 to M7 (skew 89.3 ps; flat hold SS -3.2 ps),0.011,0.000,0.010,0,0,-,runs/seg_top/slots14_01.rst
+seg_top-slots-05t,seg_top,late SRAM correction within 120 um (skew 108.2 ps; not kept),0.014,0.000,0.006,0,0,-,runs/seg_top/slots14_01.rst
+seg_top-slots-06t,seg_top,core output hold margin 15 ps (flat hold SS -2.0 / FF -8.5 ps; not kept),0.011,0.000,0.010,0,0,-,runs/seg_top/slots14_01.rst
