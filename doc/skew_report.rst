@@ -5,7 +5,7 @@
 Colemanite-SEG skew report
 ==========================
 
-This report comes from run ``seg_top-signoff-10``, on commit ``053d2d9``. It
+This report comes from run ``seg_top-signoff-11``, on commit ``a64ee72``. It
 was written by ``scripts/hier_report.py`` (``make check-hierarchy``), which
 times the routed ``seg_top`` flat with its eight ``seg_port`` instances at SS
 and FF.
@@ -48,14 +48,14 @@ Port  RX      RX      TX edge   TX edge  TX edge   TX edge  RX clock   RX clock 
       spread  spread  earliest  latest   earliest  latest   insertion  insertion  insertion  insertion
       SS      FF      SS        SS       FF        FF       SS         FF         SS         FF
 ====  ======  ======  ========  =======  ========  =======  =========  =========  =========  =========  =======
-0     14.3    9.4     -49.7     -39.5    -20.5     -14.9    162.1      97.0       102.9      62.3       pass
-1     14.7    10.0    -46.5     -3.7     -19.6     -3.0     162.1      97.0       102.8      62.3       pass
-2     16.8    10.9    -49.7     -38.5    -20.5     -14.4    162.3      97.0       102.8      62.3       pass
-3     16.0    10.1    -49.7     -39.0    -20.5     -14.7    162.1      96.9       102.8      62.3       pass
-4     14.4    9.7     -49.0     -39.0    -20.1     -14.7    162.2      97.0       102.9      62.4       pass
-5     15.2    9.7     -46.1     -4.2     -19.6     -3.1     162.1      97.0       102.8      62.3       pass
-6     14.4    9.3     -49.5     -39.0    -20.4     -14.7    162.1      96.9       102.8      62.3       pass
-7     14.3    9.5     -49.4     -39.7    -20.3     -15.1    162.0      96.9       102.8      62.3       pass
+0     16.6    10.2    -42.0     5.8      -18.1     0.7      162.2      96.7       102.3      61.7       pass
+1     15.4    11.0    -42.3     5.3      -18.1     0.3      162.3      96.8       102.4      61.7       pass
+2     18.8    10.5    -42.3     4.9      -18.2     0.1      162.3      96.7       102.4      61.7       pass
+3     15.7    9.5     -42.2     5.2      -18.1     0.5      162.4      96.8       102.4      61.7       pass
+4     16.5    10.8    -42.3     4.8      -18.1     0.0      162.3      96.7       102.5      61.8       pass
+5     18.1    10.2    -42.3     5.3      -18.1     0.4      162.3      96.7       102.3      61.7       pass
+6     15.7    10.1    -42.7     5.1      -18.0     0.3      162.3      96.8       102.5      61.7       pass
+7     17.6    10.5    -42.3     5.3      -18.0     0.2      162.2      96.7       102.3      61.7       pass
 ====  ======  ======  ========  =======  ========  =======  =========  =========  =========  =========  =======
 
 Core clock
@@ -69,8 +69,8 @@ register and SRAM clock pin of the top and of the partitions.
 Corner  Earliest  Insertion      Skew across    Skew within  Verdict
         sink      (latest sink)  the hierarchy  a partition
 ======  ========  =============  =============  ===========  =======
-SS      422.5     508.5          86.0           20.0         pass
-FF      278.8     351.7          72.9           16.4         pass
+SS      429.6     518.9          89.3           18.4         pass
+FF      284.7     356.7          72.0           16.1         pass
 ======  ========  =============  =============  ===========  =======
 
 The arrivals by group of sinks:
@@ -79,14 +79,14 @@ The arrivals by group of sinks:
 Sinks            Earliest  Latest  Earliest  Latest
                  SS        SS      FF        FF
 ===============  ========  ======  ========  ======
-top registers    438.9     508.5   290.5     351.7
-SRAM clock pins  422.5     504.7   278.8     344.2
-``u_port0``      467.1     487.1   304.7     321.0
-``u_port1``      457.5     477.4   296.5     312.9
-``u_port2``      459.3     479.3   297.6     313.9
-``u_port3``      460.8     480.7   299.6     316.0
-``u_port4``      473.7     493.7   311.0     327.4
-``u_port5``      466.4     486.4   305.2     321.5
-``u_port6``      475.3     495.3   312.5     328.9
-``u_port7``      480.5     500.5   318.0     334.3
+top registers    462.5     513.7   309.0     356.7
+SRAM clock pins  429.6     505.6   284.7     352.3
+``u_port0``      477.2     495.5   312.8     328.8
+``u_port1``      468.5     486.9   305.7     321.7
+``u_port2``      470.2     488.6   306.7     322.7
+``u_port3``      471.3     489.7   308.3     324.3
+``u_port4``      495.3     513.7   329.2     345.2
+``u_port5``      485.0     503.3   320.2     336.3
+``u_port6``      494.2     512.5   327.8     343.8
+``u_port7``      500.6     518.9   334.4     350.4
 ===============  ========  ======  ========  ======

@@ -101,3 +101,5 @@ seg_top-slots-03t,seg_top,gate moved to its large group (no change from 02t; not
 seg_top-slots-04t,seg_top,upper clock nets on M4 to M7 (skew 89.3 ps; flat hold SS -3.2 ps),0.011,0.000,0.010,0,0,-,runs/seg_top/slots14_01.rst
 seg_top-slots-05t,seg_top,late SRAM correction within 120 um (skew 108.2 ps; not kept),0.014,0.000,0.006,0,0,-,runs/seg_top/slots14_01.rst
 seg_top-slots-06t,seg_top,core output hold margin 15 ps (flat hold SS -2.0 / FF -8.5 ps; not kept),0.011,0.000,0.010,0,0,-,runs/seg_top/slots14_01.rst
+seg_port-signoff-11,seg_port,release 1.4 sign-off (clean checkout of a64ee72 beside the locked files; SIGNOFF PASS; 540 spares),0.044,0.000,0.006,0,0,5866,runs/seg_top/signoff_11.rst
+seg_top-signoff-11,seg_top,release 1.4 sign-off (clean checkout of a64ee72; SIGNOFF PASS; 705 spares; own checks 29 passed 2 failed),0.011,0.000,0.010,0,0,7010,runs/seg_top/signoff_11.rst

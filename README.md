@@ -11,7 +11,7 @@ partitions (`seg_port`, `u_port0` to `u_port7`) and 24 SRAMs.
 
 ![Routed seg_top](doc/images/seg_top_routed.png)
 
-The routed top of release 1.3, run `seg_top-signoff-10`: the partitions in
+The routed top of release 1.4, run `seg_top-signoff-11`: the partitions in
 their column on the west edge, the histogram SRAMs beside them and the 16
 buffer SRAMs in two rows of bank tiles in the lower arm, with the signal
 wires drawn (mostly M7). `make image-route-seg_top` draws it and reduces it
@@ -25,64 +25,71 @@ in blue (`scripts/spare_picture.py` on the routed DEFs of the same run).
 
 ## Status
 
-Release 1.3 is signed off at both levels, with one own check open. It
-rebuilds `seg_port` and `seg_top` from RTL, with the AHB-Lite ERROR
-response of release 1.2 in the RTL and spare cells placed at both levels
-for a later metal-only ECO. The figures come from one `make signoff` run on
-a clean checkout of commit `053d2d9`, placed beside the locked files so
+Release 1.4 gives SIGNOFF PASS at both levels, and is not signed off as a
+design, because the project's hierarchy report misses flat hold at SS. It
+frees buffer slots in ring order, so that a discarded cell's slot can no
+longer be overwritten while an older cell still has reads to issue, and it
+reads the partition's ECO constraints after the parasitics. Both levels
+were laid out again from RTL. The figures come from one `make signoff` run
+on a clean checkout of commit `a64ee72`, placed beside the locked files so
 that `lock` was judged in the run, with `build/` linked to an empty folder
-(5,504 s, runs `seg_port-signoff-10` and `seg_top-signoff-10`, record
-`runs/seg_top/signoff_10.rst`). Later commits change documents, run
-records, the recorded figures, pictures and the spare picture script only.
+(5,263 s, runs `seg_port-signoff-11` and `seg_top-signoff-11`, record
+`runs/seg_top/signoff_11.rst`). Later commits change the bench, the
+hierarchy check's failing case, documents, run records, the recorded
+figures and pictures. The bench's function checks were run again on the
+final bench (see *Release 1.4*).
 
-- **seg_port** is signed off: **SIGNOFF PASS** (27 passed).
-- **seg_top** is signed off: **SIGNOFF PASS** (30 passed), with the bench
-  of release 1.2 and its ERROR cases, coverage, mutants and the nine
-  ERROR-response faults. `signoff/pending` holds no row.
-- **Own checks**: 30 passed, 1 failed. The hierarchy report fails on flat
-  hold at SS, -2.6 ps on four outputs of fabric 1's second stage
-  (`fab1_ingress_data[92]` the worst). Every other figure of it passes, and
-  so do the spare reports, scan shift, four-state reset, SLVT share, both
-  floorplans, the views and the hold buffer counts.
-- **Spares**: 525 cells in 35 clusters in the partition (71.44 um2) and
-  690 in 46 clusters in the top (93.90 um2), counted apart from the
-  synthesized cells (the specification, *Spare cells*).
+- **seg_port**: **SIGNOFF PASS** (27 passed).
+- **seg_top**: **SIGNOFF PASS** (30 passed), with the nine ERROR-response
+  faults, coverage and mutants.
+- **Own checks**: 29 passed, 2 failed in the run. The hierarchy report
+  fails on flat hold at SS, -3.2 ps on five outputs of fabric 0's second
+  stage (`fab0_ingress_data[90]` the worst). Its failing case failed too,
+  because it named an input buffer that the rebuilt partition numbers
+  otherwise. Brought up to date (commit `6b3716c`), the case failed as it
+  must on the run's build. Every other own check passed.
+- **Open items** stand in `signoff/pending` with their figures: the flat
+  hold at SS, the top's 13,754 hold buffers against the goal of 12,000,
+  and flat setup at SS of +10.3 ps against the +15 ps aimed at.
+- **Spares**: 540 cells in 36 clusters in the partition (73.48 um2) and 705
+  in 47 clusters in the top (95.94 um2), within their distance bounds.
 - **Hand-off views** of both levels are collected by `make handoff` and
   were read back in the same run.
-- Releases 1.0, 1.1 and 1.2 are rebuilt from their own commits, `4136665`,
-  `f3e6a42` and `67d5efc` (the last with its ECO's rules, declared at
-  `48a6f18`), and are described below.
+- Releases 1.0 to 1.3 are rebuilt from their own commits, `4136665`,
+  `f3e6a42`, `67d5efc` (with its ECO's rules, declared at `48a6f18`) and
+  `053d2d9`, and are described below.
 
 ## Targets against results
 
-All figures are from run `seg_top-signoff-10` (`seg_port-signoff-10` for
-the partition's own sign-off), release 1.2's in brackets.
+All figures are from run `seg_top-signoff-11` (`seg_port-signoff-11` for
+the partition's own sign-off), release 1.3's in brackets.
 
 | Target | Limit | Result | Check |
 |---|---|---|---|
 | Throughput, worst port (`bench_cycles_per_cell`) | 19.6 core cycles per cell | 19.546 | sign-off |
-| Partition setup / hold slack, both modes, SS/TT/FF | >= 0 | +25.3 / +7.3 ps (+47.4 / +6.3) | sign-off |
-| Top setup / hold slack, both modes, SS/TT/FF | >= 0 | +14.8 / +5.0 ps (+24.1 / +5.2) | sign-off |
-| Flat setup over the hierarchy, SS | +15 ps | **+14.6 ps**, open (+23.9) | own report |
-| Flat hold over the hierarchy, SS / FF | >= 0 | **-2.6** / +5.5 ps, open (+16.8 / +2.9) | own report |
-| Core clock insertion, latest register in the hierarchy, SS / FF | 595 ps | 508.5 / 351.7 ps (547.8 / 370.1) | own report |
-| Core clock skew across the hierarchy, SS / FF | 100 ps | 86.0 / 72.9 ps (87.0 / 67.4) | own report |
-| Core clock skew within a partition, SS | 80 ps | 20.0 ps (19.6) | own report |
-| Line clock insertion, RX / TX, SS | 350 ps | 162.3 / 102.9 ps | own report |
-| RX data-minus-clock spread, worst port, SS | 120 ps | 16.8 ps | own report, top pins |
-| TX edge minus forwarded clock fall, all ports, SS | +-100 ps | -49.7 to -3.1 ps | own report, top pins |
-| Partition utilisation | 52 to 56% | 54.3% | `scripts/check_floorplan.py` |
+| Partition setup / hold slack, both modes, SS/TT/FF | >= 0 | +43.7 / +5.6 ps (+25.3 / +7.3) | sign-off |
+| Top setup / hold slack, both modes, SS/TT/FF | >= 0 | +10.5 / +9.6 ps (+14.8 / +5.0) | sign-off |
+| Flat setup over the hierarchy, SS | +15 ps | **+10.3 ps**, open (+14.6) | own report |
+| Flat hold over the hierarchy, SS / FF | >= 0 | **-3.2** / +7.6 ps, open (-2.6 / +5.5) | own report |
+| Core clock insertion, latest register in the hierarchy, SS / FF | 595 ps | 518.9 / 356.7 ps (508.5 / 351.7) | own report |
+| Core clock skew across the hierarchy, SS / FF | 100 ps | 89.3 / 72.0 ps (86.0 / 72.9) | own report |
+| Core clock skew within a partition, SS | 80 ps | 18.4 ps (20.0) | own report |
+| Line clock insertion, RX / TX, SS | 350 ps | 162.4 / 102.5 ps | own report |
+| RX data-minus-clock spread, worst port, SS | 120 ps | 18.8 ps | own report, top pins |
+| TX edge minus forwarded clock fall, all ports, SS | +-100 ps | -42.7 to +5.8 ps | own report, top pins |
+| Partition utilisation | 52 to 56% | 54.7% | `scripts/check_floorplan.py` |
 | Top channels | 12 um | 10.26 um between partitions, at most 12 um elsewhere | `scripts/check_top_floorplan.py` |
-| SLVT share, whole hierarchy | 32% of cells | 2.48% of 301,589 cells | `scripts/slvt_share.py` |
-| Static IR drop, partition / top, SS | 1.0% / 2.0% | 0.33% / 1.97% (0.33% / 1.78%) | sign-off |
-| Mutants caught, whole hierarchy, all / control | 85% / 70% | 96.7% / 95% | sign-off |
-| Lines / branches covered, top | 90% | 99.6% / 99.1% | sign-off |
-| Hold buffers, top / partition | 12,000 / 4,420 | 9,898 / 3,532 (11,127 / 4,210) | `scripts/hold_chains.py` |
-| Spares, largest register distance, partition / top | 20 / 50 um | 19.1 / 47.6 um | `scripts/spare_report.py` |
-| Spares of each top unit (AHB-Lite, time of day, histogram) | 30 logic cells, 2 flops, 2 clusters | at least 165 logic cells, 30 flops, 15 clusters | `scripts/spare_report.py` |
-| Spare flops from a clock sink, partition / top | 10 um | 1.6 / 3.6 um | `scripts/spare_report.py` |
-| Partition cells, synthesized / placed | about 24,000 | 24,394 / 31,198 (525 spares) | sign-off |
-| Top cells of its own, synthesized / placed | about 17,000 | 18,464 / 52,005 (690 spares) | sign-off |
+| SLVT share, whole hierarchy | 32% of cells | 2.61% of 310,705 cells | `scripts/slvt_share.py` |
+| Static IR drop, partition / top, SS | 1.0% / 2.0% | 0.41% / 1.78% (0.33% / 1.97%) | sign-off |
+| Mutants caught, partition, all / control | 85% / 70% | 100% / 95%, final bench (90% / 90% in the run) | sign-off |
+| Mutants caught, top, all / control | 85% / 70% | 96.7% / 100% (96.7% / 95%) | sign-off |
+| Lines / branches covered, top | 90% | 99.7% / 99.2% | sign-off |
+| Hold buffers, top / partition | 12,000 / 4,420 | **13,754**, open / 3,889 (9,898 / 3,532) | `scripts/hold_chains.py` |
+| Spares, largest register distance, partition / top | 20 / 50 um | 18.9 / 47.4 um | `scripts/spare_report.py` |
+| Spares of each top unit (AHB-Lite, time of day, histogram) | 30 logic cells, 2 flops, 2 clusters | at least 143 logic cells, 26 flops, 13 clusters | `scripts/spare_report.py` |
+| Spare flops from a clock sink, partition / top | 10 um | 2.4 / 4.4 um | `scripts/spare_report.py` |
+| Partition cells, synthesized / placed | about 24,000 | 24,603 / 31,802 (540 spares) | sign-off |
+| Top cells of its own, synthesized / placed | about 17,000 | 18,490 / 56,289 (705 spares) | sign-off |
 | Partition outline (goal) / top bounding box (goal) | 11,070 / 334,500 um2 | 10,963.9 / 331,231 um2 | sign-off |
 | Router and DRC violations, partition / top | 0 | 0 / 0 | sign-off |
 
@@ -90,6 +97,66 @@ Figures for the SRAMs rest on their typical-only Liberty with a 10% derate and
 on the requirements' macro power, and are estimates. The top's extraction is
 one RC corner, so the hierarchy report's SS and FF figures differ in their
 cell Liberty alone.
+
+## Release 1.4
+
+Release 1.4 is the commit that added this section. Its design,
+constraints, flow and sign-off configuration are those of commit
+`a64ee72`. The bench is that of commit `3207e20`, and the hierarchy
+check's failing case that of commit `6b3716c`.
+
+- A discarded cell's slot and credit wait until the cells released ahead
+  of it have been read, so slots are freed in ring order
+  (`rtl/port/read_scheduler.sv`, the specification's *Release*). The
+  bench's `reset_tx` run stalls ports 1 and 3 twice in a row, a TX reset
+  of 1,570 ns and then a second stall while released cells still have
+  reads to issue. Release 1.3's egress fails it in every pair on TX words
+  of a later cell.
+- The partition's ECO round reads its constraints after the parasitics,
+  as the top's does.
+- A late buffer SRAM of the top is moved to the net within 200 um that
+  comes nearest the registers' mean once its seen lateness is counted, and
+  the trees' upper nets are routed on M4 to M7 (trials
+  `seg_top-slots-01t` to `06t`, `runs/seg_top/slots14_01.rst`).
+- Better tests catch the survivors of the partition's mutant draw but one
+  that cannot be seen (`tb/README.rst`). Sign-off's design, bench, coverage
+  and mutants checks were run again at both levels on the final bench
+  (`runs/seg_top/signoff_11.rst`). They passed, the partition's mutants at
+  100% / 95% and the top's at 96.7% / 100%.
+
+| Figure | 1.3 (run 10) | 1.4 (run 11) |
+|---|---|---|
+| Partition setup / hold | +25.3 / +7.3 ps | +43.7 / +5.6 ps |
+| Top setup / hold | +14.8 / +5.0 ps | +10.5 / +9.6 ps |
+| Flat setup, SS | +14.6 ps | +10.3 ps |
+| Flat hold, SS / FF | -2.6 / +5.5 ps | -3.2 / +7.6 ps |
+| Skew across the hierarchy, SS / FF | 86.0 / 72.9 ps | 89.3 / 72.0 ps |
+| Top IR drop, worst net | 1.97% | 1.78% |
+| Top hold buffers | 9,898 | 13,754 |
+| Top power at SS | 265.62 mW | 266.79 mW |
+
+Open (each in `signoff/pending`):
+
+- Flat hold at SS misses by 3.2 ps on five outputs of fabric 0's second
+  stage. Flat, their budgets count from a partition's register, whose
+  clock path leaves the top's tree at the partition's pin, so they lose
+  the common path that sign-off's top reference shares with them.
+  Sign-off's timing of the top meets hold with 9.6 ps. A 15-ps output
+  margin in the ECO round read -2.0 ps at SS and -8.5 ps at FF (trial
+  06t) and was not kept.
+- The top holds 13,754 hold buffers against the goal of 12,000, 7,336 of
+  them in the RX delay lines. The ECO round's routed repair added 3,047
+  of them. With the upper clock nets on M5 to M7 (trial 05t) the top held
+  10,926, but its skew failed. The cause was not traced further.
+- Flat setup at SS is +10.3 ps against the +15 ps aimed at, on RX inputs
+  into the partitions. It was not traced.
+- Release 1.1's open items stand: the RX delay lines, the SRAM estimates
+  and the single RC corner.
+
+`scripts/eco_patch.py`, `flow/seg_top_eco/` and
+`tools/seg_top_eco12_repair.tcl` are the stages of release 1.2's
+functional ECO. No build or CI step calls them, and they run at commit
+`67d5efc`, with that commit's make rules and patch.
 
 ## Release 1.3
 
@@ -285,13 +352,15 @@ Open, outside sign-off:
 
 ## RTL freeze
 
-The RTL was frozen at commit `674c2ab`, and the partition's RTL is still
-that of the freeze. Release 1.3 changed `rtl/top/ahb_slave.sv` and
-`rtl/top/seg_top.sv` to hold the AHB-Lite ERROR response that release 1.2
-specified (commit `d1d7674`), and `tb/` with it, which now equals the
-locked bench. The synthesized netlists have 24,394 cells (`seg_port`) and
-18,543 cells of the top's own (`seg_top`, 18,482 before the ERROR
-response). With every flop counted as its scan twin, the partition's cells
+The RTL was frozen at commit `674c2ab`. Release 1.3 changed
+`rtl/top/ahb_slave.sv` and `rtl/top/seg_top.sv` to hold the AHB-Lite ERROR
+response that release 1.2 specified (commit `d1d7674`). Release 1.4
+changed the partition's egress to free buffer slots in ring order
+(`rtl/port/read_scheduler.sv`, `buffer_writer.sv`, `link_control.sv` and
+`port_egress.sv`, commit `8f15b74`), and `tb/seg_tb.sv` and
+`tb/README.rst`, which are no longer among the locked files, took its
+test. The synthesized netlists have 24,603 cells (`seg_port`, 24,394
+before the change) and 18,490 cells of the top's own (`seg_top`). With every flop counted as its scan twin, the partition's cells
 take 5,175.1 um2 (floorplan log of run `seg_port-eco-03`), 48.3% of its
 core.
 
@@ -348,8 +417,9 @@ level's spare clusters.
 ## What the project needs
 
 - The sign-off command `signoff`, which is the project's sign-off. Only
-  SIGNOFF PASS is signed off; open items would stand in `signoff/pending`,
-  which holds none.
+  SIGNOFF PASS is signed off, and the design only when the project's own
+  checks pass too. Open items stand in `signoff/pending`, which holds the
+  three misses of *Release 1.4*.
 - OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD,
   Verilator, KLayout, Python 3 with pytest.
 - The synthesis, place-and-route, simulation and equivalence tools named in
