@@ -508,8 +508,11 @@ the header arrives and ``LATE_LIMIT`` as it stands at the evaluation:
        cycles after the release, five after the local time reaches the
        release time.
 
-A cell is released only once every payload read of the previous cell has
-been issued, and a release that falls due earlier waits for that. Decisions
+A cell can be released while the previous cell's payload is still being
+read. It then waits, and its first payload read follows the previous cell's
+last one. A release that falls due while a released cell waits in this way,
+or while two released cells still have words to pass E0, is held until
+neither is the case. Decisions
 and releases also pause in the cycle in which the epoch changes and in the
 four cycles after it, while the release time takes up the new step.
 
