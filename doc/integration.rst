@@ -266,9 +266,9 @@ remains (up to ``LATE_LIMIT``) drains only as fast as the TX clock outruns
 the source, and never faster than the admission limit allows. At the reset
 ``TX_RATE`` that is 200 ppm, or about 0.5 ms for 100 ns of lateness, and
 every cell released late meanwhile counts in ``CELLS_LATE``. The cells
-already released when the clock stopped, and a head cell already found on
-time, are not discarded. They leave with the whole stop added to their
-residence, uncounted in ``CELLS_LATE``, and a TX reset does the same.
+evaluated before the clock runs again are not discarded. They leave with up
+to the whole stop added to their residence, counted in ``CELLS_LATE`` only
+if they were late at their evaluation, and a TX reset does the same.
 
 The correction of PTP messages stays within its stated error only while the
 TX FIFO fill is steady, which needs a TX clock at least at the source rate.
@@ -364,8 +364,8 @@ passage through E0 (19.5 ns), the egress pipeline and crossing FIFOs (about
 20 ns) and the distance between the header and the correction-field word at
 ingress (up to 16 words, about 20 ns), with margin. With the reset values
 (1,000 ns and 100 ns) loads must be more than 1.2 us apart. A stopped TX
-clock or a TX reset adds its whole length to the residence of the cells
-already released when it began (see *TX clock rate*), so the largest
+clock or a TX reset adds up to its whole length to the residence of the
+cells evaluated before it ends (see *TX clock rate*), so the largest
 residence must then include the longest such stop or reset.
 
 The correction covers the time from the cell builder to stage E0. The

@@ -534,11 +534,11 @@ later cell counts in ``CELLS_LATE``. The port regains its target delay only
 when the TX clock runs faster than the source, or is steered by
 ``FILL_LEVEL`` (see *Clocks and modes*).
 
-The late limit sees only cells evaluated after the stall. Cells already
-released when E0 stops admitting, and a head cell that has been found on
-time, are not evaluated again. A stopped TX clock or a TX reset
-therefore adds its whole length to their residence, and ``CELLS_LATE``
-does not count them.
+The late limit sees only cells evaluated after the stall. A cell evaluated
+before E0 admits again, released or waiting, is not evaluated again. A
+stopped TX clock or a TX reset therefore adds up to its whole length to its
+residence, and ``CELLS_LATE`` counts it only if it was late at its
+evaluation.
 
 Choosing the target delay
 -------------------------
