@@ -413,17 +413,22 @@ puts "cts_repair: [llength $upper_nets] clock nets of the trees' upper levels ro
 # the kit's hold cells, whose delay under load grows about three times
 # from FF to SS, these paths kept 2 to 5 ps of setup (trials
 # seg_top-hold-07t and -10t). Each RX input pin of the partitions gets a
-# fixed line of seven RVT BUFx2 instead, whose delay grows about two and a
-# half times, and the repairs leave it as it is.
-set rx_delay_cell BUFx2_ASAP7_75t_R
-set rx_delay_stages 7
+# fixed line of seven BUFx2 instead, and the repairs leave it as it is.
+# An RVT stage gives 11.2 ps at FF and 27.9 ps at SS on these wires, an
+# LVT stage about 9.3 and 21 ps. With seven RVT stages the shift mode's
+# hold at FF kept 10.6 ps and the functional setup at SS, flat over the
+# hierarchy, 10.3 ps (run seg_top-signoff-11), so the last two stages are
+# LVT: in trial seg_top-flat-02t the hold kept 5.1 ps and the flat setup
+# rose to 26.6 ps.
+set rx_delay_cells [concat [lrepeat 5 BUFx2_ASAP7_75t_R] [lrepeat 2 BUFx2_ASAP7_75t_L]]
+set rx_delay_stages [llength $rx_delay_cells]
 set rx_delay_buffers {}
 foreach pin [get_pins -of_objects [get_cells u_port*] -filter "direction == input"] {
   if {![regexp {^rx_(data|valid|parity)} [get_property $pin lib_pin_name]]} {
     continue
   }
-  for {set stage 0} {$stage < $rx_delay_stages} {incr stage} {
-    lappend rx_delay_buffers [insert_buffer -buffer_cell $rx_delay_cell -load_pins $pin \
+  foreach cell $rx_delay_cells {
+    lappend rx_delay_buffers [insert_buffer -buffer_cell $cell -load_pins $pin \
       -buffer_name rx_hold_delay -net_name rx_hold_delay]
   }
 }
