@@ -94,6 +94,11 @@ export HOLD_SLACK_MARGIN = 10
 # buffers in trial t1 at ends of +8 to +10 ps and took the AHB-Lite input
 # path from +21 to +5 ps of setup, and at 5 ps still 929 at ends that met.
 export ECO_HOLD_MARGIN = 5
+# The ECO round times the core ports' hold flat over the hierarchy
+# (flat_ports.tcl) and pads the outputs whose slack there lies under this,
+# in ps.
+export FLAT_HOLD_TARGET = 10
+export FLAT_PORT_VIEWS = $(SEG_PORT_VIEWS)
 export TNS_END_PERCENT = 100
 
 # Routing

@@ -55,7 +55,6 @@ set core_inputs [get_ports "fab*_ingress_credit fab*_egress_data* fab*_fabric_re
   ahb_hprot* ahb_hmastlock ahb_hwdata* ahb_hready"]
 set_input_delay {*}[at_mean_arrival core_clk] -min -10 -add_delay $core_inputs
 
-
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
@@ -82,9 +81,112 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair slew, capacitance, setup and hold on the routed parasitics
+# Open the routed database for changes
 remove_fillers
 global_route -start_incremental
+
+# Pad the core outputs whose hold is short flat over the hierarchy
+# Sign-off's timing of the top counts their budgets from a top register,
+# which shares the top's tree with the launching register. Flat, the
+# register nearest the mean may be a partition's instead, whose clock path
+# parts from the top's tree at the core_clk port, and that costs the
+# outputs the common path's credit. In run seg_top-signoff-11, eleven
+# outputs of fabric 0's second stage met hold by 26.4 ps at SS in the top's
+# timing and missed it by up to 3.2 ps flat, where the reference was a
+# partition register clocked 9.4 ps later, with no common path (20.2 ps of
+# credit in the top's timing). Timed at both corners together, as here,
+# that routed top took its reference on those outputs' own leaf (40.5 ps of
+# credit at FF), so the margin above does not reach them. Each corner of the
+# routed top is timed flat before the repairs, in a session of its own and
+# with the pessimism of both trees counted in full, and each output short
+# of FLAT_HOLD_TARGET gets as many BUFx2 before its port as the corner that
+# misses most needs, at 15 ps a stage at SS and 6 at FF. One stage gave
+# about 4 ps at FF in trial seg_top-flat-01t, where 10 ps had been assumed
+# and two outputs ended 0.6 ps short flat. The inputs are only reported,
+# since their margin above pads them.
+set flat_spef [dict create]
+if {$fresh} {
+  foreach corner {SS FF} {
+    dict set flat_spef $corner [file join $spef_dir $corner.spef]
+  }
+} else {
+  write_spef $::env(RESULTS_DIR)/6_eco_base.spef
+  foreach corner {SS FF} {
+    dict set flat_spef $corner $::env(RESULTS_DIR)/6_eco_base.spef
+  }
+}
+set flat_libs [dict create \
+  SS [lsearch -all -inline -not -glob $::env(SLOW_LIB_FILES) */seg_port_*.lib] \
+  FF [lsearch -all -inline -not -glob $::env(FAST_LIB_FILES) */seg_port_*.lib]]
+set flat_slack [dict create]
+set flat_kind [dict create]
+foreach corner {SS FF} {
+  set log $::env(RESULTS_DIR)/6_eco_flat_$corner.log
+  set ::env(FLAT_LIBS) [dict get $flat_libs $corner]
+  set ::env(FLAT_PORT_NETLIST) $::env(FLAT_PORT_VIEWS)/seg_port.v
+  set ::env(FLAT_PORT_SPEF) $::env(FLAT_PORT_VIEWS)/seg_port.spef
+  set ::env(FLAT_TOP_NETLIST) $::env(ECO_SOURCE)/6_final.v
+  set ::env(FLAT_TOP_SPEF) [dict get $flat_spef $corner]
+  set ::env(FLAT_SDC) $::env(TOP_SDC)
+  if {[catch {exec [info nameofexecutable] -exit -no_init -threads $::env(NUM_CORES) \
+      [file join [file dirname [info script]] flat_ports.tcl] > $log 2>@1} error]} {
+    error "eco: flat timing at $corner failed ($error), see $log"
+  }
+  set timed ""
+  set channel [open $log]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^FLAT (output|input) (\S+) (-?[0-9.]+)$} $line -> kind port slack]} {
+      dict set flat_kind $port $kind
+      if {![dict exists $flat_slack $port $corner] || $slack < [dict get $flat_slack $port $corner]} {
+        dict set flat_slack $port $corner $slack
+      }
+    } elseif {[regexp {^FLAT timed ([0-9]+)$} $line -> timed]} {
+    } elseif {[regexp {^FLAT reference (.*)$} $line -> reference]} {
+      puts "eco: flat reference at $corner: $reference"
+    }
+  }
+  close $channel
+  if {$timed eq "" || $timed == 0} {
+    error "eco: flat timing at $corner gave no port slack, see $log"
+  }
+}
+set flat_target $::env(FLAT_HOLD_TARGET)
+set flat_step [dict create SS 15.0 FF 6.0]
+set flat_buffers {}
+dict for {port corners} $flat_slack {
+  set stages 0
+  dict for {corner slack} $corners {
+    if {$slack < $flat_target} {
+      set stages [expr {max($stages, int(ceil(($flat_target - $slack) / [dict get $flat_step $corner])))}]
+    }
+  }
+  if {$stages == 0} {
+    continue
+  }
+  set text [join [lmap {corner slack} $corners {format "%s %.1f ps" $corner $slack}] ", "]
+  if {[dict get $flat_kind $port] ne "output"} {
+    puts "eco: input $port holds flat only $text before the repairs, not padded here"
+    continue
+  }
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set net [get_nets -of_objects [get_ports [string map {[ \[ ] \]} $port]]]
+    lappend flat_buffers [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net \
+      -buffer_name flat_hold -net_name flat_hold_net \
+      -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]]
+  }
+  puts "eco: output $port holds flat $text, $stages stages added"
+}
+foreach inst [$block getInsts] {
+  if {[string match flat_hold* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+puts "eco: [llength $flat_buffers] flat hold buffers added"
+
+
+# Repair slew, capacitance, setup and hold on the routed parasitics
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_ARGS)
