@@ -69,7 +69,7 @@ $$($(1)_NETLIST): $$(wildcard $$($(1)_RTL)) $(PROJECT_ROOT)/constraints/$(1).sdc
 # flow does not follow its hook scripts, so a change to them starts it
 # again from here. The scripts that only read or draw a result, and the
 # ECO round, which runs on the routed database, are left out.
-$(1)_AFTER_FLOW := eco.tcl views.tcl image.tcl route_image.tcl clock_report.tcl tree_report.tcl feed_points.py
+$(1)_AFTER_FLOW := eco.tcl flat_ports.tcl views.tcl image.tcl route_image.tcl clock_report.tcl tree_report.tcl feed_points.py
 
 $$($(1)_RESULTS)/1_synth.odb: $$($(1)_NETLIST) $(wildcard $(PROJECT_ROOT)/tools/$(1)_settings.tcl) \
   $(wildcard $(PROJECT_ROOT)/tools/$(1)_estimates.tcl $(PROJECT_ROOT)/tools/$(1)_clock_layers.tcl $(PROJECT_ROOT)/tools/$(1)_grt_repair.tcl) \
@@ -111,7 +111,7 @@ $(1)_ECO_RESULTS := $$($(1)_WORK)/results/asap7/$(1)/eco
 $(1)_FINAL := $$(if $$(wildcard $(PROJECT_ROOT)/flow/$(1)/eco.tcl),$$($(1)_ECO_RESULTS),$$($(1)_RESULTS))
 
 $$($(1)_ECO_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb $(PROJECT_ROOT)/flow/$(1)/eco.tcl \
-  $(wildcard $(PROJECT_ROOT)/tools/$(1)_eco_routed.tcl)
+  $(wildcard $(PROJECT_ROOT)/flow/$(1)/flat_ports.tcl $(PROJECT_ROOT)/tools/$(1)_eco_routed.tcl)
 	rm -rf $$($(1)_ECO_RESULTS)
 	ECO_SOURCE=$$($(1)_RESULTS) ECO_SPEF_DIR=$(BUILD_ROOT)/signoff/$(1)-base/parasitics \
 	  $(if $(wildcard $(PROJECT_ROOT)/tools/$(1)_eco_routed.tcl),ECO_ROUTED_TCL=$(PROJECT_ROOT)/tools/$(1)_eco_routed.tcl) \
