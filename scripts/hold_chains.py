@@ -54,7 +54,12 @@ def classify(end):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
+    parser.add_argument("--limit", type=int, help="fail when the level holds more hold buffers than this")
+    parser.add_argument("--expect-fail", action="store_true",
+                        help="pass only when the count completes and exceeds --limit")
     arguments = parser.parse_args()
+    if arguments.expect_fail and arguments.limit is None:
+        sys.exit("hold_chains: --expect-fail needs --limit")
     print(f"hold_chains: reading {arguments.netlist}", file=sys.stderr)
     instances, assigns, outputs = read_netlist(arguments.netlist)
     loads = collections.defaultdict(list)
@@ -64,8 +69,9 @@ def main():
         for pin, net in pins.items():
             if pin.split("[")[0] not in OUTPUTS and net:
                 loads[net].append((name, pin))
-    # Count the RX inputs' fixed delay lines as hold padding too
-    hold = {name for name in instances if re.match(r"(hold|rx_hold_delay)\d+$", name)}
+    # Count the RX inputs' fixed delay lines and the ECO round's padding of
+    # the core outputs for flat timing as hold padding too
+    hold = {name for name in instances if re.match(r"(hold|rx_hold_delay|flat_hold)\d+$", name)}
     if not hold:
         sys.exit("hold_chains: no hold buffers (hold*) in the netlist")
     lines = sum(1 for name in hold if name.startswith("rx_hold_delay"))
@@ -102,8 +108,18 @@ def main():
         print(f"{kind:40s} {count:8d} {len(ends[kind]):10d}")
     print(f"{'all':40s} {sum(buffers.values()):8d}")
     print(f"  of which in the RX delay lines (rx_hold_delay*): {lines}")
+    flat = sum(1 for name in hold if name.startswith("flat_hold"))
+    print(f"  of which before core outputs for flat timing (flat_hold*): {flat}")
     for master, count in masters.most_common():
         print(f"  {master} {count}")
+    if arguments.limit is not None:
+        total = sum(buffers.values())
+        over = total > arguments.limit
+        print(f"{'FAIL' if over else 'PASS'} hold buffers {total}, at most {arguments.limit}")
+        if arguments.expect_fail:
+            print("hold_chains: failed as expected" if over else "hold_chains: passed where it must fail")
+            sys.exit(0 if over else 1)
+        sys.exit(1 if over else 0)
 
 
 if __name__ == "__main__":

@@ -52,6 +52,7 @@ step views_case make --no-print-directory check-views-case
 step reset_x_case make --no-print-directory check-reset-x-case
 step scan_shift_case make --no-print-directory check-scan-shift-case
 step reset_x make --no-print-directory check-reset-x
+step hold_chains_case python3 scripts/hold_chains.py tests/cases/hold_chains/over_limit.v --limit 4 --expect-fail
 
 # Specification checks of both levels: lock, design description and bench,
 # with coverage of both and mutants of the partition that the bench tests where it stands

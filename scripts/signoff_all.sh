@@ -107,13 +107,18 @@ step spares_seg_port make --no-print-directory check-spares-seg_port \
 step spares_seg_top make --no-print-directory check-spares-seg_top \
     SPARE_TOP_DEF=build/seg_top/results/asap7/seg_top/eco/6_final.def
 
-# Hold buffers of the routed levels by the pin that each chain ends on
+# Hold buffers of the routed levels by the pin that each chain ends on,
+# against the goals of 12,000 in the top and 4,420 in the partition
 hold_chains() {
-    python3 scripts/hold_chains.py "$1" | tee "build/checks/hold_chains_$2.txt"
+    python3 scripts/hold_chains.py "$1" --limit "$3" > "build/checks/hold_chains_$2.txt"
+    local status=$?
+    cat "build/checks/hold_chains_$2.txt"
+    return $status
 }
 mkdir -p build/checks
-step hold_chains_seg_top hold_chains build/seg_top/results/asap7/seg_top/eco/6_final.v seg_top
-step hold_chains_seg_port hold_chains build/seg_port/results/asap7/seg_port/eco/6_final.v seg_port
+step hold_chains_case python3 scripts/hold_chains.py tests/cases/hold_chains/over_limit.v --limit 4 --expect-fail
+step hold_chains_seg_top hold_chains build/seg_top/results/asap7/seg_top/eco/6_final.v seg_top 12000
+step hold_chains_seg_port hold_chains build/seg_port/results/asap7/seg_port/eco/6_final.v seg_port 4420
 
 echo
 if [ "$failed" -gt 0 ]; then
