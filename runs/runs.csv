@@ -103,3 +103,8 @@ seg_top-slots-05t,seg_top,late SRAM correction within 120 um (skew 108.2 ps; not
 seg_top-slots-06t,seg_top,core output hold margin 15 ps (flat hold SS -2.0 / FF -8.5 ps; not kept),0.011,0.000,0.010,0,0,-,runs/seg_top/slots14_01.rst
 seg_port-signoff-11,seg_port,release 1.4 sign-off (clean checkout of a64ee72 beside the locked files; SIGNOFF PASS; 540 spares),0.044,0.000,0.006,0,0,5866,runs/seg_top/signoff_11.rst
 seg_top-signoff-11,seg_top,release 1.4 sign-off (clean checkout of a64ee72; SIGNOFF PASS; 705 spares; own checks 29 passed 2 failed),0.011,0.000,0.010,0,0,7010,runs/seg_top/signoff_11.rst
+seg_top-flat-01t,seg_top,release 1.4 routed top; routed repair pads missed ends only; flat padding 24/10 ps a stage to 5 ps (flat hold FF -0.6 ps; not kept),-,-,-,0,0,-,runs/seg_top/flat15_01.rst
+seg_top-flat-02t,seg_top,top from its tree with LVT RX delay stages; no flat padding (flat setup +26.6 ps; flat hold FF -4.8 ps),0.027,0.000,0.005,0,0,-,runs/seg_top/flat15_01.rst
+seg_top-flat-03t,seg_top,release 1.4 routed top; flat padding 15/6 ps a stage to 10 ps (flat hold +22.3 / +4.8 ps; flat setup +11.4 ps),0.012,0.000,0.005,0,0,-,runs/seg_top/flat15_01.rst
+seg_top-flat-04t,seg_top,02t's routed top with 03t's ECO round (hierarchy report PASS; 11048 hold buffers),-,-,-,0,0,-,runs/seg_top/flat15_01.rst
+seg_top-flat-05t,seg_top,04t again with the committed ECO round (a5768d3; same figures),0.027,0.000,0.005,0,0,-,runs/seg_top/flat15_01.rst
