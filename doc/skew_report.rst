@@ -5,7 +5,7 @@
 Colemanite-SEG skew report
 ==========================
 
-This report comes from run ``seg_top-signoff-11``, on commit ``a64ee72``. It
+This report comes from run ``seg_top-signoff-12``, on commit ``57fe952``. It
 was written by ``scripts/hier_report.py`` (``make check-hierarchy``), which
 times the routed ``seg_top`` flat with its eight ``seg_port`` instances at SS
 and FF.
@@ -48,14 +48,14 @@ Port  RX      RX      TX edge   TX edge  TX edge   TX edge  RX clock   RX clock 
       spread  spread  earliest  latest   earliest  latest   insertion  insertion  insertion  insertion
       SS      FF      SS        SS       FF        FF       SS         FF         SS         FF
 ====  ======  ======  ========  =======  ========  =======  =========  =========  =========  =========  =======
-0     16.6    10.2    -42.0     5.8      -18.1     0.7      162.2      96.7       102.3      61.7       pass
-1     15.4    11.0    -42.3     5.3      -18.1     0.3      162.3      96.8       102.4      61.7       pass
-2     18.8    10.5    -42.3     4.9      -18.2     0.1      162.3      96.7       102.4      61.7       pass
-3     15.7    9.5     -42.2     5.2      -18.1     0.5      162.4      96.8       102.4      61.7       pass
-4     16.5    10.8    -42.3     4.8      -18.1     0.0      162.3      96.7       102.5      61.8       pass
-5     18.1    10.2    -42.3     5.3      -18.1     0.4      162.3      96.7       102.3      61.7       pass
-6     15.7    10.1    -42.7     5.1      -18.0     0.3      162.3      96.8       102.5      61.7       pass
-7     17.6    10.5    -42.3     5.3      -18.0     0.2      162.2      96.7       102.3      61.7       pass
+0     16.1    8.5     -45.3     -36.6    -19.6     -14.5    162.4      96.8       102.3      61.7       pass
+1     16.3    8.3     -45.0     -36.5    -19.4     -14.3    162.3      96.8       102.4      61.7       pass
+2     15.9    8.0     -45.0     -36.7    -19.3     -14.4    162.3      96.8       102.4      61.7       pass
+3     14.9    7.6     -45.0     -34.7    -19.3     -13.5    162.4      96.8       102.4      61.7       pass
+4     15.9    8.0     -44.8     -36.6    -19.3     -14.3    162.2      96.7       102.5      61.8       pass
+5     15.0    7.7     -45.1     -37.4    -19.6     -14.8    162.3      96.7       102.3      61.7       pass
+6     15.7    7.7     -45.2     -36.6    -19.4     -14.4    162.3      96.8       102.4      61.7       pass
+7     17.0    8.1     -44.9     -36.5    -19.2     -14.3    162.2      96.7       102.3      61.7       pass
 ====  ======  ======  ========  =======  ========  =======  =========  =========  =========  =========  =======
 
 Core clock
@@ -69,8 +69,8 @@ register and SRAM clock pin of the top and of the partitions.
 Corner  Earliest  Insertion      Skew across    Skew within  Verdict
         sink      (latest sink)  the hierarchy  a partition
 ======  ========  =============  =============  ===========  =======
-SS      429.6     518.9          89.3           18.4         pass
-FF      284.7     356.7          72.0           16.1         pass
+SS      426.8     519.3          92.5           18.4         pass
+FF      282.2     363.7          81.5           16.1         pass
 ======  ========  =============  =============  ===========  =======
 
 The arrivals by group of sinks:
@@ -79,14 +79,14 @@ The arrivals by group of sinks:
 Sinks            Earliest  Latest  Earliest  Latest
                  SS        SS      FF        FF
 ===============  ========  ======  ========  ======
-top registers    462.5     513.7   309.0     356.7
-SRAM clock pins  429.6     505.6   284.7     352.3
-``u_port0``      477.2     495.5   312.8     328.8
-``u_port1``      468.5     486.9   305.7     321.7
-``u_port2``      470.2     488.6   306.7     322.7
-``u_port3``      471.3     489.7   308.3     324.3
-``u_port4``      495.3     513.7   329.2     345.2
-``u_port5``      485.0     503.3   320.2     336.3
-``u_port6``      494.2     512.5   327.8     343.8
-``u_port7``      500.6     518.9   334.4     350.4
+top registers    466.0     519.3   310.9     363.7
+SRAM clock pins  426.8     511.3   282.2     361.3
+``u_port0``      473.3     491.7   309.6     325.6
+``u_port1``      465.4     483.8   303.0     319.1
+``u_port2``      467.0     485.3   303.8     319.8
+``u_port3``      467.6     485.9   305.0     321.0
+``u_port4``      484.9     503.2   320.2     336.2
+``u_port5``      477.7     496.0   314.3     330.3
+``u_port6``      493.8     512.1   328.0     344.0
+``u_port7``      498.2     516.5   332.6     348.7
 ===============  ========  ======  ========  ======

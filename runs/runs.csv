@@ -108,3 +108,5 @@ seg_top-flat-02t,seg_top,top from its tree with LVT RX delay stages; no flat pad
 seg_top-flat-03t,seg_top,release 1.4 routed top; flat padding 15/6 ps a stage to 10 ps (flat hold +22.3 / +4.8 ps; flat setup +11.4 ps),0.012,0.000,0.005,0,0,-,runs/seg_top/flat15_01.rst
 seg_top-flat-04t,seg_top,02t's routed top with 03t's ECO round (hierarchy report PASS; 11048 hold buffers),-,-,-,0,0,-,runs/seg_top/flat15_01.rst
 seg_top-flat-05t,seg_top,04t again with the committed ECO round (a5768d3; same figures),0.027,0.000,0.005,0,0,-,runs/seg_top/flat15_01.rst
+seg_port-signoff-12,seg_port,release 1.5 sign-off (clean checkout of 57fe952 beside the locked files; SIGNOFF PASS; partition of run 11),0.044,0.000,0.006,0,0,5866,runs/seg_top/signoff_12.rst
+seg_top-signoff-12,seg_top,release 1.5 sign-off (clean checkout of 57fe952; SIGNOFF PASS; own checks 32 passed 0 failed; 11048 hold buffers),0.027,0.000,0.005,0,0,6764,runs/seg_top/signoff_12.rst

@@ -15,20 +15,20 @@ seg_port,synth_cells,24603
 seg_port,timed_endpoints,40972
 seg_port,wire_length_um,168846
 seg_top,bench_cycles_per_cell,19.5459
-seg_top,cell_area_um2,7009.89
+seg_top,cell_area_um2,6764.39
 seg_top,core_area_um2,328714
 seg_top,die_area_um2,331231
 seg_top,excepted_endpoints,2248
 seg_top,exceptions,12
-seg_top,hold_slack_ns,0.009569
+seg_top,hold_slack_ns,0.005066
 seg_top,max_delays_ns,1
 seg_top,multicycles,-1
 seg_top,period_ns,1
-seg_top,power_mw,266.794
-seg_top,setup_slack_ns,0.010542
+seg_top,power_mw,266.502
+seg_top,setup_slack_ns,0.026819
 seg_top,synth_cells,18490
 seg_top,timed_endpoints,51760
-seg_top,wire_length_um,2.36327e+06
+seg_top,wire_length_um,2.36541e+06
 seg_top_eco,bench_cycles_per_cell,19.5459
 seg_top_eco,cell_area_um2,6856.64
 seg_top_eco,core_area_um2,328714
