@@ -188,16 +188,16 @@ Insertion and skew
 The skew report gives, for the run it names, the core clock's insertion
 and skew across the whole hierarchy at SS and FF, the arrival at each
 group of registers, and the insertion of every line clock, each with the
-specification's limit. In run ``seg_top-signoff-11`` the core clock's
-latest register lies 518.9 ps (SS) and 356.7 ps (FF) after the
+specification's limit. In run ``seg_top-signoff-12`` the core clock's
+latest register lies 519.3 ps (SS) and 363.7 ps (FF) after the
 ``core_clk`` pin, against the limit of 595 ps, and every clock figure
 passes at both corners.
 
 The core interfaces are timed against the mean arrival of ``core_clk`` at
-the top's interface registers. Sign-off measured that mean at 484.3 ps
-(SS), 385.7 ps (TT) and 328.3 ps (FF) after the ``core_clk`` pin, with
-every interface register within 29.3 ps of it at any corner (run
-``seg_top-signoff-11``). Balance the chip's clock tree so that the fabric,
+the top's interface registers. Sign-off measured that mean at 483.3 ps
+(SS), 384.8 ps (TT) and 327.5 ps (FF) after the ``core_clk`` pin, with
+every interface register within 36.6 ps of it at any corner (run
+``seg_top-signoff-12``). Balance the chip's clock tree so that the fabric,
 the synchronisation unit and the AHB-Lite master see their clock edge that
 much later than the block's ``core_clk`` pin, which is to say treat the pin
 as one clock sink with that insertion delay at each corner. Any
@@ -325,11 +325,10 @@ the mean arrival, and that the block's outputs can change right after it.
      - 1.0 ns from the pin to its synchroniser, hold not timed
 
 The block meets every budget with positive slack at SS, TT and FF in run
-``seg_top-signoff-11``: setup +10.5 ps and hold +9.6 ps at the worst mode
+``seg_top-signoff-12``: setup +26.8 ps and hold +5.1 ps at the worst mode
 and corner. The flat timing of the same layout across the hierarchy, which
 also reaches the RX capture flops inside the partitions, gives setup
-+10.3 ps at SS and hold -3.2 ps (SS) and +7.6 ps (FF), the SS miss on five
-outputs of ``fab0_ingress_data`` timed against a partition's register.
++26.6 ps at SS and hold +20.1 ps (SS) and +4.9 ps (FF).
 
 The drivers and loads of the constraints are a ``BUFx4_ASAP7_75t_R`` on
 every input and 5 fF on every output. A stronger load or a weaker driver
@@ -511,17 +510,17 @@ drops add: 1.0% inside a partition and 2.0% in the top.
 =================  ===============  ===============  =======  =========================
 Level              VDD              VSS              Limit    Run
 =================  ===============  ===============  =======  =========================
-partition          0.41%            0.25%            1.0%     ``seg_port-signoff-11``
-top                1.49% (9.4 mV)   1.78% (11.2 mV)  2.0%     ``seg_top-signoff-11``
+partition          0.41%            0.25%            1.0%     ``seg_port-signoff-12``
+top                1.49% (9.4 mV)   1.79% (11.3 mV)  2.0%     ``seg_top-signoff-12``
 =================  ===============  ===============  =======  =========================
 
-Both rails of the top stay within its share. The worst VSS point is the
-SRAM ``u_bank4_1.u_ram`` (286.33, 65.66 um) in the lower arm, and so is
-the worst VDD point. The two levels together stay within the 3% on both
+Both rails of the top stay within its share. The worst VDD point is the
+SRAM ``u_bank4_1.u_ram`` (286.33, 65.66 um) in the lower arm, and the worst
+VSS point the buffer ``rebuffer58827`` (297.05, 143.10 um) beside it. The two levels together stay within the 3% on both
 rails.
 
-The block draws 266.8 mW at SS on the sustained workload of the testbench
-(run ``seg_top-signoff-11``). Of this, 108 mW are the SRAMs at the figures
+The block draws 266.5 mW at SS on the sustained workload of the testbench
+(run ``seg_top-signoff-12``). Of this, 108 mW are the SRAMs at the figures
 that the requirements give (6 mW for each ``fakeram_256x128`` and 1.5 mW
 for each ``fakeram7_256x32``), so the total is an estimate.
 
@@ -534,7 +533,7 @@ on ``scan_in[3N + i]``, runs through chain i of ``u_portN`` (0 core, 1 RX,
 2 TX) and leaves on ``scan_out[3N + i]``. The top's own core flops follow
 the partition on the chains 3N. A chain never mixes clock domains and
 never ends on the first stage of a synchroniser. The scan shift simulation
-of run ``seg_top-signoff-11`` (``make check-scan-shift-top``) traced these
+of run ``seg_top-signoff-12`` (``make check-scan-shift-top``) traced these
 lengths and shifted 64 bits through every chain:
 
 ====  =============  ===============  ===============
@@ -628,11 +627,9 @@ them.
 Estimates and open items
 ========================
 
-Both levels pass sign-off (runs ``seg_port-signoff-11`` and
-``seg_top-signoff-11``). Flat timing over the hierarchy reads setup
-+10.3 ps at SS and hold +7.6 ps at FF. Flat hold at SS misses by 3.2 ps on
-five outputs of ``fab0_ingress_data``, timed against a partition's register
-as the reference, while the top's own timing meets it by 9.6 ps.
+Both levels pass sign-off (runs ``seg_port-signoff-12`` and
+``seg_top-signoff-12``). Flat timing over the hierarchy reads setup
++26.6 ps at SS and hold +20.1 ps at SS and +4.9 ps at FF.
 
 These figures are estimates:
 

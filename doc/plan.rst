@@ -1375,10 +1375,13 @@ with 2 ns outside and a minimum of 0. The RX clocks reach no register of
 the top, so an RX input may change at its clock's edge at the pin, while
 the partition's RX inputs hold up to 50 ps after its ``rx_clk`` pin at FF.
 The top's part of each RX path must then take about 80 ps at FF, and the
-functional budget leaves it about 243 ps at SS. A fixed line of seven RVT
-BUFx2 at each RX input pin of the partitions meets both, with 23.9 ps of
-flat setup left at SS (run ``seg_top-signoff-08``). The kit's hold cells,
-whose delay grows about three times from FF to SS, left 2 to 5 ps.
+functional budget leaves it about 243 ps at SS. A fixed line of seven
+BUFx2 at each RX input pin of the partitions, five RVT and then two LVT,
+meets both: the shift mode's hold at FF keeps 5.1 ps and the flat setup at
+SS 26.6 ps (run ``seg_top-signoff-12``). An LVT stage's delay grows about
+2.3 times from FF to SS, an RVT stage's 2.5 times and the kit's hold
+cells' about three times; seven RVT stages left 10.3 ps of flat setup (run
+``seg_top-signoff-11``), and the hold cells 2 to 5 ps.
 
 Timing exceptions
 -----------------
