@@ -11,7 +11,7 @@ partitions (`seg_port`, `u_port0` to `u_port7`) and 24 SRAMs.
 
 ![Routed seg_top](doc/images/seg_top_routed.png)
 
-The routed top of release 1.4, run `seg_top-signoff-11`: the partitions in
+The routed top of release 1.5, run `seg_top-signoff-12`: the partitions in
 their column on the west edge, the histogram SRAMs beside them and the 16
 buffer SRAMs in two rows of bank tiles in the lower arm, with the signal
 wires drawn (mostly M7). `make image-route-seg_top` draws it and reduces it
@@ -25,71 +25,66 @@ in blue (`scripts/spare_picture.py` on the routed DEFs of the same run).
 
 ## Status
 
-Release 1.4 gives SIGNOFF PASS at both levels, and is not signed off as a
-design, because the project's hierarchy report misses flat hold at SS. It
-frees buffer slots in ring order, so that a discarded cell's slot can no
-longer be overwritten while an older cell still has reads to issue, and it
-reads the partition's ECO constraints after the parasitics. Both levels
-were laid out again from RTL. The figures come from one `make signoff` run
-on a clean checkout of commit `a64ee72`, placed beside the locked files so
-that `lock` was judged in the run, with `build/` linked to an empty folder
-(5,263 s, runs `seg_port-signoff-11` and `seg_top-signoff-11`, record
-`runs/seg_top/signoff_11.rst`). Later commits change the bench, the
-hierarchy check's failing case, documents, run records, the recorded
-figures and pictures. The bench's function checks were run again on the
-final bench (see *Release 1.4*).
+Release 1.5 is signed off: one `make signoff` from a clean checkout gave
+SIGNOFF PASS at both levels and every project check passed, flat timing
+across the hierarchy and the hold-buffer counts among them. It lays out
+release 1.4's RTL again with three changes to the top's layout: the ECO
+round's routed repair pads only the ends that miss its hold margin, the
+ECO round pads the core outputs whose hold is short flat over the
+hierarchy, and the last two stages of each RX delay line are LVT. The
+figures come from one `make signoff` run on a clean checkout of commit
+`57fe952`, placed beside the locked files so that `lock` was judged in the
+run, with `build/` linked to an empty folder (5,592 s, runs
+`seg_port-signoff-12` and `seg_top-signoff-12`, record
+`runs/seg_top/signoff_12.rst`). Later commits change documents, run
+records, the recorded figures and pictures.
 
-- **seg_port**: **SIGNOFF PASS** (27 passed).
+- **seg_port**: **SIGNOFF PASS** (27 passed), the partition of release 1.4.
 - **seg_top**: **SIGNOFF PASS** (30 passed), with the nine ERROR-response
   faults, coverage and mutants.
-- **Own checks**: 29 passed, 2 failed in the run. The hierarchy report
-  fails on flat hold at SS, -3.2 ps on five outputs of fabric 0's second
-  stage (`fab0_ingress_data[90]` the worst). Its failing case failed too,
-  because it named an input buffer that the rebuilt partition numbers
-  otherwise. Brought up to date (commit `6b3716c`), the case failed as it
-  must on the run's build. Every other own check passed.
-- **Open items** stand in `signoff/pending` with their figures: the flat
-  hold at SS, the top's 13,754 hold buffers against the goal of 12,000,
-  and flat setup at SS of +10.3 ps against the +15 ps aimed at.
+- **Own checks**: 32 passed, 0 failed, each after its failing case.
+- **Open items**: none stands in `signoff/pending`, which this release
+  does not need. Release 1.1's estimates stand (see *Targets against
+  results*).
 - **Spares**: 540 cells in 36 clusters in the partition (73.48 um2) and 705
   in 47 clusters in the top (95.94 um2), within their distance bounds.
 - **Hand-off views** of both levels are collected by `make handoff` and
   were read back in the same run.
-- Releases 1.0 to 1.3 are rebuilt from their own commits, `4136665`,
-  `f3e6a42`, `67d5efc` (with its ECO's rules, declared at `48a6f18`) and
-  `053d2d9`, and are described below.
+- Releases 1.0 to 1.4 are rebuilt from their own commits, `4136665`,
+  `f3e6a42`, `67d5efc` (with its ECO's rules, declared at `48a6f18`),
+  `053d2d9` and `a64ee72`, and are described below.
 
 ## Targets against results
 
-All figures are from run `seg_top-signoff-11` (`seg_port-signoff-11` for
-the partition's own sign-off), release 1.3's in brackets.
+All figures are from run `seg_top-signoff-12` (`seg_port-signoff-12` for
+the partition's own sign-off), release 1.4's in brackets.
 
 | Target | Limit | Result | Check |
 |---|---|---|---|
 | Throughput, worst port (`bench_cycles_per_cell`) | 19.6 core cycles per cell | 19.546 | sign-off |
-| Partition setup / hold slack, both modes, SS/TT/FF | >= 0 | +43.7 / +5.6 ps (+25.3 / +7.3) | sign-off |
-| Top setup / hold slack, both modes, SS/TT/FF | >= 0 | +10.5 / +9.6 ps (+14.8 / +5.0) | sign-off |
-| Flat setup over the hierarchy, SS | +15 ps | **+10.3 ps**, open (+14.6) | own report |
-| Flat hold over the hierarchy, SS / FF | >= 0 | **-3.2** / +7.6 ps, open (-2.6 / +5.5) | own report |
-| Core clock insertion, latest register in the hierarchy, SS / FF | 595 ps | 518.9 / 356.7 ps (508.5 / 351.7) | own report |
-| Core clock skew across the hierarchy, SS / FF | 100 ps | 89.3 / 72.0 ps (86.0 / 72.9) | own report |
-| Core clock skew within a partition, SS | 80 ps | 18.4 ps (20.0) | own report |
+| Partition setup / hold slack, both modes, SS/TT/FF | >= 0 | +43.7 / +5.6 ps (the same partition) | sign-off |
+| Top setup / hold slack, both modes, SS/TT/FF | >= 0 | +26.8 / +5.1 ps (+10.5 / +9.6) | sign-off |
+| Flat setup over the hierarchy, SS | +15 ps | +26.6 ps (+10.3) | own report |
+| Flat hold over the hierarchy, SS / FF | >= 0 | +20.1 / +4.9 ps (-3.2 / +7.6) | own report |
+| Core clock insertion, latest register in the hierarchy, SS / FF | 595 ps | 519.3 / 363.7 ps (518.9 / 356.7) | own report |
+| Core clock skew across the hierarchy, SS / FF | 100 ps | 92.5 / 81.5 ps (89.3 / 72.0) | own report |
+| Core clock skew within a partition, SS | 80 ps | 18.4 ps (18.4) | own report |
 | Line clock insertion, RX / TX, SS | 350 ps | 162.4 / 102.5 ps | own report |
-| RX data-minus-clock spread, worst port, SS | 120 ps | 18.8 ps | own report, top pins |
-| TX edge minus forwarded clock fall, all ports, SS | +-100 ps | -42.7 to +5.8 ps | own report, top pins |
+| RX data-minus-clock spread, worst port, SS | 120 ps | 17.0 ps (18.8) | own report, top pins |
+| TX edge minus forwarded clock fall, all ports, SS | +-100 ps | -45.3 to -34.7 ps (-42.7 to +5.8) | own report, top pins |
 | Partition utilisation | 52 to 56% | 54.7% | `scripts/check_floorplan.py` |
 | Top channels | 12 um | 10.26 um between partitions, at most 12 um elsewhere | `scripts/check_top_floorplan.py` |
-| SLVT share, whole hierarchy | 32% of cells | 2.61% of 310,705 cells | `scripts/slvt_share.py` |
-| Static IR drop, partition / top, SS | 1.0% / 2.0% | 0.41% / 1.78% (0.33% / 1.97%) | sign-off |
-| Mutants caught, partition, all / control | 85% / 70% | 100% / 95%, final bench (90% / 90% in the run) | sign-off |
-| Mutants caught, top, all / control | 85% / 70% | 96.7% / 100% (96.7% / 95%) | sign-off |
+| SLVT share, whole hierarchy | 32% of cells | 2.64% of 307,701 cells | `scripts/slvt_share.py` |
+| Static IR drop, partition / top, SS | 1.0% / 2.0% | 0.41% / 1.79% (0.41% / 1.78%) | sign-off |
+| Mutants caught, partition, all / control | 85% / 70% | 100% / 95% | sign-off |
+| Mutants caught, top, all / control | 85% / 70% | 96.7% / 100% | sign-off |
 | Lines / branches covered, top | 90% | 99.7% / 99.2% | sign-off |
-| Hold buffers, top / partition | 12,000 / 4,420 | **13,754**, open / 3,889 (9,898 / 3,532) | `scripts/hold_chains.py` |
+| Hold buffers, top / partition | 12,000 / 4,420 | 11,048 / 3,889 (13,754 / 3,889) | `scripts/hold_chains.py` |
 | Spares, largest register distance, partition / top | 20 / 50 um | 18.9 / 47.4 um | `scripts/spare_report.py` |
 | Spares of each top unit (AHB-Lite, time of day, histogram) | 30 logic cells, 2 flops, 2 clusters | at least 143 logic cells, 26 flops, 13 clusters | `scripts/spare_report.py` |
 | Spare flops from a clock sink, partition / top | 10 um | 2.4 / 4.4 um | `scripts/spare_report.py` |
 | Partition cells, synthesized / placed | about 24,000 | 24,603 / 31,802 (540 spares) | sign-off |
-| Top cells of its own, synthesized / placed | about 17,000 | 18,490 / 56,289 (705 spares) | sign-off |
+| Top cells of its own, synthesized / placed | about 17,000 | 18,490 / 53,285 (705 spares) | sign-off |
 | Partition outline (goal) / top bounding box (goal) | 11,070 / 334,500 um2 | 10,963.9 / 331,231 um2 | sign-off |
 | Router and DRC violations, partition / top | 0 | 0 / 0 | sign-off |
 
@@ -97,6 +92,62 @@ Figures for the SRAMs rest on their typical-only Liberty with a 10% derate and
 on the requirements' macro power, and are estimates. The top's extraction is
 one RC corner, so the hierarchy report's SS and FF figures differ in their
 cell Liberty alone.
+
+## Release 1.5
+
+Release 1.5 is the commit that added this section. Its design,
+constraints, flow and sign-off configuration are those of commit
+`57fe952`. The RTL, the bench, the partition's layout and every limit are
+those of release 1.4. The top's layout changed in three places, each
+traced to its cause in trials `seg_top-flat-01t` to `05t`
+(`runs/seg_top/flat15_01.rst`):
+
+- The second round of the top's ECO pads hold only at the ends that miss
+  its margin, as the first round does (`tools/seg_top_eco_routed.tcl`).
+  Without that, in release 1.4, it found 7 ends under the margin and
+  inserted 3,047 hold buffers, two of them before the AHB-Lite slave's
+  `index[4]` register, which left `ahb_htrans[1]` 12.7 ps of flat setup.
+- The ECO round times the routed top flat over the hierarchy before its
+  repairs, one corner a session, without the common clock path's credit
+  (`flow/seg_top/flat_ports.tcl`), and puts BUFx2 stages before each core
+  output whose hold there lies under 10 ps (107 buffers in run 12). Flat,
+  the core ports' budgets may count from a partition register, whose clock
+  path parts from the top's tree at the `core_clk` port; in release 1.4
+  eleven fabric 0 outputs met hold by 26.4 ps in sign-off's timing of the
+  top and missed it by 3.2 ps flat.
+- The last two of the seven BUFx2 stages of each RX delay line are LVT.
+  The line's length is set by the shift mode's hold at FF, and an RVT
+  stage's delay grows 2.5 times from FF to SS, which the functional setup
+  at SS paid.
+
+`scripts/hold_chains.py` now holds each level to its goal (12,000 in the
+top, 4,420 in the partition), counts the flat padding as hold buffers and
+has a failing case.
+
+| Figure | 1.4 (run 11) | 1.5 (run 12) |
+|---|---|---|
+| Top setup / hold | +10.5 / +9.6 ps | +26.8 / +5.1 ps |
+| Flat setup, SS | +10.3 ps | +26.6 ps |
+| Flat hold, SS / FF | -3.2 / +7.6 ps | +20.1 / +4.9 ps |
+| Top hold buffers | 13,754 | 11,048 |
+| Skew across the hierarchy, SS / FF | 89.3 / 72.0 ps | 92.5 / 81.5 ps |
+| Top IR drop, VDD / VSS | 1.49% / 1.78% | 1.49% / 1.79% |
+| Top cell area | 7,009.9 um2 | 6,764.4 um2 |
+| Top power at SS | 266.79 mW | 266.50 mW |
+
+The top's worst hold in sign-off, +5.1 ps at FF, is the shift mode's hold
+of the RX inputs that the LVT stages narrow (10.6 ps in release 1.4), and
+a scan hop of the functional mode. The skew across the hierarchy rose by
+3.2 ps at SS, the top's latest register coming 5.6 ps later.
+
+Open: release 1.1's estimates stand (the SRAMs' typical-only Liberty and
+power, and the single RC corner). The RX delay lines are 7,336 of the
+top's 11,048 hold buffers.
+
+`scripts/eco_patch.py`, `flow/seg_top_eco/` and
+`tools/seg_top_eco12_repair.tcl` are the stages of release 1.2's
+functional ECO. No build or CI step calls them, and they run at commit
+`67d5efc`, with that commit's make rules and patch.
 
 ## Release 1.4
 
@@ -135,28 +186,9 @@ check's failing case that of commit `6b3716c`.
 | Top hold buffers | 9,898 | 13,754 |
 | Top power at SS | 265.62 mW | 266.79 mW |
 
-Open (each in `signoff/pending`):
-
-- Flat hold at SS misses by 3.2 ps on five outputs of fabric 0's second
-  stage. Flat, their budgets count from a partition's register, whose
-  clock path leaves the top's tree at the partition's pin, so they lose
-  the common path that sign-off's top reference shares with them.
-  Sign-off's timing of the top meets hold with 9.6 ps. A 15-ps output
-  margin in the ECO round read -2.0 ps at SS and -8.5 ps at FF (trial
-  06t) and was not kept.
-- The top holds 13,754 hold buffers against the goal of 12,000, 7,336 of
-  them in the RX delay lines. The ECO round's routed repair added 3,047
-  of them. With the upper clock nets on M5 to M7 (trial 05t) the top held
-  10,926, but its skew failed. The cause was not traced further.
-- Flat setup at SS is +10.3 ps against the +15 ps aimed at, on RX inputs
-  into the partitions. It was not traced.
-- Release 1.1's open items stand: the RX delay lines, the SRAM estimates
-  and the single RC corner.
-
-`scripts/eco_patch.py`, `flow/seg_top_eco/` and
-`tools/seg_top_eco12_repair.tcl` are the stages of release 1.2's
-functional ECO. No build or CI step calls them, and they run at commit
-`67d5efc`, with that commit's make rules and patch.
+Release 1.4 missed flat hold at SS (-3.2 ps), the +15-ps flat setup
+(+10.3 ps) and the top's goal of 12,000 hold buffers (13,754). Release 1.5
+lays the same RTL out again and meets all three.
 
 ## Release 1.3
 
@@ -418,8 +450,8 @@ level's spare clusters.
 
 - The sign-off command `signoff`, which is the project's sign-off. Only
   SIGNOFF PASS is signed off, and the design only when the project's own
-  checks pass too. Open items stand in `signoff/pending`, which holds the
-  three misses of *Release 1.4*.
+  checks pass too. Open items would stand in `signoff/pending`, which
+  release 1.5 does not need.
 - OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD,
   Verilator, KLayout, Python 3 with pytest.
 - The synthesis, place-and-route, simulation and equivalence tools named in
